@@ -1,0 +1,356 @@
+.. ==========================================================================
+.. plan.rst
+.. Specification of the log-structured write buffer
+.. ==========================================================================
+
+=============================================
+Log-Structured Write Buffer Specification
+=============================================
+
+1 Design
+========
+
+The write buffer sits between the CXL transaction layer and the flash back
+end of the drive controller. It accepts one 64-byte store per cycle, appends
+it to a hot or a cold log in one of four slices, emits a 64-bit location
+record to the FTL for every append, and drains full 16 KB program units (PU)
+to flash at one line per cycle. It is built on ASAP7 at 800 MHz for the
+long-life grade in two levels. ``wb_slice`` is hardened once and placed four
+times, and ``wb_top`` holds the spine logic, the staging buffer, the record
+FIFO and the configuration ring. What is seen at the ports is specified in
+the interface datasheet, which this document does not repeat.
+
+The main figures are given in the table below.
+
+======================== ==========================================================
+Item                     Value
+======================== ==========================================================
+core_clk                 1.250 ns (800 MHz), SS 0.63 V 100 C, hold also at FF
+ring_clk                 10 ns (100 MHz), asynchronous to core_clk
+throughput               one store and one drained line per cycle
+SRAM macros              10 per slice, 9 at the top, 49 in all
+sizing parameter         ``SKID_DEPTH`` of ``wb_slice``, floor 4 (section 5)
+slice outline            near 1.4:1 at 52% utilization (section 9)
+top outline              2 x 2 slices around a horizontal spine (section 9)
+======================== ==========================================================
+
+2 Units
+=======
+
+2.1 Top
+-------
+
+The units of ``wb_top`` are listed in the table below.
+
+=============== =================================================================
+Module          Function
+=============== =================================================================
+wb_ingress      store input register, slice select, credit counters, ``st_ready``,
+                spine register
+wb_pu_ctrl      close rules, PU numbers, close pulses, idle time-out, flush
+wb_drain        drain scheduler, slice read requests, 4:1 return select, staging
+                buffer of two PU banks, drain port registers
+wb_record       per-slice record queues, round-robin merge, 128 x 64 FIFO, record
+                port registers
+wb_ring         five ring nodes on ring_clk and their crossings into core_clk
+wb_regs         configuration and status registers in the core domain
+=============== =================================================================
+
+2.2 Slice
+---------
+
+The units of ``wb_slice`` are listed in the table below.
+
+=============== =================================================================
+Module          Function
+=============== =================================================================
+wb_skid         ``SKID_DEPTH`` store entries, also the write-data store
+wb_issue        issue slot, read/write phase, sweep slot, retry
+wb_heat         heat table access, row forwarding, sweep update
+wb_index        index table access, way metadata flops, set forwarding
+wb_alloc        hit and free-way choice, stream choice, slot allocation,
+                fill state, record build
+wb_banks        eight 256 x 64 banks, drain reads and append writes
+=============== =================================================================
+
+2.3 Wrappers
+------------
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers listed in the table below.
+
+==================== ==========================================================
+Module               Contents
+==================== ==========================================================
+wb_sram_256x64       fakeram_256x64 (heat table, data banks)
+wb_sram_64x256       fakeram7_64x256 (index)
+wb_sram_256x128      fakeram_256x128 (staging buffer)
+wb_regfile_128x64    fakeregfile_128x64 (record FIFO, separate read and write
+                     ports)
+wb_clock_gate        ICGx1_ASAP7_75t_R, enable ORed with reset, test enable on
+                     ``scan_en``
+wb_sync              two-flop synchronizer
+wb_reset_sync        asynchronous assertion, two-flop synchronous release
+==================== ==========================================================
+
+The behavioural models of the four macros are the project's own. A write
+replaces the addressed word, and a read returns the word at the address on
+the edge after the access.
+
+3 Slice interface
+=================
+
+Every slice input is driven by a top register and captured by a slice
+register, and every slice output leaves a slice register. All slice pins lie
+on the edge that faces the spine. The ports of ``wb_slice`` are given in the
+table below.
+
+===================== === ===== ==========================================================
+Port                  Dir Width Function
+===================== === ===== ==========================================================
+core_clk              in  1     core clock
+core_rst_n            in  1     synchronous reset from the top, active low
+st_valid              in  1     store for this slice
+st_addr               in  46    line address
+st_data               in  512   line data
+st_credit             out 1     one skid entry was freed (one-cycle pulse)
+dr_rd_valid           in  1     drain read request
+dr_rd_slot            in  8     slot {stream, half, line[5:0]}
+dr_rsp_valid          out 1     drain read data valid, fixed latency
+dr_rsp_data           out 512   drain read data
+dr_rsp_live           out 1     slot valid bit of the line read
+rec_valid             out 1     record push (one-cycle pulse)
+rec_data              out 62    record without its slice field
+rec_credit            in  1     one record queue entry at the top was freed
+pu_close              in  2     close the open PU of the stream (one-cycle pulse)
+pu_done               out 2     the slice has filled its quarter of the open PU
+pu_stall              out 2     close rule 2 request
+pu_setfull            out 2     close rule 3 request, at most one bit set
+pu_used               out 2     the slice's quarter of the open PU holds a line
+pu_quiet              out 2     no append waits for a bank write in a closed quarter
+pu_ready              out 1     the clear after reset is done
+cfg_threshold         in  4     HEAT_THRESHOLD
+cfg_sweep_interval    in  8     SWEEP_INTERVAL
+stat_appends          out 16    APPENDS
+stat_rewrites         out 16    REWRITES
+stat_setfull          out 16    SET_FULL
+scan_en               in  1     scan shift enable
+scan_in               in  8     scan chain inputs
+scan_out              out 8     scan chain outputs, tied low in the RTL
+===================== === ===== ==========================================================
+
+Stream 0 is cold and stream 1 is hot. The slot number is
+``{stream, half, line}``, so bits 7:6 name the quarter.
+
+The slice's record ``rec_data[61:0]`` holds, from bit 0, the line address
+(46 bits), the line in the quarter (6), the hot bit (1), the PU number (8)
+and the superseded bit (1). The top inserts the two slice bits at 47:46 of the
+port record.
+
+4 Store pipeline
+================
+
+4.1 Cycle plan
+--------------
+
+Edges are counted from the store handshake at the top port (edge 0). The
+pipeline is given in the table below.
+
+===== ===========================================================================
+Edge  Stage
+===== ===========================================================================
+0     store accepted (``st_valid`` and ``st_ready``), slice credit taken
+1     top input register at the west edge, slice valid decoded
+2     spine register
+3     skid entry written, set and heat hashes computed into the entry
+4-5   issue: index and heat read addresses captured by the macros (even phase)
+5-6   read data registered, way metadata registered
+6-7   hit, free way, stream, slot and record decided: update register
+7-8   index and heat writes captured by the macros (odd phase); bank write
+      and credit return at the same edge or, behind a drain read, one later
+===== ===========================================================================
+
+Store to index update is therefore at most 8 edges without contention. The
+slice keeps a phase bit. Read addresses are presented on even-phase edges and
+writes on odd-phase edges, so one operation issues every two cycles at most,
+and the single-port index and heat macros each take one read and one write
+per operation.
+
+4.2 Forwarding
+--------------
+
+An operation reads its index row and heat row two edges after the preceding
+operation read its rows, and one edge before that operation's write lands.
+When the two operations name the same index set, the second takes the index
+row from the update register instead of the macro. The same holds for the
+heat row, whether the preceding operation was a store or a sweep. Only the
+immediately preceding operation needs forwarding. Way metadata flops are
+written on the update edge, before the next operation samples them.
+
+4.3 Issue, sweep and retry
+--------------------------
+
+The head skid entry that has not been allocated issues at the next even-phase
+edge. Every ``SWEEP_INTERVAL``-th even-phase edge is reserved for a sweep
+operation, which reads heat row ``sweep_row``, halves its 16 counters, writes
+it back through the same stages and advances ``sweep_row``. A reserved slot is
+taken by the sweep even if a store is waiting, so the sweep is never starved.
+
+A store that cannot be allocated (no released slot, full set, or no record
+credit) writes nothing. It is cancelled, and so is the operation issued behind
+it, and the store issues again at the next free even-phase edge. Stores of a
+slice are therefore allocated in acceptance order.
+
+4.4 Allocation
+--------------
+
+The fill state of each stream holds the filling half, the number of slots
+filled in it (0 to 64), the ``ahead`` bit, the PU number and a generation bit
+for each half. The slot for a store of stream ``s`` is ``{s, half, count}``.
+It can be taken only when the drain has read line ``count`` of the half's
+previous contents, which the per-half drained counter shows (``drained >
+count``). When the 64th slot is taken the slice moves to its other half, sets
+``ahead``, resets that half's drained counter to 0 and flips the half's
+generation. A close pulse clears ``ahead`` where it is set, and elsewhere
+moves the slice to the other half in the same way, leaving the rest of the
+quarter as padding.
+
+A way holds a 46-bit tag and an 8-bit slot in the index macro (way ``w`` in
+bits ``64w+53`` to ``64w``). Its valid bit, its quarter and the generation of
+its half are flops. On a hit the way moves to the new slot. The earlier copy's
+slot valid bit is cleared only when the slot still holds that copy, which
+is the case when the slot's own generation flop equals the way's generation
+and the slot valid bit is still set. This settles the case of a line whose
+slot was drained and refilled before the line was stored again. On a miss
+the lowest free way is taken. When the drain has read all 64 lines of a
+quarter, every way whose quarter and generation name those contents is
+freed in one cycle. A drain read clears the slot valid bit of the slot it
+reads.
+
+4.5 Banks and credits
+---------------------
+
+The eight banks are read and written together as one 512-bit line. A drain
+read has priority over an append write. Appends are written in allocation
+order, one per cycle at most, and the skid entry and its credit are released
+on the bank write edge. The quiet flag of a stream is set when no allocated
+skid entry waits for its bank write in a quarter of the stream that the slice
+is not filling.
+
+5 Credit loop and skid depth
+============================
+
+A store's credit is taken at its acceptance edge and can be used again at
+the edge shown in the table below, counted for the slowest case without
+contention.
+
+================================================== =====
+Step                                               Edges
+================================================== =====
+acceptance to skid entry written                   3
+wait for an even-phase issue edge                  2
+reserved sweep slot ahead of it                    2
+issue to bank write                                3
+bank write behind a drain read                     1
+credit pulse registered in the slice               0
+spine register at the top                          1
+``st_ready`` register updated                      1
+next acceptance that can use the credit            1
+total loop ``L``                                   14
+================================================== =====
+
+With balanced addresses a slice receives one store every 4 cycles, so at most
+``ceil(L / 4)`` = 4 of its credits are out at once. Because ``st_ready`` is a
+register that cannot know the next address, every slice must hold one credit
+for the next store, which the fourth entry covers, since the store accepted
+at the edge where a credit returns already counts that credit. The floor of
+``SKID_DEPTH`` is therefore 4. A slice moving to the next half needs no close
+and no pause, since it can run one PU ahead, so a PU boundary adds nothing to
+the loop. The slice index is ``L[1:0]`` with no fold of upper bits, because
+a fold would change the slice order at the boundary of the folded field and
+give one slice two stores on consecutive edges.
+
+6 PU control
+============
+
+The top numbers the PUs of each stream and keeps, for each, its state:
+open, closed, being drained or done. A close pulse is sent when a close rule
+of the interface datasheet holds and the drain of the previous PU of the
+stream has started. After a close of a stream the top ignores the slices'
+requests for that stream for 6 cycles, the time for the close to reach the
+slices and their flags to return, so one event closes one PU. At most one
+close is sent per cycle, the cold stream first.
+
+Closed PUs wait in a queue in close order. The drain starts the head PU when
+6 cycles have passed since its close, all four slices show ``pu_quiet`` for
+its stream, and a staging bank is free. It then issues 256 reads, one per
+cycle, to slice ``offset mod 4`` at slot ``{stream, PU number mod 2, offset /
+4}``. The responses return at a fixed latency and are written to the staging
+bank. A staging bank is read out to the drain port only when it holds a whole
+PU, and is free again after its last line has been read. With a back end that
+is always ready the write of one bank and the read of the other run side by
+side, so the drain stays at one line per cycle with one PU of latency.
+
+7 Clocks, resets and test
+=========================
+
+core_clk enters at the west edge and runs along the spine on M6 and M7 to the
+four slice clock pins, at the middle of each slice's spine edge, and to the
+spine's own clusters. Inside a slice the trunk runs on M5 and M6 to the clock
+gates. There is no gate at the root of either level. At least 95% of flops
+sit behind ``wb_clock_gate`` instances, one per register group, with test
+enable on ``scan_en``. Every flop except those of the reset synchronizers has
+a synchronous reset, and every clock gate enable is ORed with the reset.
+
+``core_rst_n`` and ``ring_rst_n`` are released through ``wb_reset_sync``.
+The top passes a registered synchronous reset to each slice. The core reset
+reaches every core flop within 4 cycles of its assertion (two synchronizer
+stages being bypassed by the asynchronous assertion, then the top register
+and the slice input register), so 16 cycles is a safe minimum. The ring
+reset reaches every ring flop at its assertion, and 4 cycles leave the
+synchronizer at the active level for two full cycles.
+
+Each ring node crosses into the core domain through a four-phase handshake
+on levels. The ring side raises its request with the frame's command held
+stable, the core side carries out the command when it sees the request high
+and its acknowledge low, then raises the acknowledge, and drops it when the
+request is low. The ring side takes the response when it sees the
+acknowledge high and drops the request. It raises a new request only while
+it sees the acknowledge low, so a stale acknowledge left by a ring reset is
+never taken for a response. Because the core side reacts to levels, a core
+reset in the middle of a handshake makes the core carry the command out
+again once its reset ends.
+
+Scan has 8 chains per slice and 8 at the top. Chains do not mix clocks, and
+top chain 7 holds the ring_clk flops. In the ``shift`` mode both clocks run
+at 100 MHz, ``scan_en`` is 1 and the resets are held inactive.
+
+8 Timing
+========
+
+The grade set-up derates late cell delays by 1.113 (5% OCV times 6% end of
+life) and the typical-only SRAM views by 1.166, nets by 5% early and late,
+and cells by 5% early (10% on the SRAMs). Uncertainty is 38 ps for setup and
+8 ps for hold. The SRAM clock-to-output of 218 ps becomes 254 ps under the
+grade, so every macro output is registered before any logic. Slice ports are
+budgeted at 60% of the period outside the slice and 40% inside.
+
+9 Floorplan
+===========
+
+The slices sit 2 x 2 around a horizontal spine. The north slices are placed
+R0 and the south slices MX, so every slice has its pins on the edge facing
+the spine. The channel between the two slices of a row is at most 12 um. In
+a slice the eight banks stand in one row along the outer edge and the index
+and heat macros sit near the centre. In the spine the store registers sit at
+the west edge, the ingress, record merge and ring at the centre, and the
+eight staging macros in a row in the east half, next to the drain registers
+at the east edge.
+
+10 Verification
+===============
+
+The index and PU protocol is model-checked by two Murphi models (``make
+model``). A Python reference model of records and drained lines is checked
+against the block by the top-level testbench, which prints the figures
+``store_per_kcycle`` and ``drain_per_kcycle``.

@@ -1,0 +1,31 @@
+// ============================================================================
+// fakeregfile_128x64.v
+// Behavioural model of the 128x64 two-port register file
+// ============================================================================
+
+module fakeregfile_128x64 (
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [6:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in,
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [6:0]  raddr_in,
+    output reg  [63:0] rdata_out
+);
+
+    reg [63:0] mem [0:127];
+
+    always @(posedge wclk) begin
+        if (wen_in)
+            mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+
+    // A read of the word written on the same edge returns the old word
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= mem[raddr_in];
+    end
+
+endmodule

@@ -211,7 +211,11 @@ within a PU. ``dr_live`` follows these rules:
 - a line named by a record has ``dr_live`` = 1 unless a later store to the
   same line address was accepted before the line left the drain port;
 - a line named by a record whose PU was still open when a later store to the
-  same line address was accepted has ``dr_live`` = 0.
+  same line address was appended has ``dr_live`` = 0.
+
+A later store can be accepted while the PU is open and still wait in its
+skid entry (section 3.5) until after the earlier copy has been drained, so
+the last rule counts from the append and not from the acceptance.
 
 Between the last two cases the value is free.
 
@@ -317,7 +321,7 @@ Address Name           Access Default Function
 ======= ============== ====== ======= ===========================================
 0x00    HEAT_THRESHOLD RW     3       bits 3:0, hot when the counter exceeds it
 0x01    SWEEP_INTERVAL RW     16      bits 7:0, one issue slot in N is a sweep,
-                                      0 disables the sweep
+                                      0 disables the sweep, 1 acts as 2
 0x02    APPENDS        R      0       stores appended, modulo 65,536
 0x03    REWRITES       R      0       earlier copies superseded, modulo 65,536
 0x04    SET_FULL       R      0       cycles in which a store waited on a full

@@ -191,14 +191,16 @@ written on the update edge, before the next operation samples them.
 --------------------------
 
 The head skid entry that has not been allocated issues at the next even-phase
-edge. Every ``SWEEP_INTERVAL``-th even-phase edge is reserved for a sweep
+edge, with the macro addresses taken straight from the entry, so the macros
+capture them at edge 4 or 5. Every ``SWEEP_INTERVAL``-th even-phase edge is reserved for a sweep
 operation, which reads heat row ``sweep_row``, halves its 16 counters, writes
 it back through the same stages and advances ``sweep_row``. A reserved slot is
 taken by the sweep even if a store is waiting, so the sweep is never starved.
 
 A store that cannot be allocated (no released slot, full set, or no record
-credit) writes nothing. It is cancelled, and so is the operation issued behind
-it, and the store issues again at the next free even-phase edge. Stores of a
+credit) writes nothing. It is cancelled, and so is a store issued behind it,
+and the store issues again at the next free even-phase edge. A sweep issued
+behind it goes on, so that the sweep is not starved by a waiting store. Stores of a
 slice are therefore allocated in acceptance order.
 
 4.4 Allocation
@@ -209,20 +211,28 @@ filled in it (0 to 64), the ``ahead`` bit, the PU number and a generation bit
 for each half. The slot for a store of stream ``s`` is ``{s, half, count}``.
 It can be taken only when the drain has read line ``count`` of the half's
 previous contents, which the per-half drained counter shows (``drained >
-count``). When the 64th slot is taken the slice moves to its other half, sets
-``ahead``, resets that half's drained counter to 0 and flips the half's
-generation. A close pulse clears ``ahead`` where it is set, and elsewhere
-moves the slice to the other half in the same way, leaving the rest of the
-quarter as padding.
+count``). The drained counters are 64 after reset, and a drain read of line
+``k`` sets the counter of its half to ``k + 1``. When the 64th slot is taken
+the slice moves to its other half and sets ``ahead``. The half that is left
+gets a drained counter of 0 and a new generation, and its closed contents
+keep the old one. A close pulse clears ``ahead`` where it is set, and
+elsewhere moves the slice to the other half in the same way, leaving the rest
+of the quarter as padding. A slice that is ahead and has already filled its
+next quarter as well moves on again at the close and stays ahead. An
+allocation decided on the same edge as a close is applied first.
 
-A way holds a 46-bit tag and an 8-bit slot in the index macro (way ``w`` in
-bits ``64w+53`` to ``64w``). Its valid bit, its quarter and the generation of
+A way holds a 46-bit tag and an 8-bit slot in the index macro (way ``w``
+holds the tag in bits ``64w+45`` to ``64w`` and the slot in ``64w+53`` to
+``64w+46``). Heat counter ``c`` is nibble ``c[3:0]`` of row ``c[11:4]``. Its valid bit, its quarter and the generation of
 its half are flops. On a hit the way moves to the new slot. The earlier copy's
 slot valid bit is cleared only when the slot still holds that copy, which
 is the case when the slot's own generation flop equals the way's generation
 and the slot valid bit is still set. This settles the case of a line whose
 slot was drained and refilled before the line was stored again. On a miss
-the lowest free way is taken. When the drain has read all 64 lines of a
+the lowest free way is taken. Way metadata and the slot flops are written on
+the edge after the update edge, together with the index write, and are
+forwarded into the next operation. When a drain read and a supersede meet on
+one slot at that edge the drain read goes first, so the line leaves live. When the drain has read all 64 lines of a
 quarter, every way whose quarter and generation name those contents is
 freed in one cycle. A drain read clears the slot valid bit of the slot it
 reads.
@@ -287,9 +297,21 @@ its stream, and a staging bank is free. It then issues 256 reads, one per
 cycle, to slice ``offset mod 4`` at slot ``{stream, PU number mod 2, offset /
 4}``. The responses return at a fixed latency and are written to the staging
 bank. A staging bank is read out to the drain port only when it holds a whole
-PU, and is free again after its last line has been read. With a back end that
-is always ready the write of one bank and the read of the other run side by
-side, so the drain stays at one line per cycle with one PU of latency.
+PU. It is released line by line, and its refill starts when its read-out has
+reached line 251, since the slice reads are requested about five cycles
+before their data is written. A line is requested only once the line that it
+replaces has been read, and only while that read-out is moving. When a write
+and a read want one macro in the same cycle the write goes first, and the
+two-entry prefetch queue of the drain port covers the lost read. The write of
+one bank and the read of the other then run side by side, so the drain stays
+at one line per cycle with one PU of latency. The closed-PU queue has two
+entries, because each stream can have at most one closed PU whose drain has
+not started.
+
+A close of PU ``n+2`` of a stream reaches the slices only after the drain of
+PU ``n+1`` has started, so line 63 of PU ``n`` has always reached every slice
+one edge earlier. That edge is what lets a slice free the ways of PU ``n`` and
+reset the drained counter of its half in the right order.
 
 7 Clocks, resets and test
 =========================

@@ -1,0 +1,81 @@
+{
+  "top": "wb_slice",
+  "files": [
+    "rtl/wb_pkg.sv",
+    "rtl/wb_alloc.sv",
+    "rtl/wb_banks.sv",
+    "rtl/wb_clock_gate.sv",
+    "rtl/wb_fill.sv",
+    "rtl/wb_heat.sv",
+    "rtl/wb_index.sv",
+    "rtl/wb_issue.sv",
+    "rtl/wb_skid.sv",
+    "rtl/wb_slice.sv",
+    "rtl/wb_slots.sv",
+    "rtl/wb_sram_256x64.sv",
+    "rtl/wb_sram_64x256.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/wb_model.sv",
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_store_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "bench": {
+    "top": "wb_tb",
+    "files": [
+      "rtl/wb_pkg.sv",
+      "rtl/wb_drain.sv",
+      "rtl/wb_ingress.sv",
+      "rtl/wb_port_queue.sv",
+      "rtl/wb_pu_ctrl.sv",
+      "rtl/wb_record.sv",
+      "rtl/wb_regfile_128x64.sv",
+      "rtl/wb_regs.sv",
+      "rtl/wb_reset_sync.sv",
+      "rtl/wb_ring.sv",
+      "rtl/wb_ring_node.sv",
+      "rtl/wb_sram_256x128.sv",
+      "rtl/wb_sync.sv",
+      "rtl/wb_top.sv",
+      "model/wb_model.sv",
+      "tb/wb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +seed=1"
+    ]
+  },
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "flow": {
+    "config": "flow/wb_slice/config.mk",
+    "sdc": [
+      "flow/sdc/wb_slice_func.sdc",
+      "flow/sdc/wb_slice_shift.sdc"
+    ]
+  }
+}

@@ -1,0 +1,109 @@
+.. ==========================================================================
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ==========================================================================
+
+====================
+Design Review Record
+====================
+
+1 Scope
+=======
+
+The plan was reviewed before design work against the requirements alone. Each
+fault below was shown with a concrete failing case, and the plan was changed
+before the RTL was written. No requirement was eased. A second reading of the
+plan, done later with the same rules, added the cases of section 3.
+
+2 Findings of the first review
+==============================
+
+The findings and their fixes are given in the table below. The last column
+names the testbench run (``+test=NAME``) or the record that covers each.
+
+==== ================================= ======== =================================== ================================
+Ref  Failing case                      Severity Fix                                 Covered by
+==== ================================= ======== =================================== ================================
+R1   One line in and one out per       high     Eight 256 x 128 staging macros in   workload (drain_per_kcycle)
+     cycle needs 1,024 bits of SRAM             two banks of four, one PU per
+     access; four macros give 512               bank; 49 macros in all
+R2   A credit returns about 12 edges   high     Slice decoded before the west-edge  workload (store_per_kcycle and
+     after acceptance, so 2 or 3 skid           register, credit returned on the    the steady-state ``st_ready``
+     entries give 0.33 to 0.67 store            bank-write edge, floor derived in   assertion); specification
+     per cycle                                  the specification (4)               section 5
+R3   Waiting for a whole half to be    high     Line-by-line release of halves      workload (32 PUs of one stream)
+     released costs 3 to 4 cycles per           with a generation bit per way;
+     PU (0.985 line per cycle)                  whole-bank release in the staging
+                                                buffer, whose two banks never
+                                                overlap in steady state
+R4   A hot/cold mix independent of     high     Balanced addresses are defined per  workload (balanced hot set);
+     the slice pads PUs (231 to 242             stream as well; the random mix is   random (figures printed)
+     lines) and caps stores near 0.93           measured and printed
+R5   A scrambling set hash fills a     medium   Slice and set hashes one-to-one     workload; setfull; random
+     set after about 44 stores                  over consecutive lines
+R6   A close lets a drain read reach   high     The drain reads a PU only after     flush (every offset after a
+     slot 0 before its late append              every slice shows ``pu_quiet`` for  swap); message model
+                                                the stream
+R7   A store accepted on the edge of   medium   ``st_ready`` gated by the released  reset_core; reset_both; gate
+     reset is dropped; a closed clock           reset; every gate enable ORed with  simulation from random starts
+     gate hides the reset from a skid           the reset
+     entry
+R8   A ring without back-pressure      high     ``ring_in_ready``/``ring_out_ready`` reset_ring; ring (back-to-back
+     drops bytes during a ring reset            added; a busy node holds its input  commands during a core reset)
+     and a second command during a              and keeps the frame; level-based
+     core reset                                 handshake carried out again after
+                                                a core reset
+R9   Two stores on one heat row lose   medium   Forwarding on the heat row, sweep   collide; pipeline model
+     an increment; a sweep between a            through the same stages, one
+     read and a write undoes one; the           reserved slot in N
+     sweep starves on one slice
+R10  Hold and scan buffers added       medium   Cells counted at synthesis and at   run records of the first
+     after synthesis outweigh the               placement, ``SKID_DEPTH`` set from  synthesis and placement
+     parameter's whole range                    the placed count
+L1   Rule 3 did not name the stream    low      The stream with most of the set's   setfull; message model
+     to close                                   ways in filling quarters, cold on
+                                                a tie
+L2   A flush or time-out could close   low      Only a PU holding a line is         flush; idle time-out in
+     an empty PU                                closed, once per time-out           backpressure
+L3   A core reset cuts a PU transfer   low      Stated in the integration notes;    reset_core
+     without ``dr_last``                        the back end shares the reset
+L4   Two slices allocate on one edge   low      Per-slice record queues at the top  workload; backpressure
+     while the merge takes one record           with credits
+L5   The spine clusters need about     low      Planned in the clock tree; not      clock tree stage (not yet run)
+     240 ps more delay than the trunk           built yet
+L6   A skid entry is 576 bits, not     low      Sizes derived after the parameter   run records of the first
+     560                                        is set                              synthesis and placement
+==== ================================= ======== =================================== ================================
+
+3 Cases of the second reading
+=============================
+
+The cases of the second reading are given in the table below.
+
+==== ================================= ======== =================================== ================================
+Ref  Failing case                      Severity Fix                                 Covered by
+==== ================================= ======== =================================== ================================
+S1   Line X drains from slot 5, slot 5 high     The earlier copy's valid bit is     rewrite; message model
+     is refilled by line Y in the next          cleared only when the slot's own
+     generation, and a rewrite of X             generation equals the way's and
+     through its stale way marks Y              the bit is still set; the bit is
+     superseded                                 visible as ``dr_live``
+S2   A flush closes one PU while an    high     A flush is a barrier: the port      flush
+     accepted store still waits in a            stops, every accepted store is
+     skid entry, so the store stays in          appended, non-empty PUs are closed
+     an open PU                                 until none is left, and
+                                                ``STATUS.flush_done`` is set when
+                                                the last line has left
+S3   The top's IR-drop run sees only   high     The sign-off command loads each     top IR-drop run (not run yet;
+     its own nine macros, not the four          hardened block at the top with the  first full layout pass)
+     slices' 40 macros and cells                power of its own run, which holds
+                                                its ten macros at 1.5 mW each and
+                                                its cells; to be confirmed in the
+                                                top's first full run
+S4   With the upper bits folded into   high     The slice index is ``L[1:0]`` with  workload; specification
+     the slice index, lines 511 and             no fold, so consecutive lines       section 5
+     512 reach one slice on                     always rotate; the floor counts
+     consecutive edges and four skid            the sweep slot, and a slice can
+     entries run out                            run one PU ahead, so a PU boundary
+                                                adds no pause
+==== ================================= ======== =================================== ================================

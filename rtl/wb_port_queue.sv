@@ -1,0 +1,133 @@
+// ============================================================================
+// wb_port_queue.sv
+// Port register with two prefetch entries
+// ============================================================================
+
+module wb_port_queue #(
+    parameter int WIDTH = 64
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic             scan_en,
+
+    input  logic             issue,
+    output logic             room,
+    input  logic             push,
+    input  logic [WIDTH-1:0] push_data,
+
+    output logic             out_valid,
+    input  logic             out_ready,
+    output logic [WIDTH-1:0] out_data,
+    output logic             empty
+);
+
+    // A read issued at one edge is pushed two edges later. Three places
+    // (port register, two entries) then keep the port busy at full rate.
+    localparam logic [2:0] PLACES = 3'd3;
+
+    logic                  valid_q;
+    logic [1:0]            held_valid;
+    logic [1:0][WIDTH-1:0] held_data;
+    logic                  head;
+    logic                  tail;
+    logic [1:0]            in_flight;
+
+    logic                  pop;
+    logic                  out_free;
+    logic                  from_held;
+    logic                  from_push;
+    logic                  to_held;
+    logic [2:0]            occupancy;
+    logic                  control_enable;
+    logic                  out_enable;
+    logic [1:0]            held_enable;
+
+    // Moves
+    assign pop       = valid_q & out_ready;
+    assign out_free  = ~valid_q | pop;
+    assign from_held = out_free & held_valid[head];
+    assign from_push = out_free & ~held_valid[head] & push;
+    assign to_held   = push & ~from_push;
+
+    // Places taken, reads in flight included
+    assign occupancy = {2'b00, valid_q} + {2'b00, held_valid[0]} + {2'b00, held_valid[1]} + {1'b0, in_flight};
+    assign room      = (occupancy - {2'b00, pop}) < PLACES;
+    assign empty     = (occupancy == 3'd0);
+
+    assign out_valid = valid_q;
+
+    // Control
+    logic control_clk;
+
+    assign control_enable = issue | push | pop;
+
+    wb_clock_gate u_gate_control (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (control_enable),
+        .test_enable (scan_en),
+        .gated_clk   (control_clk)
+    );
+
+    always_ff @(posedge control_clk) begin
+        if (!rst_n) begin
+            valid_q    <= 1'b0;
+            held_valid <= 2'b00;
+            head       <= 1'b0;
+            tail       <= 1'b0;
+            in_flight  <= 2'd0;
+        end else begin
+            valid_q   <= from_held | from_push | (valid_q & ~pop);
+            in_flight <= in_flight + {1'b0, issue} - {1'b0, push};
+            if (from_held) begin
+                held_valid[head] <= 1'b0;
+                head             <= ~head;
+            end
+            if (to_held) begin
+                held_valid[tail] <= 1'b1;
+                tail             <= ~tail;
+            end
+        end
+    end
+
+    // Port data
+    logic out_clk;
+
+    assign out_enable = from_held | from_push;
+
+    wb_clock_gate u_gate_out (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (out_enable),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+        out_data <= from_held ? held_data[head] : push_data;
+    end
+
+    // Entries
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+        logic held_clk;
+
+        assign held_enable[entry] = to_held & (tail == entry[0]);
+
+        wb_clock_gate u_gate_held (
+            .clk         (clk),
+            .rst_n       (rst_n),
+            .enable      (held_enable[entry]),
+            .test_enable (scan_en),
+            .gated_clk   (held_clk)
+        );
+
+        logic [WIDTH-1:0] held_bits;
+
+        assign held_data[entry] = held_bits;
+
+        always_ff @(posedge held_clk) begin
+            held_bits <= push_data;
+        end
+    end
+
+endmodule

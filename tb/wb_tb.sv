@@ -1,0 +1,2077 @@
+// ============================================================================
+// wb_tb.sv
+// Self-checking top-level testbench of the write buffer
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module wb_tb;
+
+  import wb_model_pkg::*;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  real    ring_period_ns;
+  real    ring_phase_ns;
+  longint max_cycles;
+  int     window_len;
+  int     warm_len;
+  bit     options_ready;
+
+  // ==========================================================================
+  // Design ports
+  // ==========================================================================
+
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         st_valid;
+  logic         st_ready;
+  logic [45:0]  st_addr;
+  logic [511:0] st_data;
+  logic         dr_valid;
+  logic         dr_ready;
+  logic [511:0] dr_data;
+  logic         dr_last;
+  logic         dr_hot;
+  logic         dr_live;
+  logic         rec_valid;
+  logic         rec_ready;
+  logic [63:0]  rec_data;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic         ring_in_ready;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic         ring_out_ready;
+  logic [7:0]   ring_out_data;
+  logic         scan_en;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  wb_top dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .st_valid       (st_valid),
+    .st_ready       (st_ready),
+    .st_addr        (st_addr),
+    .st_data        (st_data),
+    .dr_valid       (dr_valid),
+    .dr_ready       (dr_ready),
+    .dr_data        (dr_data),
+    .dr_last        (dr_last),
+    .dr_hot         (dr_hot),
+    .dr_live        (dr_live),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_ready  (ring_in_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_ready (ring_out_ready),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  wb_scoreboard model;
+
+  // ==========================================================================
+  // Core domain state
+  // ==========================================================================
+
+  longint cyc;
+  event   core_tick;
+  bit     core_rst_req;
+  bit     core_in_reset;
+  bit     core_reset_seen;
+  longint core_release_t;
+  longint ready_seen_t;
+  bit     first_ready_offered;
+
+  // store source
+  logic [45:0] st_q[$];
+  int          gen_mode;
+  int          offer_pct;
+  bit          hold_in_reset;
+  bit          st_taken;
+  longint      st_total;
+  longint      last_acc_t;
+  int          last_store_id;
+
+  // flash and FTL readiness
+  int dr_pct;
+  int dr_burst;
+  int dr_run;
+  bit dr_level;
+  int rec_pct;
+  int rec_burst;
+  int rec_run;
+  bit rec_level;
+
+  // output stability
+  bit           dr_wait;
+  logic [514:0] dr_prev;
+  bit           rec_wait;
+  logic [63:0]  rec_prev;
+
+  // steady-state window
+  longint win_lo;
+  longint win_hi;
+  longint win_st;
+  longint win_dr;
+  bit     win_ready_check;
+  longint dr_total;
+  longint rec_total;
+
+  // ==========================================================================
+  // Ring domain state
+  // ==========================================================================
+
+  longint      rcyc;
+  event        ring_tick;
+  bit          ring_rst_req;
+  bit          ring_in_reset;
+  bit          ring_reset_seen;
+  bit          ring_first_offer;
+  int          ring_out_pct;
+  int          ring_gap_pct;
+
+  int          rnext;
+  int          rtx_ids[$];
+  int          rtx_cur;
+  int          rtx_byte;
+  bit          rtx_taken;
+  int          rin_flight[$];
+  logic [31:0] rframe[int];
+  logic [31:0] rresp[int];
+  int          rstate[int];
+  longint      rsent[int];
+  longint      rdone[int];
+  int          rx_count;
+  logic [31:0] rx_frame;
+  bit          rout_wait;
+  logic [7:0]  rout_prev;
+
+  localparam int R_QUEUED = 0;
+  localparam int R_SENDING = 1;
+  localparam int R_INSIDE = 2;
+  localparam int R_ANSWERED = 3;
+  localparam int R_LOST = 4;
+
+  // register shadows and writes in flight
+  int shadow[int][$];
+  int cfg_flight_id[$];
+  int cfg_flight_key[$];
+  int cfg_flight_val[$];
+  int flush_state;
+  longint flush_sent_t;
+
+  // ==========================================================================
+  // Options and power-on
+  // ==========================================================================
+
+  initial begin
+    test_name = "workload";
+    seed = 1;
+    period_ns = 1.25;
+    ring_period_ns = 10.0;
+    ring_phase_ns = 3.1;
+    max_cycles = 0;
+    window_len = 11264;
+    warm_len = 2048;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("window=%d", window_len));
+    void'($value$plusargs("warm=%d", warm_len));
+    void'($urandom(seed));
+
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_rst_req = 1'b1;
+    ring_rst_req = 1'b1;
+    st_valid = 1'b0;
+    st_addr = '0;
+    st_data = '0;
+    dr_ready = 1'b0;
+    rec_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_out_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    cyc = 0;
+    core_in_reset = 0;
+    core_reset_seen = 0;
+    core_release_t = 0;
+    ready_seen_t = -1;
+    first_ready_offered = 0;
+    gen_mode = 0;
+    offer_pct = 100;
+    hold_in_reset = 1;
+    st_taken = 0;
+    st_total = 0;
+    last_acc_t = 0;
+    last_store_id = -1;
+    dr_pct = 100;
+    dr_burst = 0;
+    dr_run = 0;
+    dr_level = 1;
+    rec_pct = 100;
+    rec_burst = 0;
+    rec_run = 0;
+    rec_level = 1;
+    dr_wait = 0;
+    dr_prev = '0;
+    rec_wait = 0;
+    rec_prev = '0;
+    win_lo = FOREVER;
+    win_hi = FOREVER;
+    win_st = 0;
+    win_dr = 0;
+    win_ready_check = 0;
+    dr_total = 0;
+    rec_total = 0;
+
+    rcyc = 0;
+    ring_in_reset = 0;
+    ring_reset_seen = 0;
+    ring_first_offer = 0;
+    ring_out_pct = 100;
+    ring_gap_pct = 0;
+    rnext = 0;
+    rtx_cur = -1;
+    rtx_byte = 0;
+    rtx_taken = 0;
+    rx_count = 0;
+    rx_frame = '0;
+    rout_wait = 0;
+    rout_prev = '0;
+    flush_state = 0;
+    flush_sent_t = 0;
+
+    gen_init();
+    shadow_defaults();
+    model = new();
+    if (max_cycles == 0)
+      max_cycles = default_limit(test_name);
+    $display("INFO test %s seed %0d period %0.3f ns cycle limit %0d", test_name, seed, period_ns, max_cycles);
+    options_ready = 1;
+  end
+
+  function automatic longint default_limit(string name);
+    case (name)
+      "workload": return longint'(window_len + warm_len) + 12000;
+      "random":   return longint'(window_len + warm_len) + 12000;
+      "flush":    return 60000;
+      default:    return 40000;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    wait (options_ready);
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    wait (options_ready);
+    #(ring_phase_ns);
+    forever begin
+      #(ring_period_ns / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Failure
+  // ==========================================================================
+
+  function automatic void fail(string msg);
+    model.now = cyc;
+    model.fail(msg);
+  endfunction
+
+  // ==========================================================================
+  // Core domain: drive after the edge, sample before the next
+  // ==========================================================================
+
+  initial begin
+    wait (options_ready);
+    forever begin
+      @(posedge core_clk);
+      cyc = cyc + 1;
+      #(period_ns * 0.1);
+      core_drive();
+      #(period_ns * 0.8);
+      core_sample();
+      -> core_tick;
+    end
+  end
+
+  function automatic logic [511:0] random_line();
+    logic [511:0] d;
+    for (int i = 0; i < 16; i++)
+      d[32 * i +: 32] = $urandom;
+    return d;
+  endfunction
+
+  function automatic bit store_available();
+    return st_q.size() != 0 || gen_mode != 0;
+  endfunction
+
+  function automatic void core_drive();
+    core_rst_n = !core_rst_req;
+    if (st_taken) begin
+      st_valid = 1'b0;
+      st_taken = 0;
+    end
+    if (core_rst_req && !hold_in_reset)
+      st_valid = 1'b0;
+    if (!st_valid && store_available() && ($urandom % 100) < offer_pct) begin
+      if (st_q.size() != 0)
+        st_addr = st_q.pop_front();
+      else
+        st_addr = gen_next();
+      st_data = random_line();
+      st_valid = 1'b1;
+    end
+
+    // flash back end
+    if (dr_pct >= 100) begin
+      dr_ready = 1'b1;
+    end else if (dr_pct <= 0) begin
+      dr_ready = 1'b0;
+    end else if (dr_burst <= 1) begin
+      dr_ready = ($urandom % 100) < dr_pct;
+    end else begin
+      if (dr_run == 0) begin
+        dr_level = ($urandom % 100) < dr_pct;
+        dr_run = 1 + $urandom % dr_burst;
+      end
+      dr_run--;
+      dr_ready = dr_level;
+    end
+
+    // FTL
+    if (rec_pct >= 100) begin
+      rec_ready = 1'b1;
+    end else if (rec_pct <= 0) begin
+      rec_ready = 1'b0;
+    end else if (rec_burst <= 1) begin
+      rec_ready = ($urandom % 100) < rec_pct;
+    end else begin
+      if (rec_run == 0) begin
+        rec_level = ($urandom % 100) < rec_pct;
+        rec_run = 1 + $urandom % rec_burst;
+      end
+      rec_run--;
+      rec_ready = rec_level;
+    end
+  endfunction
+
+  function automatic void core_sample();
+    longint t;
+    bit st_fire;
+    bit dr_fire;
+    bit rec_fire;
+    t = cyc + 1;
+    model.now = t;
+    if (cyc > max_cycles)
+      fail($sformatf("watchdog: run of test %s passed %0d core cycles", test_name, max_cycles));
+
+    if (core_reset_seen && core_rst_n === 1'b1 && $isunknown({st_ready, dr_valid, rec_valid}))
+      fail("unknown value on st_ready, dr_valid or rec_valid after reset");
+
+    // core reset
+    if (core_rst_n !== 1'b1) begin
+      if (st_ready !== 1'b0 || dr_valid !== 1'b0 || rec_valid !== 1'b0)
+        fail($sformatf("port active during core reset: st_ready %b dr_valid %b rec_valid %b",
+                       st_ready, dr_valid, rec_valid));
+      if (!core_in_reset) begin
+        core_in_reset = 1;
+        core_reset_seen = 1;
+        on_core_reset(t);
+      end
+      dr_wait = 0;
+      rec_wait = 0;
+      model.tick(t);
+      return;
+    end
+    if (core_in_reset) begin
+      core_in_reset = 0;
+      core_release_t = t;
+      ready_seen_t = -1;
+    end
+    if (st_ready && t < core_release_t + 256)
+      fail($sformatf("st_ready rose %0d cycles after core reset, during the heat table clear", t - core_release_t));
+    if (st_ready && ready_seen_t < 0) begin
+      ready_seen_t = t;
+      first_ready_offered = st_valid;
+    end
+
+    // steady-state window
+    if (t >= win_lo && t < win_hi && win_ready_check) begin
+      if (!st_ready)
+        fail($sformatf("st_ready fell in the steady-state window (cycle %0d of %0d)", t - win_lo, win_hi - win_lo));
+    end
+
+    // sources never change a pending transfer
+    if (dr_wait && (dr_valid !== 1'b1 || {dr_data, dr_last, dr_hot, dr_live} !== dr_prev))
+      fail("drain port dropped or changed a line while dr_ready was 0");
+    if (rec_wait && (rec_valid !== 1'b1 || rec_data !== rec_prev))
+      fail("record port dropped or changed a record while rec_ready was 0");
+
+    st_fire = st_valid && st_ready;
+    dr_fire = dr_valid && dr_ready;
+    rec_fire = rec_valid && rec_ready;
+
+    if (st_fire) begin
+      last_store_id = model.store(t, st_addr, st_data);
+      st_taken = 1;
+      st_total++;
+      last_acc_t = t;
+    end
+    if (rec_fire) begin
+      model.record(t, rec_data);
+      rec_total++;
+    end
+    if (dr_fire) begin
+      model.line(t, dr_data, dr_last, dr_hot, dr_live);
+      dr_total++;
+    end
+    if (t >= win_lo && t < win_hi) begin
+      win_st += st_fire;
+      win_dr += dr_fire;
+    end
+
+    dr_wait = dr_valid && !dr_ready;
+    dr_prev = {dr_data, dr_last, dr_hot, dr_live};
+    rec_wait = rec_valid && !rec_ready;
+    rec_prev = rec_data;
+    model.tick(t);
+  endfunction
+
+  function automatic void on_core_reset(longint t);
+    int key;
+    model.core_reset(t);
+    flush_state = 0;
+    shadow_defaults();
+    for (int i = 0; i < cfg_flight_id.size(); i++) begin
+      key = cfg_flight_key[i];
+      shadow_add(key, cfg_flight_val[i]);
+      model.cfg_sent(key / 256, key % 256, cfg_flight_val[i], t);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Ring domain: drive after the edge, sample before the next
+  // ==========================================================================
+
+  initial begin
+    wait (options_ready);
+    forever begin
+      @(posedge ring_clk);
+      rcyc = rcyc + 1;
+      #1.0;
+      ring_drive();
+      #8.0;
+      ring_sample();
+      -> ring_tick;
+    end
+  end
+
+  function automatic void ring_drive();
+    bit was_reset;
+    was_reset = !ring_rst_n;
+    ring_rst_n = !ring_rst_req;
+    if (rtx_taken) begin
+      ring_in_valid = 1'b0;
+      rtx_taken = 0;
+    end
+    if (ring_rst_req) begin
+      ring_in_valid = 1'b0;
+    end else if (!ring_in_valid) begin
+      if (rtx_cur < 0 && rtx_ids.size() != 0 && (was_reset || ($urandom % 100) >= ring_gap_pct)) begin
+        rtx_cur = rtx_ids.pop_front();
+        rtx_byte = 0;
+        rstate[rtx_cur] = R_SENDING;
+      end
+      if (rtx_cur >= 0 && (rtx_byte == 0 || was_reset || ($urandom % 100) >= ring_gap_pct)) begin
+        ring_in_data = rframe[rtx_cur][8 * rtx_byte +: 8];
+        ring_in_valid = 1'b1;
+      end
+    end
+    if (was_reset && !ring_rst_req)
+      ring_first_offer = ring_in_valid;
+    ring_out_ready = ring_rst_req ? 1'b0 : (($urandom % 100) < ring_out_pct);
+  endfunction
+
+  function automatic void ring_sample();
+    int id;
+    if (ring_reset_seen && ring_rst_n === 1'b1 && $isunknown({ring_in_ready, ring_out_valid}))
+      fail("unknown value on ring_in_ready or ring_out_valid after reset");
+    if (ring_rst_n !== 1'b1) begin
+      if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)
+        fail($sformatf("ring port active during ring reset: ring_in_ready %b ring_out_valid %b",
+                       ring_in_ready, ring_out_valid));
+      if (!ring_in_reset) begin
+        ring_in_reset = 1;
+        ring_reset_seen = 1;
+        ring_lose_all();
+      end
+      rout_wait = 0;
+      return;
+    end
+    ring_in_reset = 0;
+
+    if (rout_wait && (ring_out_valid !== 1'b1 || ring_out_data !== rout_prev))
+      fail("ring output dropped or changed a byte while ring_out_ready was 0");
+
+    if (ring_in_valid && ring_in_ready) begin
+      if (rtx_byte == 0)
+        rsent[rtx_cur] = cyc;
+      rtx_byte++;
+      rtx_taken = 1;
+      if (rtx_byte == 4) begin
+        rstate[rtx_cur] = R_INSIDE;
+        rin_flight.push_back(rtx_cur);
+        rtx_cur = -1;
+      end
+    end
+
+    if (ring_out_valid && ring_out_ready) begin
+      rx_frame[8 * rx_count +: 8] = ring_out_data;
+      rx_count++;
+      if (rx_count == 4) begin
+        rx_count = 0;
+        if (rin_flight.size() == 0) begin
+          fail($sformatf("frame %h left the ring with no frame inside it", rx_frame));
+        end else begin
+          id = rin_flight.pop_front();
+          rresp[id] = rx_frame;
+          rdone[id] = cyc;
+          rstate[id] = R_ANSWERED;
+        end
+      end
+    end
+    rout_wait = ring_out_valid && !ring_out_ready;
+    rout_prev = ring_out_data;
+  endfunction
+
+  function automatic void ring_lose_all();
+    if (rtx_cur >= 0) begin
+      rstate[rtx_cur] = R_LOST;
+      rtx_cur = -1;
+    end
+    rtx_byte = 0;
+    while (rin_flight.size() != 0)
+      rstate[rin_flight.pop_front()] = R_LOST;
+    rx_count = 0;
+  endfunction
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  task automatic core_wait(int n);
+    repeat (n) @(core_tick);
+  endtask
+
+  task automatic ring_wait(int n);
+    repeat (n) @(ring_tick);
+  endtask
+
+  task automatic wait_st_ready(int limit);
+    longint stop;
+    stop = cyc + limit;
+    while (!(core_rst_n === 1'b1 && st_ready === 1'b1)) begin
+      @(core_tick);
+      if (cyc > stop)
+        fail($sformatf("st_ready did not rise within %0d cycles", limit));
+    end
+  endtask
+
+  task automatic wait_source_empty(int limit);
+    longint stop;
+    stop = cyc + limit;
+    while (st_q.size() != 0 || st_valid) begin
+      @(core_tick);
+      if (cyc > stop)
+        fail($sformatf("%0d queued stores not accepted within %0d cycles", st_q.size() + st_valid, limit));
+    end
+  endtask
+
+  task automatic wait_records(int limit);
+    longint stop;
+    stop = cyc + limit;
+    while (model.outstanding_records() != 0) begin
+      @(core_tick);
+      if (cyc > stop)
+        fail($sformatf("%0d accepted stores still have no record after %0d cycles",
+                       model.outstanding_records(), limit));
+    end
+  endtask
+
+  task automatic wait_delivered(int limit);
+    longint stop;
+    stop = cyc + limit;
+    while (model.outstanding_records() != 0 || model.expect_at.size() != 0) begin
+      @(core_tick);
+      if (cyc > stop)
+        fail($sformatf("stores not drained after %0d cycles (%0d without record, %0d not delivered)",
+                       limit, model.outstanding_records(), model.expect_at.size()));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset(int len);
+    @(core_tick);
+    core_rst_req = 1;
+    core_wait(len);
+    core_rst_req = 0;
+  endtask
+
+  task automatic ring_reset(int len);
+    @(ring_tick);
+    ring_rst_req = 1;
+    ring_wait(len);
+    ring_rst_req = 0;
+  endtask
+
+  task automatic startup(int core_len, int ring_len);
+    fork
+      begin
+        core_wait(core_len);
+        core_rst_req = 0;
+      end
+      begin
+        ring_wait(ring_len);
+        ring_rst_req = 0;
+      end
+    join
+    wait_st_ready(400);
+  endtask
+
+  // The store offered through the reset is taken in the first cycle in
+  // which st_ready is 1, since valid and ready are then both 1.
+  task automatic check_first_store(string where);
+    wait_st_ready(400);
+    if (!first_ready_offered)
+      fail($sformatf("no store was offered in the first st_ready cycle after %s", where));
+  endtask
+
+  task automatic check_first_frame(string where);
+    @(ring_tick);
+    if (!ring_first_offer)
+      fail($sformatf("no frame was offered in the first ring cycle after %s", where));
+  endtask
+
+  // ==========================================================================
+  // Ring frames and registers
+  // ==========================================================================
+
+  function automatic logic [31:0] cmd_frame(bit wr, int node, int addr, int data);
+    logic [31:0] f;
+    f[7] = 1'b0;
+    f[6] = wr;
+    f[5:3] = node[2:0];
+    f[2:0] = 3'b000;
+    f[15:8] = addr[7:0];
+    f[31:16] = data[15:0];
+    return f;
+  endfunction
+
+  function automatic int ring_issue(logic [31:0] frame);
+    int id;
+    id = rnext++;
+    rframe[id] = frame;
+    rstate[id] = R_QUEUED;
+    rsent[id] = cyc;
+    rdone[id] = 0;
+    rtx_ids.push_back(id);
+    return id;
+  endfunction
+
+  task automatic ring_await(int id);
+    longint stop;
+    stop = cyc + 40000;
+    while (rstate[id] != R_ANSWERED && rstate[id] != R_LOST) begin
+      @(ring_tick);
+      if (cyc > stop)
+        fail($sformatf("no response on the ring for frame %h", rframe[id]));
+    end
+  endtask
+
+  function automatic bit reg_exists(int node, int addr);
+    if (node == 0)
+      return addr <= 5;
+    return addr <= 4;
+  endfunction
+
+  function automatic bit reg_is_cfg(int node, int addr);
+    if (node == 0)
+      return addr == 3;
+    return addr == 0 || addr == 1;
+  endfunction
+
+  function automatic int reg_mask(int node, int addr);
+    if (node == 0)
+      return 16'hffff;
+    if (addr == 0)
+      return 16'h000f;
+    return 16'h00ff;
+  endfunction
+
+  function automatic void shadow_defaults();
+    shadow.delete();
+    shadow[0 * 256 + 3].push_back(16'h1000);
+    for (int n = 1; n <= 4; n++) begin
+      shadow[n * 256 + 0].push_back(3);
+      shadow[n * 256 + 1].push_back(16);
+    end
+  endfunction
+
+  function automatic void shadow_add(int key, int value);
+    foreach (shadow[key][i])
+      if (shadow[key][i] == value)
+        return;
+    shadow[key].push_back(value);
+  endfunction
+
+  function automatic void shadow_set(int key, int value);
+    shadow[key].delete();
+    shadow[key].push_back(value);
+    for (int i = 0; i < cfg_flight_id.size(); i++)
+      if (cfg_flight_key[i] == key)
+        shadow_add(key, cfg_flight_val[i]);
+  endfunction
+
+  function automatic bit shadow_has(int key, int value);
+    foreach (shadow[key][i])
+      if (shadow[key][i] == value)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic string shadow_text(int key);
+    string s;
+    s = "";
+    foreach (shadow[key][i])
+      s = {s, $sformatf(" %h", shadow[key][i])};
+    return s;
+  endfunction
+
+  function automatic void flight_remove(int id);
+    for (int i = 0; i < cfg_flight_id.size(); i++)
+      if (cfg_flight_id[i] == id) begin
+        cfg_flight_id.delete(i);
+        cfg_flight_key.delete(i);
+        cfg_flight_val.delete(i);
+        return;
+      end
+  endfunction
+
+  // ==========================================================================
+  // Register service
+  // ==========================================================================
+
+  // Module tasks are inlined at every call, so register accesses are carried
+  // out by this one process. Callers queue a group of accesses, which is sent
+  // back to back on the ring and then completed in order.
+  int     req_wr[$];
+  int     req_node[$];
+  int     req_addr[$];
+  int     req_wdata[$];
+  int     req_check[$];
+  int     req_group[$];
+  int     req_tag[$];
+  int     req_next;
+  int     group_next;
+  int     rsp_data[int];
+  bit     rsp_lost[int];
+  longint rsp_sent[int];
+  longint rsp_done[int];
+
+  // one entry per access of the group in progress
+  int     acc_id[$];
+  int     acc_wr[$];
+  int     acc_node[$];
+  int     acc_addr[$];
+  int     acc_value[$];
+  int     acc_check[$];
+  int     acc_resets[$];
+  bit     acc_ready[$];
+  int     acc_lo[$];
+  longint acc_sent[$];
+  int     acc_prior[int][$];
+
+  function automatic void access_start(int wr, int node, int addr, int wdata, int check);
+    int key;
+    int value;
+    int x;
+    int lo;
+    int slot;
+    key = node * 256 + addr;
+    value = wdata & reg_mask(node, addr);
+    slot = acc_id.size();
+    x = node - 1;
+    lo = 0;
+    if (node == 0 && (addr == 4 || addr == 5))
+      lo = model.pu_count[addr - 4];
+    if (node >= 1 && addr == 2)
+      lo = model.rec_count[x];
+    if (node >= 1 && addr == 3)
+      lo = model.sup_count[x];
+    acc_prior[slot].delete();
+    if (shadow.exists(key))
+      acc_prior[slot] = shadow[key];
+    acc_lo.push_back(lo);
+    acc_ready.push_back(ready_seen_t >= 0 && !core_in_reset && !core_rst_req);
+    acc_resets.push_back(model.resets);
+    acc_wr.push_back(wr);
+    acc_node.push_back(node);
+    acc_addr.push_back(addr);
+    acc_value.push_back(value);
+    acc_check.push_back(check);
+    acc_sent.push_back(cyc);
+    acc_id.push_back(ring_issue(cmd_frame(wr[0], node, addr, wdata)));
+    if (wr && reg_exists(node, addr) && reg_is_cfg(node, addr)) begin
+      cfg_flight_id.push_back(acc_id[slot]);
+      cfg_flight_key.push_back(key);
+      cfg_flight_val.push_back(value);
+      shadow_add(key, value);
+      model.cfg_sent(node, addr, value, cyc);
+    end
+    if (wr && node == 0 && addr == 1 && (wdata & 1)) begin
+      model.flush_started(cyc);
+      flush_state = 1;
+      flush_sent_t = cyc;
+    end
+  endfunction
+
+  // Checks the response of one access. Format and status are checked for
+  // every access, read data only for accesses marked for checking.
+  function automatic void access_finish(int slot, output int data, output bit lost, output longint t_done);
+    int id;
+    int wr;
+    int node;
+    int addr;
+    int key;
+    int x;
+    int hi;
+    logic [31:0] r;
+    id = acc_id[slot];
+    wr = acc_wr[slot];
+    node = acc_node[slot];
+    addr = acc_addr[slot];
+    key = node * 256 + addr;
+    x = node - 1;
+    t_done = cyc;
+    lost = rstate[id] == R_LOST;
+    data = 0;
+    if (wr && reg_exists(node, addr) && reg_is_cfg(node, addr)) begin
+      flight_remove(id);
+      if (!lost && model.resets == acc_resets[slot]) begin
+        shadow_set(key, acc_value[slot]);
+        model.cfg_done(node, addr, acc_value[slot], cyc);
+      end
+    end
+    if (lost) begin
+      if (acc_check[slot])
+        fail($sformatf("read of node %0d register %h lost without a ring reset", node, addr));
+      return;
+    end
+    r = rresp[id];
+    if (r[7] !== 1'b1 || r[6] !== wr[0] || r[5:3] !== node[2:0] || r[15:8] !== addr[7:0])
+      fail($sformatf("response %h to command %h has wrong header", r, rframe[id]));
+    if (reg_exists(node, addr)) begin
+      if (r[2:0] !== 3'd0)
+        fail($sformatf("response %h to command %h: status %0d for an existing register", r, rframe[id], r[2:0]));
+    end else begin
+      if (r[2:0] !== 3'd1 || r[31:16] !== 16'h0)
+        fail($sformatf("response %h to command %h: unknown register must return 0 with status 1", r, rframe[id]));
+    end
+    data = int'(r[31:16]);
+    if (!acc_check[slot] || wr || !reg_exists(node, addr))
+      return;
+
+    // configuration registers
+    if (reg_is_cfg(node, addr)) begin
+      if (model.resets != acc_resets[slot])
+        foreach (acc_prior[slot][i])
+          shadow_add(key, acc_prior[slot][i]);
+      if (!shadow_has(key, data))
+        fail($sformatf("node %0d register %h reads %h, expected one of%s", node, addr, data, shadow_text(key)));
+      shadow_set(key, data);
+      model.cfg_known(node, addr, data, acc_sent[slot], t_done);
+      return;
+    end
+
+    if (node == 0 && addr == 0) begin
+      if (data != 16'h5742)
+        fail($sformatf("ID reads %h", data));
+      return;
+    end
+    if (model.resets != acc_resets[slot] || core_rst_req || core_in_reset)
+      return;
+
+    if (node == 0 && addr == 2) begin
+      if (data[15:3] != 0)
+        fail($sformatf("STATUS reads %h, unused bits set", data));
+      if (acc_ready[slot] && !data[2])
+        fail("STATUS.ready is 0 after st_ready was seen");
+      if (t_done < core_release_t + 256 && data[2])
+        fail($sformatf("STATUS.ready is 1 only %0d cycles after core reset", t_done - core_release_t));
+      if (flush_state == 0 && data[1:0] != 0)
+        fail($sformatf("STATUS reads %h with no flush since reset", data));
+      if (flush_state == 2 && data[1:0] != 2'b01)
+        fail($sformatf("STATUS reads %h after a finished flush", data));
+      return;
+    end
+    if (node == 0 && (addr == 4 || addr == 5)) begin
+      hi = model.pu_count[addr - 4];
+      if (!in_range(data, acc_lo[slot], hi))
+        fail($sformatf("%s reads %0d, expected %0d to %0d", addr == 4 ? "PU_COLD" : "PU_HOT", data, acc_lo[slot], hi));
+      return;
+    end
+    if (node >= 1 && addr == 2) begin
+      hi = model.acc_count[x];
+      if (!in_range(data, acc_lo[slot], hi))
+        fail($sformatf("APPENDS of slice %0d reads %0d, expected %0d to %0d", x, data, acc_lo[slot], hi));
+    end
+    if (node >= 1 && addr == 3) begin
+      hi = model.sup_count[x] + model.acc_count[x] - model.rec_count[x];
+      if (!in_range(data, acc_lo[slot], hi))
+        fail($sformatf("REWRITES of slice %0d reads %0d, expected %0d to %0d", x, data, acc_lo[slot], hi));
+    end
+    if (node >= 1 && addr == 4) begin
+      if (!model.setfull_ever[x] && data != 0)
+        fail($sformatf("SET_FULL of slice %0d reads %0d, but no index set can have been full", x, data));
+    end
+  endfunction
+
+  initial begin
+    int group;
+    int tags[$];
+    int data;
+    bit lost;
+    longint t_done;
+    req_next = 0;
+    group_next = 0;
+    wait (options_ready);
+    forever begin
+      while (req_tag.size() == 0)
+        @(ring_tick);
+      group = req_group[0];
+      tags.delete();
+      acc_id.delete();
+      acc_wr.delete();
+      acc_node.delete();
+      acc_addr.delete();
+      acc_value.delete();
+      acc_check.delete();
+      acc_resets.delete();
+      acc_ready.delete();
+      acc_lo.delete();
+      acc_sent.delete();
+      while (req_tag.size() != 0 && req_group[0] == group) begin
+        tags.push_back(req_tag.pop_front());
+        void'(req_group.pop_front());
+        access_start(req_wr.pop_front(), req_node.pop_front(), req_addr.pop_front(),
+                     req_wdata.pop_front(), req_check.pop_front());
+      end
+      foreach (tags[i]) begin
+        ring_await(acc_id[i]);
+        access_finish(i, data, lost, t_done);
+        rsp_data[tags[i]] = data;
+        rsp_lost[tags[i]] = lost;
+        rsp_sent[tags[i]] = acc_sent[i];
+        rsp_done[tags[i]] = t_done;
+      end
+    end
+  end
+
+  function automatic int reg_queue(int group, int wr, int node, int addr, int wdata, int check);
+    int tag;
+    tag = req_next++;
+    req_wr.push_back(wr);
+    req_node.push_back(node);
+    req_addr.push_back(addr);
+    req_wdata.push_back(wdata);
+    req_check.push_back(check);
+    req_group.push_back(group);
+    req_tag.push_back(tag);
+    return tag;
+  endfunction
+
+  function automatic int new_group();
+    return group_next++;
+  endfunction
+
+  task automatic reg_await(input int tag, output int data, output bit lost,
+                           output longint t_sent, output longint t_done);
+    while (!rsp_data.exists(tag))
+      @(ring_tick);
+    data = rsp_data[tag];
+    lost = rsp_lost[tag];
+    t_sent = rsp_sent[tag];
+    t_done = rsp_done[tag];
+    rsp_data.delete(tag);
+    rsp_lost.delete(tag);
+    rsp_sent.delete(tag);
+    rsp_done.delete(tag);
+  endtask
+
+  // Waits for every access of a group and drops the results.
+  task automatic reg_await_all(int first_tag, int last_tag);
+    int data;
+    bit lost;
+    longint t_sent;
+    longint t_done;
+    for (int tag = first_tag; tag <= last_tag; tag++)
+      reg_await(tag, data, lost, t_sent, t_done);
+  endtask
+
+  task automatic reg_access(input bit wr, input int node, input int addr, input int wdata,
+                            output int rdata, output bit lost,
+                            output longint t_sent, output longint t_done);
+    int tag;
+    tag = reg_queue(new_group(), wr, node, addr, wdata, 0);
+    reg_await(tag, rdata, lost, t_sent, t_done);
+  endtask
+
+  task automatic reg_read(input int node, input int addr, output int data);
+    int tag;
+    bit lost;
+    longint t_sent;
+    longint t_done;
+    tag = reg_queue(new_group(), 0, node, addr, 0, 1);
+    reg_await(tag, data, lost, t_sent, t_done);
+  endtask
+
+  task automatic reg_write(int node, int addr, int data);
+    int tag;
+    bit lost;
+    longint t_sent;
+    longint t_done;
+    int rdata;
+    tag = reg_queue(new_group(), 1, node, addr, data, 0);
+    reg_await(tag, rdata, lost, t_sent, t_done);
+    if (lost)
+      fail($sformatf("write to node %0d register %h lost without a ring reset", node, addr));
+  endtask
+
+  function automatic bit in_range(int value, int lo, int hi);
+    return ((value - lo) & 16'hffff) <= ((hi - lo) & 16'hffff) && hi >= lo;
+  endfunction
+
+  task automatic read_all_status();
+    int group;
+    int first;
+    int last;
+    group = new_group();
+    first = reg_queue(group, 0, 0, 0, 0, 1);
+    for (int a = 0; a <= 5; a++)
+      for (int n = (a == 0) ? 1 : 0; n <= 4; n++)
+        if (reg_exists(n, a) && !(n == 0 && a == 1))
+          last = reg_queue(group, 0, n, a, 0, 1);
+    reg_await_all(first, last);
+  endtask
+
+  // ==========================================================================
+  // Flush
+  // ==========================================================================
+
+  // Polls STATUS until flush_done and returns the cycle of that response.
+  // Reads are sent 64 cycles apart, two at most in flight, so the flush is
+  // seen soon after it ends. A read answered after the first done one must
+  // also read done.
+  task automatic flush_wait(output longint t_flush_done, input int limit);
+    int polls[$];
+    int id;
+    longint stop;
+    longint last_poll;
+    bit done;
+    logic [31:0] r;
+    stop = cyc + limit;
+    done = 0;
+    last_poll = -1000;
+    t_flush_done = 0;
+    while (!done || polls.size() != 0) begin
+      @(core_tick);
+      if (!done && cyc - last_poll >= 64 && polls.size() < 2) begin
+        polls.push_back(ring_issue(cmd_frame(0, 0, 2, 0)));
+        last_poll = cyc;
+      end
+      while (polls.size() != 0 && rstate[polls[0]] >= R_ANSWERED) begin
+        id = polls.pop_front();
+        r = rresp[id];
+        if (rstate[id] == R_LOST)
+          fail("STATUS read lost");
+        if (r[15:0] !== {8'h02, 8'b1_0_000_000})
+          fail($sformatf("STATUS read answered %h", r));
+        if (r[16]) begin
+          if (r[17])
+            fail($sformatf("STATUS reads %h, flush_done with flush busy", r[31:16]));
+          if (!r[18])
+            fail($sformatf("STATUS reads %h after a flush, ready is 0", r[31:16]));
+          if (!done)
+            t_flush_done = rdone[id];
+          done = 1;
+        end else if (done) begin
+          fail($sformatf("STATUS.flush_done fell back to 0 after the flush (%h)", r[31:16]));
+        end
+      end
+      if (cyc > stop)
+        fail($sformatf("flush not done after %0d cycles", limit));
+    end
+    model.flush_finished(t_flush_done);
+    flush_state = 2;
+  endtask
+
+  task automatic flush_all(output longint t_flush_done);
+    reg_write(0, 1, 1);
+    flush_wait(t_flush_done, 20000);
+    wait_records(4000);
+    model.check_all_left(t_flush_done);
+  endtask
+
+  // ==========================================================================
+  // End of a run
+  // ==========================================================================
+
+  task automatic end_test();
+    longint t_done;
+    int data;
+    gen_mode = 0;
+    st_q.delete();
+    wait_source_empty(20000);
+    dr_pct = 100;
+    rec_pct = 100;
+    flush_all(t_done);
+    model.final_check();
+    read_all_status();
+    $display("INFO stores %0d records %0d lines %0d matched %0d padding %0d discarded by reset %0d",
+             st_total, rec_total, dr_total, model.matched, model.padding_lines, model.discarded);
+    $display("INFO PUs cold %0d hot %0d, checks: live1 %0d live0 %0d sup1 %0d hot forced %0d cold forced %0d",
+             model.pu_count[0], model.pu_count[1], model.live1_checks, model.live0_checks,
+             model.sup1_checks, model.hot_forced, model.cold_forced);
+    $display("INFO cycles %0d", cyc);
+    if (model.failed)
+      $finish;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Address generators
+  // ==========================================================================
+
+  localparam int GEN_OFF = 0;
+  localparam int GEN_BALANCED = 1;
+  localparam int GEN_RANDOM = 2;
+
+  longint      cold_group;
+  longint      hot_group[$];
+  logic [11:0] hot_heat[$];
+  int          hot_every;
+  int          hot_turn;
+  int          block_pos;
+  longint      block_count;
+  longint      cur_group;
+  longint      cold_hist[$];
+  int          rewrite_pct;
+  int          rewrite_min;
+  int          rewrite_max;
+  logic [45:0] rand_hot[$];
+  int          rand_hot_pct;
+  longint      rand_base;
+
+  function automatic void gen_init();
+    cold_group = 0;
+    hot_every = 0;
+    hot_turn = 0;
+    block_pos = 0;
+    block_count = 0;
+    cur_group = 0;
+    rewrite_pct = 0;
+    rewrite_min = 64;
+    rewrite_max = 200;
+    rand_hot_pct = 0;
+    rand_base = 0;
+  endfunction
+
+  function automatic bit heat_is_hot(logic [11:0] h);
+    foreach (hot_heat[i])
+      if (hot_heat[i] == h)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic longint next_cold_group();
+    longint g;
+    g = cold_group;
+    while (heat_is_hot(heat_hash({g[43:0], 2'b00})))
+      g++;
+    cold_group = g + 1;
+    return g;
+  endfunction
+
+  // Hot groups get distinct set and heat hashes.
+  function automatic void pick_hot_groups(int n, longint base);
+    longint k;
+    logic [5:0] sets[$];
+    bit ok;
+    hot_group.delete();
+    hot_heat.delete();
+    k = base;
+    while (hot_group.size() < n) begin
+      ok = 1;
+      foreach (hot_group[i])
+        if (sets[i] == set_hash({k[43:0], 2'b00}) || hot_heat[i] == heat_hash({k[43:0], 2'b00}))
+          ok = 0;
+      if (ok) begin
+        hot_group.push_back(k);
+        hot_heat.push_back(heat_hash({k[43:0], 2'b00}));
+        sets.push_back(set_hash({k[43:0], 2'b00}));
+      end
+      k += 1 + $urandom % 61;
+    end
+  endfunction
+
+  function automatic logic [45:0] gen_next();
+    logic [45:0] a;
+    int age;
+    if (gen_mode == GEN_RANDOM) begin
+      if (rand_hot.size() != 0 && ($urandom % 100) < rand_hot_pct)
+        return rand_hot[$urandom % rand_hot.size()];
+      a = 46'(rand_base) + 46'($urandom % 65536);
+      return a;
+    end
+    if (block_pos == 0) begin
+      if (hot_every > 0 && hot_group.size() != 0 && (block_count % hot_every) == hot_every - 1) begin
+        cur_group = hot_group[hot_turn % hot_group.size()];
+        hot_turn++;
+      end else if (rewrite_pct > 0 && cold_hist.size() > rewrite_max && ($urandom % 100) < rewrite_pct) begin
+        age = rewrite_min + $urandom % (rewrite_max - rewrite_min + 1);
+        cur_group = cold_hist[cold_hist.size() - age];
+      end else begin
+        cur_group = next_cold_group();
+        cold_hist.push_back(cur_group);
+        if (cold_hist.size() > 1024)
+          void'(cold_hist.pop_front());
+      end
+    end
+    a = {cur_group[43:0], block_pos[1:0]};
+    block_pos = (block_pos + 1) % 4;
+    if (block_pos == 0)
+      block_count++;
+    return a;
+  endfunction
+
+  function automatic void push_group(longint g);
+    for (int i = 0; i < 4; i++)
+      st_q.push_back({g[43:0], 2'(i)});
+  endfunction
+
+  function automatic void push_cold_groups(int n);
+    for (int i = 0; i < n; i++)
+      push_group(next_cold_group());
+  endfunction
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  task automatic measure_window(int warm, int len, int min_cold_pus);
+    int cold_before;
+    wait_st_ready(400);
+    win_lo = cyc + warm;
+    win_hi = win_lo + len;
+    while (cyc + 1 < win_lo)
+      @(core_tick);
+    cold_before = model.pu_count[0];
+    while (cyc + 1 < win_hi)
+      @(core_tick);
+    $display("FIGURE store_per_kcycle %0d", (win_st * 1000) / len);
+    $display("FIGURE drain_per_kcycle %0d", (win_dr * 1000) / len);
+    $display("FIGURE cycles %0d", len);
+    $display("INFO window %0d..%0d: %0d stores, %0d lines, %0d cold PUs, %0d hot PUs delivered in all",
+             win_lo, win_hi, win_st, win_dr, model.pu_count[0] - cold_before, model.pu_count[1]);
+    if (model.pu_count[0] - cold_before < min_cold_pus)
+      fail($sformatf("window covered only %0d cold PUs", model.pu_count[0] - cold_before));
+    win_lo = FOREVER;
+    win_hi = FOREVER;
+  endtask
+
+  // ==========================================================================
+  // Test: balanced workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    startup(16, 4);
+    cold_group = 64'h0010_0000 + ($urandom % 1024) * 4096;
+    pick_hot_groups(4, 64'h0400_0000 + $urandom % 65536);
+    hot_every = 4;
+    gen_mode = GEN_BALANCED;
+    win_ready_check = 1;
+    measure_window(warm_len, window_len, 32);
+    if (model.live0_checks == 0)
+      fail("no dr_live 0 check could run in the workload");
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Test: random lines and hot/cold mix
+  // ==========================================================================
+
+  task automatic test_random();
+    startup(16, 4);
+    rand_base = 64'h0200_0000 + ($urandom % 256) * 65536;
+    for (int i = 0; i < 24; i++)
+      rand_hot.push_back(46'(64'h0800_0000 + $urandom % 1048576));
+    rand_hot_pct = 30;
+    gen_mode = GEN_RANDOM;
+    measure_window(512, window_len, 0);
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Test: one index set, one heat row, one slice, sweep halving
+  // ==========================================================================
+
+  task automatic test_one_slice();
+    logic [45:0] set_lines[4];
+    logic [45:0] heat_lines[4];
+    logic [45:0] row_lines[8];
+    logic [45:0] a;
+    logic [45:0] b;
+    logic [45:0] c;
+    logic [45:0] line_x;
+    logic [45:0] line_y;
+    longint t_hot;
+    longint bound;
+    int count[int];
+    int id_x;
+    int id_y;
+    bit ok;
+    int data;
+
+    startup(16, 4);
+
+    // lines of slice 1 with chosen set and heat relations
+    do begin
+      a = {12'h0, 14'($urandom), 18'($urandom), 2'b01};
+      b = {12'h1, 14'($urandom), 18'($urandom), 2'b01};
+      c = {12'h2, 14'($urandom), 18'($urandom), 2'b01};
+      for (int i = 0; i < 4; i++) begin
+        set_lines[i] = a ^ (46'(i) << 8) ^ (46'(i) << 14);
+        heat_lines[i] = b ^ (46'(i) << 2) ^ (46'(i) << 14);
+        row_lines[i] = c ^ (46'(i) << 2);
+        row_lines[i + 4] = c ^ (46'(i + 1) << 10);
+      end
+      count.delete();
+      for (int i = 0; i < 4; i++) begin
+        count[set_hash(set_lines[i])] = count.exists(set_hash(set_lines[i])) ? count[set_hash(set_lines[i])] + 1 : 1;
+        count[set_hash(heat_lines[i])] = count.exists(set_hash(heat_lines[i])) ? count[set_hash(heat_lines[i])] + 1 : 1;
+      end
+      for (int i = 0; i < 8; i++)
+        count[set_hash(row_lines[i])] = count.exists(set_hash(row_lines[i])) ? count[set_hash(row_lines[i])] + 1 : 1;
+      ok = 1;
+      foreach (count[k])
+        if (count[k] > 4)
+          ok = 0;
+    end while (!ok);
+
+    // back to back to one index set, hits and misses mixed
+    for (int r = 0; r < 6; r++)
+      for (int i = 0; i < 4; i++) begin
+        st_q.push_back(set_lines[i]);
+        if (i == r % 4)
+          st_q.push_back(set_lines[i]);
+      end
+
+    // back to back to one heat counter, then to one heat row
+    for (int r = 0; r < 5; r++)
+      for (int i = 0; i < 4; i++)
+        st_q.push_back(heat_lines[i]);
+    for (int r = 0; r < 6; r++)
+      for (int i = 0; i < 8; i++)
+        st_q.push_back(row_lines[i]);
+    wait_source_empty(4000);
+    wait_records(2000);
+
+    // sweep halving at a short interval
+    reg_write(2, 1, 2);
+    reg_read(2, 1, data);
+    line_x = {12'h3, 32'($urandom), 2'b01};
+    do
+      line_y = {12'h4, 32'($urandom), 2'b01};
+    while (heat_hash(line_y) == heat_hash(line_x));
+    for (int i = 0; i < 16; i++) begin
+      st_q.push_back(line_y);
+      st_q.push_back(line_x);
+    end
+    wait_source_empty(2000);
+    wait_records(2000);
+    if (!model.st[last_store_id].hot)
+      fail("line stored 16 times in a row did not go hot");
+    t_hot = model.st[last_store_id].rec_time;
+
+    // one halving at most before this store, so the line is still hot
+    core_wait(150);
+    st_q.push_back(line_y);
+    wait_source_empty(1000);
+    id_y = last_store_id;
+
+    // three halvings at least before this store, so the line is cold again
+    bound = t_hot + 3 * (512 * 2 + 64);
+    while (cyc < bound) begin
+      core_wait(97);
+      a = {12'h5, 32'($urandom), 2'b01};
+      if (heat_hash(a) != heat_hash(line_x) && heat_hash(a) != heat_hash(line_y))
+        st_q.push_back(a);
+    end
+    st_q.push_back(line_x);
+    wait_source_empty(1000);
+    id_x = last_store_id;
+    wait_records(2000);
+    if (!model.st[id_y].hot)
+      fail("hot line went cold after at most one sweep halving");
+    if (model.st[id_x].hot)
+      fail($sformatf("line still hot %0d cycles after it was last stored, SWEEP_INTERVAL 2 gives three halvings by %0d",
+                     model.st[id_x].acc - t_hot, bound - t_hot));
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Test: full index set, back-pressure and recovery
+  // ==========================================================================
+
+  task automatic test_full_set();
+    logic [45:0] base;
+    logic [45:0] same[6];
+    int data;
+    int waiting;
+
+    startup(16, 4);
+    cold_group = 64'h0030_0000 + ($urandom % 256) * 4096;
+
+    // six lines of one set in slice 0, with the drain running
+    base = {12'h7, 32'($urandom), 2'b00};
+    for (int i = 0; i < 6; i++)
+      same[i] = base ^ (46'(i + 1) << 8) ^ (46'(i + 1) << 14);
+    for (int i = 0; i < 6; i++)
+      st_q.push_back(same[i]);
+    wait_source_empty(4000);
+    wait_records(4000);
+    reg_read(1, 4, data);
+    if (data == 0)
+      fail("SET_FULL of slice 0 is 0 after a store missed in a full set");
+
+    // three full PUs with the flash stopped fill both staging banks
+    dr_pct = 0;
+    push_cold_groups(3 * 64);
+    wait_source_empty(3000);
+    core_wait(300);
+
+    // five lines of one set while the open PU can neither close nor drain
+    base = {12'h9, 32'($urandom), 2'b00};
+    for (int i = 0; i < 6; i++) begin
+      st_q.push_back(base ^ (46'(i + 1) << 8) ^ (46'(i + 1) << 14));
+      for (int j = 1; j < 4; j++)
+        st_q.push_back({next_cold_group()[43:0], 2'(j)});
+    end
+    push_cold_groups(8);
+    core_wait(400);
+    if (st_ready)
+      fail("st_ready still 1 with a store waiting on a full index set and the drain stopped");
+    waiting = model.pend_rec[0].size();
+    if (waiting == 0)
+      fail("fifth line of a full index set was appended while no way could be freed");
+
+    // recovery
+    dr_pct = 100;
+    wait_source_empty(8000);
+    wait_records(8000);
+    reg_read(1, 4, data);
+    if (data == 0)
+      fail("SET_FULL of slice 0 is 0 after a store waited on a full set");
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Test: flush at every offset after a rule-1 close
+  // ==========================================================================
+
+  task automatic test_flush();
+    int first;
+    int count;
+    int lead;
+    int shift;
+    int trials;
+    int covered[int];
+    int k_offset;
+    int delay;
+    int target;
+    int offset;
+    longint base;
+    longint t_fill;
+    longint t_fall;
+    longint t_issue;
+    longint t_done;
+    int data;
+    bit lost;
+    longint ts;
+    longint td;
+
+    first = 1;
+    count = 16;
+    lead = 29;
+    void'($value$plusargs("flush_lead=%d", lead));
+    void'($value$plusargs("flush_first=%d", first));
+    void'($value$plusargs("flush_count=%d", count));
+    startup(16, 4);
+    cold_group = 64'h0050_0000 + ($urandom % 256) * 4096;
+    k_offset = 29;
+    trials = 0;
+
+    while (covered.size() < count) begin
+      // next offset to cover
+      target = first;
+      while (covered.exists(target))
+        target++;
+      delay = k_offset - target;
+      if (delay < 0) begin
+        lead++;
+        k_offset += 8;
+        delay += 8;
+      end
+
+      // ring-aligned start, a flush at a fixed ring time, and 256 stores
+      // started a chosen number of core cycles after the start
+      @(ring_tick);
+      base = st_total;
+      t_fill = -1;
+      t_fall = -1;
+      t_issue = -1;
+      fork
+        begin
+          ring_wait(lead);
+          t_issue = cyc;
+          reg_write(0, 1, 1);
+        end
+        begin
+          core_wait(delay);
+          push_cold_groups(64);
+          while (t_fall < 0) begin
+            @(core_tick);
+            if (t_fill < 0 && st_total == base + 256)
+              t_fill = last_acc_t;
+            if (t_issue >= 0 && !st_ready)
+              t_fall = cyc + 1;
+          end
+        end
+      join
+      flush_wait(t_done, 8000);
+      wait_records(4000);
+      if (t_fill < 0)
+        fail($sformatf("flush started before the PU was filled (delay %0d)", delay));
+      model.check_all_left(t_done);
+
+      offset = int'(t_fall - t_fill);
+
+      // the lead is shortened when the flush comes later than needed
+      k_offset = offset + delay;
+      shift = (k_offset - (first + count + 8)) / 8;
+      if (shift > 0) begin
+        lead -= shift;
+        k_offset -= 8 * shift;
+      end
+      if (offset >= first && offset < first + count)
+        covered[offset] = 1;
+      $display("INFO flush trial %0d: delay %0d, flush %0d cycles after the PU was filled", trials, delay, offset);
+      trials++;
+      if (trials > count + 8)
+        fail($sformatf("flush offsets covered: %0d of %0d after %0d trials", covered.size(), count, trials));
+    end
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Test: flash and FTL back-pressure
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    int stores;
+    stores = 2000;
+    void'($value$plusargs("stores=%d", stores));
+    startup(16, 4);
+    cold_group = 64'h0060_0000 + ($urandom % 256) * 4096;
+    pick_hot_groups(4, 64'h0600_0000 + $urandom % 65536);
+    hot_every = 3;
+    dr_pct = 60;
+    dr_burst = 40;
+    rec_pct = 50;
+    rec_burst = 120;
+    offer_pct = 90;
+    gen_mode = GEN_BALANCED;
+    while (st_total < stores / 2)
+      core_wait(64);
+    rand_base = 64'h0270_0000;
+    rand_hot.delete();
+    for (int i = 0; i < 16; i++)
+      rand_hot.push_back({hot_group[i % 4][43:0], 2'(i / 4)});
+    rand_hot_pct = 25;
+    gen_mode = GEN_RANDOM;
+    while (st_total < stores)
+      core_wait(64);
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Test: core reset
+  // ==========================================================================
+
+  task automatic set_config(int thr, int sweep, int idle);
+    int group;
+    int first;
+    int last;
+    group = new_group();
+    first = reg_queue(group, 1, 0, 3, idle, 0);
+    for (int n = 1; n <= 4; n++)
+      last = reg_queue(group, 1, n, 0, thr, 0);
+    for (int n = 1; n <= 4; n++)
+      last = reg_queue(group, 1, n, 1, sweep, 0);
+    reg_await_all(first, last);
+  endtask
+
+  // Reads the configuration registers, which after a core reset with no
+  // write in flight can only hold their defaults.
+  task automatic check_defaults();
+    int group;
+    int first;
+    int last;
+    if (cfg_flight_id.size() != 0)
+      fail("defaults checked with a configuration write in flight");
+    for (int key = 0; key < 5 * 256; key++)
+      if (shadow.exists(key) && shadow[key].size() != 1)
+        fail("defaults checked with an unresolved register");
+    group = new_group();
+    first = reg_queue(group, 0, 0, 0, 0, 1);
+    for (int n = 1; n <= 4; n++)
+      last = reg_queue(group, 0, n, 0, 0, 1);
+    last = reg_queue(group, 0, 0, 3, 0, 1);
+    for (int n = 1; n <= 4; n++)
+      last = reg_queue(group, 0, n, 1, 0, 1);
+    reg_await_all(first, last);
+  endtask
+
+  // A command crosses into the core domain while the core reset is asserted
+  // at a swept offset. The response must arrive and hold a valid value.
+  task automatic crossing_trial(int node, int addr, bit wr, int value, int offset);
+    int tag;
+    int data;
+    bit lost;
+    longint t_sent;
+    longint t_done;
+    fork
+      begin
+        tag = reg_queue(new_group(), wr, node, addr, value, 1);
+        reg_await(tag, data, lost, t_sent, t_done);
+        if (lost)
+          fail($sformatf("command to node %0d lost in a core reset", node));
+      end
+      begin
+        core_wait(offset);
+        core_reset(16);
+      end
+    join
+    $display("INFO core reset %0d cycles after a command to node %0d: answered after %0d cycles",
+             offset, node, t_done - t_sent);
+    if (wr)
+      reg_read(node, addr, data);
+  endtask
+
+  task automatic test_core_reset();
+    int first;
+    int last;
+    int step;
+    int n;
+    first = 34;
+    last = 58;
+    step = 1;
+    void'($value$plusargs("xfirst=%d", first));
+    void'($value$plusargs("xlast=%d", last));
+    void'($value$plusargs("xstep=%d", step));
+    startup(16, 4);
+    cold_group = 64'h0070_0000 + ($urandom % 256) * 4096;
+    pick_hot_groups(4, 64'h0700_0000 + $urandom % 65536);
+    hot_every = 4;
+
+    // resets in mid-traffic, each followed by a store in the first cycle
+    for (int r = 0; r < 2; r++) begin
+      set_config(5, 20 + r, 16'h0800);
+      gen_mode = GEN_BALANCED;
+      core_wait(200 + $urandom % 300);
+      core_reset(16 + r * ($urandom % 40));
+      fork
+        check_first_store($sformatf("core reset %0d", r));
+        begin
+          int data;
+          reg_read(0, 2, data);
+        end
+      join
+      check_defaults();
+    end
+
+    // The reset is swept over the cycles in which a command to node 0
+    // crosses into the core, the window found by the answer being delayed.
+    n = 0;
+    for (int offset = first; offset <= last; offset += step) begin
+      if (n % 4 == 3)
+        crossing_trial(0, 3, 1, 16'h0c00 + n, offset);
+      else
+        crossing_trial(0, 0, 0, 0, offset);
+      n++;
+    end
+    crossing_trial(1, 0, 1, 9, 76);
+    crossing_trial(3, 2, 0, 0, 136);
+    check_first_store("the crossing sweep");
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Test: ring reset
+  // ==========================================================================
+
+  // A write is sent to node 2 and the ring reset is asserted a swept number
+  // of ring cycles later. The first frame after the reset reads another
+  // register of the node and must get its own response, not a stale one.
+  task automatic ring_reset_trial(int offset, int value);
+    int probe;
+    int readback;
+    int data;
+    int key;
+    bit lost;
+    longint t_sent;
+    longint t_done;
+    key = 2 * 256 + 1;
+    fork
+      reg_access(1, 2, 1, value, data, lost, t_sent, t_done);
+      begin
+        ring_wait(offset);
+        @(ring_tick);
+        ring_rst_req = 1;
+        ring_wait(4);
+        probe = ring_issue(cmd_frame(0, 2, 0, 0));
+        readback = ring_issue(cmd_frame(0, 2, 1, 0));
+        ring_rst_req = 0;
+        check_first_frame($sformatf("ring reset at offset %0d", offset));
+      end
+    join
+    ring_await(probe);
+    ring_await(readback);
+    if (rstate[probe] != R_ANSWERED || rstate[readback] != R_ANSWERED)
+      fail($sformatf("frame sent after ring reset at offset %0d lost", offset));
+    if (rresp[probe] !== {16'h6, 8'h0, 8'b1_0_010_000})
+      fail($sformatf("read of HEAT_THRESHOLD after ring reset at offset %0d returns %h", offset, rresp[probe]));
+    if (rresp[readback][15:0] !== {8'h1, 8'b1_0_010_000})
+      fail($sformatf("read of SWEEP_INTERVAL after ring reset at offset %0d returns %h", offset, rresp[readback]));
+    data = int'(rresp[readback][31:16]);
+    if (!shadow_has(key, data))
+      fail($sformatf("SWEEP_INTERVAL reads %h after a ring reset, expected one of%s", data, shadow_text(key)));
+    shadow_set(key, data);
+    if (lost)
+      $display("INFO ring reset at offset %0d: write lost, SWEEP_INTERVAL reads %0d", offset, data);
+  endtask
+
+  task automatic test_ring_reset();
+    int first;
+    int last;
+    int step;
+    int data;
+    first = 0;
+    last = 28;
+    step = 2;
+    first = 4;
+    void'($value$plusargs("rfirst=%d", first));
+    void'($value$plusargs("rlast=%d", last));
+    void'($value$plusargs("rstep=%d", step));
+    startup(16, 4);
+    cold_group = 64'h0080_0000 + ($urandom % 256) * 4096;
+    reg_write(2, 0, 6);
+    reg_write(1, 0, 5);
+    reg_write(0, 3, 16'h0900);
+    gen_mode = GEN_BALANCED;
+    for (int offset = first; offset <= last; offset += step)
+      ring_reset_trial(offset, 40 + offset);
+
+    // the core kept its configuration
+    reg_read(1, 0, data);
+    reg_read(0, 3, data);
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Test: both resets, random start
+  // ==========================================================================
+
+  task automatic test_both_resets();
+    int id;
+    int probe;
+    int data;
+    startup(16, 4);
+    check_defaults();
+    cold_group = 64'h0090_0000 + ($urandom % 256) * 4096;
+    pick_hot_groups(4, 64'h0900_0000 + $urandom % 65536);
+    hot_every = 4;
+    gen_mode = GEN_BALANCED;
+
+    for (int r = 0; r < 2; r++) begin
+      set_config(4 + r, 12, 16'h0700);
+      core_wait(200 + $urandom % 300);
+      id = ring_issue(cmd_frame(0, 1, 2, 0));
+      core_wait(r * 20);
+      fork
+        core_reset(16 + r * 8);
+        begin
+          @(ring_tick);
+          ring_rst_req = 1;
+          ring_wait(4 + r * 3);
+          probe = ring_issue(cmd_frame(0, 0, 0, 0));
+          ring_rst_req = 0;
+          check_first_frame($sformatf("both resets %0d", r));
+        end
+      join
+      check_first_store($sformatf("both resets %0d", r));
+      ring_await(probe);
+      if (rstate[probe] != R_ANSWERED || rresp[probe] !== {16'h5742, 8'h0, 8'b1_0_000_000})
+        fail($sformatf("ID read after both resets returns %h", rresp[probe]));
+      check_defaults();
+    end
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Test: configuration ring
+  // ==========================================================================
+
+  task automatic pass_through(logic [31:0] frame);
+    int id;
+    id = ring_issue(frame);
+    ring_await(id);
+    if (rstate[id] != R_ANSWERED || rresp[id] !== frame)
+      fail($sformatf("frame %h left the ring as %h", frame, rresp[id]));
+  endtask
+
+  task automatic test_ring();
+    int group;
+    int first;
+    int last;
+    int unknown[$];
+    int frames[$];
+    logic [31:0] sent[$];
+    int id0;
+    int id1;
+    int data;
+    startup(16, 4);
+    ring_out_pct = 80;
+    ring_gap_pct = 15;
+
+    // defaults and every readable register
+    check_defaults();
+    group = new_group();
+    first = reg_queue(group, 0, 0, 1, 0, 1);
+
+    // read-write registers, written and read back
+    last = reg_queue(group, 1, 0, 3, 16'ha5c3, 0);
+    last = reg_queue(group, 0, 0, 3, 0, 1);
+    last = reg_queue(group, 1, 0, 3, 16'h5a3c, 0);
+    last = reg_queue(group, 0, 0, 3, 0, 1);
+    last = reg_queue(group, 0, 0, 3, 0, 1);
+    last = reg_queue(group, 1, 0, 3, 16'h1000, 0);
+    for (int node = 1; node <= 4; node++) begin
+      last = reg_queue(group, 1, node, 0, (node % 2) ? 16'hfff7 : 16'h5a38, 0);
+      last = reg_queue(group, 0, node, 0, 0, 1);
+      last = reg_queue(group, 1, node, 1, (node % 2) ? 16'ha5c3 : 16'h5a3c, 0);
+      last = reg_queue(group, 0, node, 1, 0, 1);
+      last = reg_queue(group, 1, node, 0, 3, 0);
+      last = reg_queue(group, 1, node, 1, 16, 0);
+    end
+
+    // read-only registers ignore writes
+    last = reg_queue(group, 1, 0, 0, 16'h1234, 0);
+    last = reg_queue(group, 1, 0, 2, 16'hffff, 0);
+    last = reg_queue(group, 1, 0, 4, 16'h00ff, 0);
+    last = reg_queue(group, 1, 0, 5, 16'h00ff, 0);
+    for (int node = 1; node <= 4; node++)
+      last = reg_queue(group, 1, node, 2 + node % 3, 16'h5555, 0);
+
+    // unknown addresses
+    unknown.push_back(6);
+    unknown.push_back(8'h80);
+    unknown.push_back(8'hff);
+    unknown.push_back(7 + $urandom % 240);
+    foreach (unknown[i])
+      for (int node = 0; node <= 4; node++) begin
+        last = reg_queue(group, 0, node, (i == 0 && node != 0) ? 5 : unknown[i], 0, 1);
+        last = reg_queue(group, 1, (node + 2) % 5, unknown[i], 16'hbeef, 0);
+      end
+    reg_await_all(first, last);
+    read_all_status();
+
+    // frames that no node takes leave unchanged
+    for (int node = 5; node <= 7; node++) begin
+      sent.push_back(cmd_frame(0, node, $urandom % 256, 0));
+      sent.push_back(cmd_frame(1, node, $urandom % 6, $urandom));
+    end
+    sent.push_back({16'h1234, 8'h02, 8'b1_0_001_000});
+    sent.push_back({16'h0000, 8'h07, 8'b1_1_011_001});
+    foreach (sent[i])
+      frames.push_back(ring_issue(sent[i]));
+    foreach (frames[i]) begin
+      ring_await(frames[i]);
+      if (rstate[frames[i]] != R_ANSWERED || rresp[frames[i]] !== sent[i])
+        fail($sformatf("frame %h left the ring as %h", sent[i], rresp[frames[i]]));
+    end
+
+    // two commands for one node while the core is in reset
+    gen_mode = GEN_BALANCED;
+    cold_group = 64'h00a0_0000;
+    core_wait(200);
+    fork
+      core_reset(400);
+      begin
+        core_wait(8);
+        id0 = ring_issue(cmd_frame(1, 1, 0, 7));
+        id1 = ring_issue(cmd_frame(1, 1, 1, 33));
+      end
+    join
+    ring_await(id0);
+    ring_await(id1);
+    if (rstate[id0] != R_ANSWERED || rresp[id0][15:0] !== {8'h0, 8'b1_1_001_000})
+      fail($sformatf("first write during core reset answered %h", rresp[id0]));
+    if (rstate[id1] != R_ANSWERED || rresp[id1][15:0] !== {8'h1, 8'b1_1_001_000})
+      fail($sformatf("second write during core reset answered %h", rresp[id1]));
+    if (rdone[id0] < core_release_t || rdone[id1] < core_release_t)
+      fail("command waiting for the core was answered during core reset");
+    shadow_set(1 * 256 + 0, 7);
+    shadow_set(1 * 256 + 1, 33);
+    model.cfg_known(1, 0, 7, rsent[id0], rdone[id0]);
+    model.cfg_sent(1, 1, 33, rsent[id1]);
+    group = new_group();
+    first = reg_queue(group, 0, 1, 0, 0, 1);
+    last = reg_queue(group, 0, 1, 1, 0, 1);
+    reg_await_all(first, last);
+    check_first_store("core reset with ring commands waiting");
+    core_wait(300);
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Test: rewrites and dr_live
+  // ==========================================================================
+
+  task automatic test_rewrite();
+    longint g;
+    int first_ids[4];
+    int second_ids[4];
+    int stores;
+    stores = 2000;
+    void'($value$plusargs("stores=%d", stores));
+    startup(16, 4);
+    cold_group = 64'h00b0_0000 + ($urandom % 256) * 4096;
+
+    // one group stored twice while its PU is open
+    push_cold_groups(4);
+    g = next_cold_group();
+    push_group(g);
+    push_group(g);
+    push_cold_groups(4);
+    wait_source_empty(500);
+    wait_records(500);
+    for (int i = 0; i < 4; i++) begin
+      first_ids[i] = model.last_of_line[{g[43:0], 2'(i)}];
+      first_ids[i] = model.st[first_ids[i]].prev;
+      second_ids[i] = model.last_of_line[{g[43:0], 2'(i)}];
+    end
+
+    // old groups stored again while their slots are drained and refilled
+    pick_hot_groups(4, 64'h0b00_0000 + $urandom % 65536);
+    hot_every = 6;
+    rewrite_pct = 30;
+    rewrite_min = 40;
+    rewrite_max = 220;
+    gen_mode = GEN_BALANCED;
+    while (st_total < stores)
+      core_wait(64);
+    gen_mode = GEN_OFF;
+    wait_source_empty(2000);
+    wait_delivered(8000);
+    for (int i = 0; i < 4; i++) begin
+      if (!model.st[first_ids[i]].delivered || !model.st[second_ids[i]].delivered)
+        fail("line stored twice did not drain");
+      if (model.st[first_ids[i]].live)
+        fail($sformatf("first copy of line %h drained with dr_live 1", model.st[first_ids[i]].addr));
+      if (!model.st[second_ids[i]].live)
+        fail($sformatf("second copy of line %h drained with dr_live 0", model.st[second_ids[i]].addr));
+      if (!model.st[second_ids[i]].sup)
+        fail($sformatf("second store of line %h has no superseded bit", model.st[second_ids[i]].addr));
+    end
+    if (model.live0_checks == 0 || model.sup1_checks == 0)
+      fail("rewrite checks could not run");
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    wait (options_ready);
+    case (test_name)
+      "workload":     test_workload();
+      "random":       test_random();
+      "one_slice":    test_one_slice();
+      "full_set":     test_full_set();
+      "flush":        test_flush();
+      "backpressure": test_backpressure();
+      "core_reset":   test_core_reset();
+      "ring_reset":   test_ring_reset();
+      "both_resets":  test_both_resets();
+      "ring":         test_ring();
+      "rewrite":      test_rewrite();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  end
+
+endmodule

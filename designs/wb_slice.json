@@ -64,7 +64,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +seed=1"
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=one_slice +seed=3",
+      "+test=full_set +seed=4",
+      "+test=flush +seed=5",
+      "+test=backpressure +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ring_reset +seed=8",
+      "+test=both_resets +seed=9",
+      "+test=ring +seed=10",
+      "+test=rewrite +seed=11"
     ]
   },
   "macros": [

@@ -40,6 +40,15 @@ model = ["rtl/macros/fakeram_256x64.v"]
 name  = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.v"]
 
+# Top macros, for the top-level testbench that tests the slice in place
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0 }

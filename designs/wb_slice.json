@@ -64,17 +64,17 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=random +seed=2",
-      "+test=one_slice +seed=3",
-      "+test=full_set +seed=4",
-      "+test=flush +seed=5",
-      "+test=backpressure +seed=6",
-      "+test=core_reset +seed=7",
-      "+test=ring_reset +seed=8",
-      "+test=both_resets +seed=9",
-      "+test=ring +seed=10",
-      "+test=rewrite +seed=11"
+      "+test=workload +seed=1 +verilator+quiet",
+      "+test=random +seed=2 +window=2048 +verilator+quiet",
+      "+test=one_slice +seed=3 +verilator+quiet",
+      "+test=full_set +seed=4 +verilator+quiet",
+      "+test=flush +seed=5 +verilator+quiet",
+      "+test=backpressure +seed=6 +verilator+quiet",
+      "+test=core_reset +seed=7 +verilator+quiet",
+      "+test=ring_reset +seed=8 +verilator+quiet",
+      "+test=both_resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +verilator+quiet",
+      "+test=ring +seed=10 +verilator+quiet",
+      "+test=rewrite +seed=11 +verilator+quiet"
     ]
   },
   "macros": [

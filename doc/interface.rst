@@ -129,9 +129,10 @@ The open PU of a stream is closed when any of the following holds:
 2. a slice holds a store for the stream that it cannot append because its
    quarters of the open PU and of the next PU are both full;
 3. a slice holds a store whose line misses in a full index set (section
-   3.4), and the stream has most of that set's ways in quarters that the
-   slice is filling (the cold stream on a tie, no close where neither has
-   any);
+   3.4), and the stream has most of that set's ways in quarters of the slice
+   that have not been closed, including the full quarter of the open PU of a
+   slice that runs ahead (the cold stream on a tie, no close where neither
+   has any);
 4. a flush is in progress (section 6.2), or no store has been accepted for
    ``IDLE_TIMEOUT`` cycles, and the PU holds at least one line.
 

@@ -100,8 +100,8 @@ package wb_model_pkg;
   // Heat counter state set
   // ==========================================================================
 
-  // Each entry is one value the counter can hold, with the latest time at
-  // which the row can last have been halved to reach it.
+  // Each entry is one value the counter can hold, with the earliest time at
+  // which the row can last have been halved on the way to it.
   class wb_heat_cell;
     int     value[$];
     longint halved[$];
@@ -543,6 +543,9 @@ package wb_model_pkg;
         cells[key] = new();
       c = cells[key];
       thr_range(x, st[id].acc, st[id].rec_time, lo, hi);
+
+      // Sweeps of one row are 256 sweep slots apart. A slot is counted as one
+      // cycle rather than two, which allows more halvings than can happen.
       pmin = 256 * sweep_min[x];
 
       // successors with zero or more halvings
@@ -836,6 +839,7 @@ package wb_model_pkg;
         if (qfill.exists(k) && qfill[k] <= t_to)
           return 1;
       end
+      // 32 cycles cover the time from a close condition to the close itself
       if (setfull_iv[s].overlaps(t_from - 32, t_to))
         return 1;
       if (flush_iv.overlaps(t_from - 32, t_to))
@@ -936,6 +940,7 @@ package wb_model_pkg;
       for (int s = 0; s < 2; s++)
         if (nfull[s] > 0)
           setfull_iv[s].mark(t);
+      // 16 cycles of margin on the idle count of the design
       if (idle_min > 0 && t - last_acc_time >= longint'(idle_min) - 16)
         idle_iv.mark(t);
       if (dq.size() != 0 && (t % 8 == 0))

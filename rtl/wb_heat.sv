@@ -142,9 +142,8 @@ module wb_heat (
     assign hot          = (counter >= threshold) & (threshold != 4'd15);
     assign counter_next = (counter == 4'd15) ? counter : counter + 4'd1;
 
-    always_comb begin
-        store_row = base;
-        store_row[{op_heat_column, 2'b00} +: 4] = counter_next;
+    for (genvar c = 0; c < 16; c++) begin : g_store
+        assign store_row[4*c +: 4] = (op_heat_column == c) ? counter_next : base[4*c +: 4];
     end
 
     for (genvar c = 0; c < 16; c++) begin : g_halve

@@ -103,8 +103,10 @@ module wb_port_queue #(
         .gated_clk   (out_clk)
     );
 
+    // The source is chosen without out_ready, which then reaches only the
+    // gate enable and not the select of every data bit.
     always_ff @(posedge out_clk) begin
-        out_data <= from_held ? held_data[head] : push_data;
+        out_data <= held_valid[head] ? held_data[head] : push_data;
     end
 
     // Entries

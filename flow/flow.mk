@@ -1,0 +1,161 @@
+# ============================================================================
+# flow.mk
+# Synthesis and placement targets of both levels
+# ============================================================================
+
+# Targets run from the repository root. A stage is redone when the checksum
+# of its inputs changes: each stage has a .sum file that is rewritten only
+# when its content differs, and the stage's outputs depend on that file
+# alone. The .sum rule lists the earlier stage's outputs as prerequisites,
+# so that they are built before their checksum is taken.
+
+FLOW_HOME    ?= /opt/orfs/flow
+# At most 8 threads for any run, whatever THREADS asks for.
+FLOW_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
+FLOW_PYTHON  ?= python3
+FLOW_BUILD   := build
+FLOW_KIT     := $(FLOW_HOME)/platforms/asap7
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FLOW_OPENROAD = FLOW_LEVEL=$(1) FLOW_THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen \
+                openroad -no_init -threads $(FLOW_THREADS) -exit
+
+# Runs a step quietly into its log and shows the log's end on failure.
+define flow_run
+	@mkdir -p $(dir $(2))
+	@echo "flow: $(3)"
+	@start=$$(date +%s); \
+	if $(1) > $(2) 2>&1; then \
+	    echo "flow: $(3) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	    tail -40 $(2); echo "flow: $(3) failed, see $(2)"; exit 1; \
+	fi
+endef
+
+# Writes the checksum of a list of files, touching the file only on change.
+define flow_sum
+	@mkdir -p $(dir $(1))
+	@cat /dev/null $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: grade check-grade synth-slice synth-top floorplan-slice pdn-slice gpl-slice place-slice \
+        abstract-slice floorplan-top pdn-top gpl-top place-top place ci-flow check-floorplan check-cases FORCE
+
+FLOW_COMMON := flow/scripts/libraries.tcl flow/scripts/checks.tcl
+FLOW_SDC_wb_slice := flow/sdc/wb_slice.tcl flow/sdc/wb_slice_func.sdc flow/sdc/wb_slice_shift.sdc
+FLOW_SDC_wb_top   := flow/sdc/wb_top.tcl flow/sdc/wb_top_func.sdc flow/sdc/wb_top_shift.sdc
+
+# ============================================================================
+# Grade
+# ============================================================================
+
+FLOW_GRADE := $(FLOW_BUILD)/grade/grade.tcl
+
+$(FLOW_BUILD)/grade/grade.sum: FORCE
+	$(call flow_sum,$@,flow/grade.py $(shell find $(FLOW_KIT) -maxdepth 3 -type f \( -name '*.tcl' -o -name '*.sdc' -o -name '*.mk' -o -name '*.lib' -o -name '*.lib.gz' \) | sort))
+
+$(FLOW_GRADE): $(FLOW_BUILD)/grade/grade.sum
+	$(FLOW_PYTHON) flow/grade.py --kit $(FLOW_KIT) --output $@
+
+grade: $(FLOW_GRADE)
+
+check-grade: $(FLOW_GRADE)
+	$(FLOW_PYTHON) scripts/check_grade.py $(FLOW_GRADE)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# ORFS stops at the Yosys netlist. Its own work folder is cleared first, so
+# that its date-based rules cannot skip a run that the checksum asked for.
+define flow_synth
+$(FLOW_BUILD)/$(1)/1_synth.sum: $(3) FORCE
+	$$(call flow_sum,$$@,flow/$(1)/config.mk flow/rtl_files.py $(FLOW_SDC_$(1)) $$(shell $(FLOW_PYTHON) flow/rtl_files.py $(1) $(2) 2>/dev/null || echo rtl/$(1).sv) $(3))
+
+$(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.sum
+	@rm -rf $(FLOW_BUILD)/$(1)/orfs
+	$$(call flow_run,$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	    WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    $(CURDIR)/$(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v,$(FLOW_BUILD)/$(1)/logs/1_synth.log,$(1) synthesis)
+	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
+	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/1_synth_stat.txt
+	@grep -m1 -E '^ +[0-9]+ .* cells$$$$' $(FLOW_BUILD)/$(1)/1_synth_stat.txt
+endef
+
+$(eval $(call flow_synth,wb_slice,,))
+$(eval $(call flow_synth,wb_top,--black-box wb_slice,$(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib))
+
+synth-slice: $(FLOW_BUILD)/wb_slice/1_synth.v
+synth-top: $(FLOW_BUILD)/wb_top/1_synth.v
+
+# ============================================================================
+# OpenROAD stages
+# ============================================================================
+
+# flow_stage level, stage, script, inputs
+define flow_stage
+$(FLOW_BUILD)/$(1)/$(2).sum: $(4) FORCE
+	$$(call flow_sum,$$@,$(3) $(4) $(FLOW_COMMON) $(FLOW_SDC_$(1)) flow/$(1)/settings.tcl)
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
+	$$(call flow_run,$$(call FLOW_OPENROAD,$(1)) $(3),$(FLOW_BUILD)/$(1)/logs/$(2).log,$(1) $(2))
+endef
+
+$(eval $(call flow_stage,wb_slice,2_floorplan,flow/scripts/wb_slice_floorplan.tcl,$(FLOW_BUILD)/wb_slice/1_synth.v $(FLOW_GRADE)))
+$(eval $(call flow_stage,wb_slice,3_pdn,flow/scripts/wb_slice_pdn.tcl,$(FLOW_BUILD)/wb_slice/2_floorplan.odb))
+$(eval $(call flow_stage,wb_slice,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_slice/3_pdn.odb $(FLOW_GRADE)))
+$(eval $(call flow_stage,wb_slice,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUILD)/wb_slice/4_gpl.odb $(FLOW_GRADE)))
+
+$(eval $(call flow_stage,wb_top,2_floorplan,flow/scripts/wb_top_floorplan.tcl,$(FLOW_BUILD)/wb_top/1_synth.v $(FLOW_GRADE) $(FLOW_BUILD)/wb_slice/wb_slice.lef))
+$(eval $(call flow_stage,wb_top,3_pdn,flow/scripts/wb_top_pdn.tcl,$(FLOW_BUILD)/wb_top/2_floorplan.odb))
+$(eval $(call flow_stage,wb_top,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_top/3_pdn.odb $(FLOW_GRADE) $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib))
+$(eval $(call flow_stage,wb_top,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUILD)/wb_top/4_gpl.odb $(FLOW_GRADE) $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib))
+
+# The slice's views for the top: abstract LEF and an SS Liberty model.
+$(FLOW_BUILD)/wb_slice/abstract.sum: $(FLOW_BUILD)/wb_slice/5_place.odb FORCE
+	$(call flow_sum,$@,flow/scripts/abstract.tcl $(FLOW_BUILD)/wb_slice/5_place.odb $(FLOW_COMMON) $(FLOW_SDC_wb_slice))
+
+$(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib &: $(FLOW_BUILD)/wb_slice/abstract.sum
+	$(call flow_run,$(call FLOW_OPENROAD,wb_slice) flow/scripts/abstract.tcl,$(FLOW_BUILD)/wb_slice/logs/abstract.log,wb_slice views)
+
+floorplan-slice: $(FLOW_BUILD)/wb_slice/2_floorplan.odb
+pdn-slice:       $(FLOW_BUILD)/wb_slice/3_pdn.odb
+gpl-slice:       $(FLOW_BUILD)/wb_slice/4_gpl.odb
+place-slice:     $(FLOW_BUILD)/wb_slice/5_place.odb
+abstract-slice:  $(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib
+floorplan-top:   $(FLOW_BUILD)/wb_top/2_floorplan.odb
+pdn-top:         $(FLOW_BUILD)/wb_top/3_pdn.odb
+gpl-top:         $(FLOW_BUILD)/wb_top/4_gpl.odb
+place-top:       $(FLOW_BUILD)/wb_top/5_place.odb
+
+place: place-slice place-top
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+FLOW_CHECK_FLOORPLAN = FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -threads $(FLOW_THREADS) -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(FLOW_BUILD)/wb_slice/4_gpl.odb
+	CHECK_LEVEL=wb_slice CHECK_DESIGN=$(FLOW_BUILD)/wb_slice/4_gpl.odb CHECK_SETTINGS=flow/wb_slice/settings.tcl $(FLOW_CHECK_FLOORPLAN)
+	@if [ -f $(FLOW_BUILD)/wb_top/4_gpl.odb ]; then \
+	    CHECK_LEVEL=wb_top CHECK_DESIGN=$(FLOW_BUILD)/wb_top/4_gpl.odb CHECK_SETTINGS=flow/wb_top/settings.tcl $(FLOW_CHECK_FLOORPLAN); \
+	fi
+
+# Slice synthesis, floorplan, grid and global placement. A name in the SDC
+# that matches nothing, an unconstrained endpoint, an illegal macro and an
+# unconnected supply each stop the stage that finds it.
+ci-flow: check-grade check-cases $(FLOW_BUILD)/wb_slice/4_gpl.odb check-floorplan
+
+# The checkers must fail on the planted faults under tests/cases.
+check-cases:
+	@if $(FLOW_PYTHON) scripts/check_grade.py tests/cases/grade_low_sram.tcl > $(FLOW_BUILD)/check_cases_grade.log 2>&1; then \
+	    echo "check-cases: check_grade.py passed a low SRAM derate"; exit 1; \
+	else echo "check-cases: check_grade.py fails on tests/cases/grade_low_sram.tcl, as it must"; fi
+	@if CHECK_LEVEL=wb_slice CHECK_DESIGN=tests/cases/floorplan_bad/wb_slice.def \
+	    CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl $(FLOW_CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_cases_floorplan.log 2>&1; then \
+	    echo "check-cases: check_floorplan.tcl passed the faulty floorplan"; exit 1; \
+	elif ! grep -q "^FAIL" $(FLOW_BUILD)/check_cases_floorplan.log; then \
+	    echo "check-cases: check_floorplan.tcl stopped without judging, see $(FLOW_BUILD)/check_cases_floorplan.log"; exit 1; \
+	else echo "check-cases: check_floorplan.tcl fails on tests/cases/floorplan_bad, as it must"; fi

@@ -1,0 +1,45 @@
+# ============================================================================
+# checks.tcl
+# Constraint reading and checks shared by the stages
+# ============================================================================
+
+# Reads an SDC and stops on any name that matches nothing, because OpenSTA
+# only warns and the constraint is then silently lost.
+proc read_constraints {file} {
+    utl::teeStringBegin
+    read_sdc $file
+    set text [utl::teeStringEnd]
+    set missing [regexp -all -line -inline {^.*WARNING STA-[0-9]+.*(not found|no valid objects|no matching).*$} $text]
+    if {[llength $missing]} {
+        error "read_constraints: $file names objects that do not exist:\n[join $missing \n]"
+    }
+}
+
+# Stops on unconstrained endpoints, unclocked registers, missing port
+# delays, loops and other check_setup findings. Two kinds of item are let
+# through by name: asynchronous inputs that the SDC lists in
+# ::asynchronous_inputs (bounded by set_max_delay, with no input delay),
+# and endpoints that the level's settings waive, each with its reason.
+proc check_constraints {{waived {}}} {
+    set asynchronous [expr {[info exists ::asynchronous_inputs] ? $::asynchronous_inputs : {}}]
+    utl::teeStringBegin
+    check_setup -verbose
+    set text [utl::teeStringEnd]
+
+    set findings {}
+    set kind ""
+    foreach line [split $text \n] {
+        if {[regexp {^Warning: (.*)$} $line -> kind]} {
+            continue
+        }
+        set item [string trim $line]
+        if {$item eq ""} continue
+        if {[string match "*missing set_input_delay*" $kind] && $item in $asynchronous} continue
+        if {[string match "*unconstrained endpoints*" $kind] && $item in $waived} continue
+        lappend findings "$kind: $item"
+    }
+    if {[llength $findings]} {
+        error "check_constraints: check_setup is not clean:\n[join [lrange $findings 0 40] \n]"
+    }
+    puts "check_setup: clean ([llength $waived] endpoints waived by the settings)"
+}

@@ -1,0 +1,50 @@
+# ============================================================================
+# libraries.tcl
+# Reads the kit and macro views of a level
+# ============================================================================
+
+# level is wb_slice or wb_top. Views are the slow corner (SS 0.63 V 100 C).
+set kit $::env(FLOW_HOME)/platforms/asap7
+set repository [file normalize [file join [file dirname [info script]] ../..]]
+set build $repository/build
+if {[info exists ::env(FLOW_BUILD)]} { set build [file normalize $::env(FLOW_BUILD)] }
+
+set flavours {L R SL}
+set vt_names {LVT RVT SLVT}
+
+dict set macros wb_slice {fakeram_256x64 fakeram7_64x256}
+dict set macros wb_top   {fakeram_256x128 fakeregfile_128x64}
+
+# ============================================================================
+# LEF
+# ============================================================================
+
+source $kit/liberty_suppressions.tcl
+
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach flavour $flavours {
+    read_lef $kit/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro [dict get $macros $level] {
+    read_lef $kit/lef/$macro.lef
+}
+if {$level eq "wb_top"} {
+    read_lef $build/wb_slice/wb_slice.lef
+}
+
+# ============================================================================
+# Liberty, slow corner
+# ============================================================================
+
+foreach vt $vt_names {
+    foreach group {AO INVBUF OA SIMPLE} {
+        read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+    }
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro [dict get $macros $level] {
+    read_liberty $kit/lib/NLDM/$macro.lib
+}
+if {$level eq "wb_top"} {
+    read_liberty $build/wb_slice/wb_slice_ss.lib
+}

@@ -1,0 +1,90 @@
+# ============================================================================
+# wb_top_pdn.tcl
+# Top power grid, M8/M9 mesh over the slices
+# ============================================================================
+
+set level wb_top
+source [file join [file dirname [info script]] libraries.tcl]
+source $repository/flow/$level/settings.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set stage_dir $build/$level
+read_db $stage_dir/2_floorplan.odb
+
+# The kit gives M8 and M9 no resistance, which stops the drop analysis
+# (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47030E-01
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47030E-01
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Spine and channel grid
+# ============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 1.50
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.504
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.88 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 20.0  -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 20.0  -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Default M6-M7 and M8-M9 via arrays break the deck's cut spacing.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Slices
+# ============================================================================
+
+# Each slice brings its grid up to M6 pins. M7 straps over the slice join
+# them to the M8/M9 mesh.
+define_pdn_grid -macro -name slice -cells wb_slice -halo [lrepeat 4 $macro_halo] \
+    -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.224 -pitch 10.88 -offset 2.0
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M7 M8}
+
+# ============================================================================
+# Staging SRAMs and record FIFO
+# ============================================================================
+
+define_pdn_grid -macro -name sram -cells {fakeram_256x128 fakeregfile_128x64} \
+    -halo [lrepeat 4 $macro_halo] -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr unconnected }
+    }
+}
+puts "pdn: $unconnected supply pins without a net"
+if {$unconnected} { error "pdn: $unconnected supply pins are unconnected" }
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $stage_dir/3_pdn.odb

@@ -1,0 +1,13 @@
+# ============================================================================
+# settings.tcl
+# Floorplan and scan settings of wb_slice
+# ============================================================================
+
+set utilization       0.52
+set aspect            1.4
+set macro_halo        2.16
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_edge          south
+set scan_chains       8
+set unconstrained_waived {}

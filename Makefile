@@ -8,7 +8,7 @@ SHELL      := /bin/bash
 THREADS    ?= 8
 SIGNOFF    ?= signoff
 
-.PHONY: all ci ci-function ci-early ci-checks model signoff clean
+.PHONY: all ci ci-function ci-layout ci-early model signoff clean
 
 all: place
 
@@ -19,15 +19,19 @@ include flow/flow.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: ci-function ci-flow ci-early ci-checks
+# The bench and mutant checks run beside the flow, each on its own cores
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+
+ci-layout: ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/wb_slice.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_wb_slice
-	$(SIGNOFF) run signoff/wb_top.toml -j $(THREADS) --only lock,design,bench --out build/signoff/ci_wb_top
+	$(SIGNOFF) run signoff/wb_slice.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_wb_slice
+	$(SIGNOFF) run signoff/wb_top.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_wb_top
 
 ci-early: ci-flow synth-top
-	$(SIGNOFF) run signoff/wb_slice.toml -j $(THREADS) --early build/wb_slice/4_gpl.odb --out build/signoff/early_wb_slice
-	$(SIGNOFF) run signoff/wb_top.toml -j $(THREADS) --early build/wb_top/1_synth.v --out build/signoff/early_wb_top
+	$(SIGNOFF) run signoff/wb_slice.toml -j 4 --early build/wb_slice/4_gpl.odb --out build/signoff/early_wb_slice
+	$(SIGNOFF) run signoff/wb_top.toml -j 4 --early build/wb_top/1_synth.v --out build/signoff/early_wb_top
 
 # ----------------------------------------------------------------------------
 # Sign-off

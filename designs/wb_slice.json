@@ -74,7 +74,8 @@
       "+test=ring_reset +seed=8 +verilator+quiet",
       "+test=both_resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +verilator+quiet",
       "+test=ring +seed=10 +verilator+quiet",
-      "+test=rewrite +seed=11 +verilator+quiet"
+      "+test=rewrite +seed=11 +verilator+quiet",
+      "+test=close +seed=12 +verilator+quiet"
     ]
   },
   "macros": [
@@ -84,8 +85,7 @@
   "flow": {
     "config": "flow/wb_slice/config.mk",
     "sdc": [
-      "flow/sdc/wb_slice_func.sdc",
-      "flow/sdc/wb_slice_shift.sdc"
+      "flow/sdc/wb_slice_func.sdc"
     ]
   }
 }

@@ -116,14 +116,16 @@ $(eval $(call flow_stage,wb_top,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUI
 $(FLOW_BUILD)/wb_slice/abstract.sum: $(FLOW_BUILD)/wb_slice/5_place.odb FORCE
 	$(call flow_sum,$@,flow/scripts/abstract.tcl $(FLOW_BUILD)/wb_slice/5_place.odb $(FLOW_COMMON) $(FLOW_SDC_wb_slice))
 
-$(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib &: $(FLOW_BUILD)/wb_slice/abstract.sum
-	$(call flow_run,$(call FLOW_OPENROAD,wb_slice) flow/scripts/abstract.tcl,$(FLOW_BUILD)/wb_slice/logs/abstract.log,wb_slice views)
+$(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib $(FLOW_BUILD)/wb_slice/wb_slice_tt.lib $(FLOW_BUILD)/wb_slice/wb_slice_ff.lib &: $(FLOW_BUILD)/wb_slice/abstract.sum
+	$(call flow_run,FLOW_CORNER=SS $(call FLOW_OPENROAD,wb_slice) flow/scripts/abstract.tcl,$(FLOW_BUILD)/wb_slice/logs/abstract_ss.log,wb_slice SS views)
+	$(call flow_run,FLOW_CORNER=TT $(call FLOW_OPENROAD,wb_slice) flow/scripts/abstract.tcl,$(FLOW_BUILD)/wb_slice/logs/abstract_tt.log,wb_slice TT view)
+	$(call flow_run,FLOW_CORNER=FF $(call FLOW_OPENROAD,wb_slice) flow/scripts/abstract.tcl,$(FLOW_BUILD)/wb_slice/logs/abstract_ff.log,wb_slice FF view)
 
 floorplan-slice: $(FLOW_BUILD)/wb_slice/2_floorplan.odb
 pdn-slice:       $(FLOW_BUILD)/wb_slice/3_pdn.odb
 gpl-slice:       $(FLOW_BUILD)/wb_slice/4_gpl.odb
 place-slice:     $(FLOW_BUILD)/wb_slice/5_place.odb
-abstract-slice:  $(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib
+abstract-slice:  $(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib $(FLOW_BUILD)/wb_slice/wb_slice_tt.lib $(FLOW_BUILD)/wb_slice/wb_slice_ff.lib
 floorplan-top:   $(FLOW_BUILD)/wb_top/2_floorplan.odb
 pdn-top:         $(FLOW_BUILD)/wb_top/3_pdn.odb
 gpl-top:         $(FLOW_BUILD)/wb_top/4_gpl.odb

@@ -26,10 +26,20 @@ sdc  = ["flow/sdc/wb_slice_shift.sdc"]
 name      = "*"
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
+
+[[timing.port]]
+name      = "*"
 input_ns  = [0.0, 0.750]
 output_ns = [0.0, 0.750]
 against   = "mean"
 modes     = ["func"]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+against   = "mean"
+modes     = ["shift"]
 
 # Macros
 [[macro]]

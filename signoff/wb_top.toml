@@ -21,6 +21,13 @@ sdc  = ["flow/sdc/wb_top_func.sdc"]
 name = "shift"
 sdc  = ["flow/sdc/wb_top_shift.sdc"]
 
+# Slice, hardened once and placed four times; its views come from its own flow
+[[macro]]
+name = "wb_slice"
+lef  = "build/wb_slice/wb_slice.lef"
+gds  = "build/wb_slice/6_final.gds"
+lib  = { slow = "build/wb_slice/wb_slice_ss.lib", typical = "build/wb_slice/wb_slice_tt.lib", fast = "build/wb_slice/wb_slice_ff.lib" }
+
 # Macros
 [[macro]]
 name  = "fakeram_256x128"
@@ -44,3 +51,45 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement"
+
+# Port budgets that the specification leaves to the project: the ready
+# inputs and st_ready take their interface's budget, scan ports 60% of the
+# period, and shift mode keeps the functional budgets in absolute time.
+[[timing.port]]
+name      = "st_ready"
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name      = "dr_ready"
+input_ns  = [0.0, 0.625]
+
+[[timing.port]]
+name      = "rec_ready"
+input_ns  = [0.0, 0.550]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+modes     = ["func"]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+modes     = ["shift"]
+
+[[timing.port]]
+name      = "st_*"
+input_ns  = [0.0, 0.450]
+modes     = ["shift"]
+
+[[timing.port]]
+name      = "dr_*"
+output_ns = [0.0, 0.625]
+modes     = ["shift"]
+
+[[timing.port]]
+name      = "rec_*"
+output_ns = [0.0, 0.550]
+modes     = ["shift"]

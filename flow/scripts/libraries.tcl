@@ -3,7 +3,8 @@
 # Reads the kit and macro views of a level
 # ============================================================================
 
-# level is wb_slice or wb_top. Views are the slow corner (SS 0.63 V 100 C).
+# level is wb_slice or wb_top. Views are the slow corner (SS 0.63 V 100 C)
+# unless FLOW_CORNER names TT or FF, which only the slice's views use.
 set kit $::env(FLOW_HOME)/platforms/asap7
 set repository [file normalize [file join [file dirname [info script]] ../..]]
 set build $repository/build
@@ -33,18 +34,22 @@ if {$level eq "wb_top"} {
 }
 
 # ============================================================================
-# Liberty, slow corner
+# Liberty of one corner
 # ============================================================================
+
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
+if {$corner ni {SS TT FF}} { error "libraries.tcl: FLOW_CORNER must be SS, TT or FF" }
 
 foreach vt $vt_names {
     foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] 0]
+        read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
 foreach macro [dict get $macros $level] {
     read_liberty $kit/lib/NLDM/$macro.lib
 }
 if {$level eq "wb_top"} {
-    read_liberty $build/wb_slice/wb_slice_ss.lib
+    read_liberty $build/wb_slice/wb_slice_[string tolower $corner].lib
 }

@@ -1,6 +1,6 @@
 // ============================================================================
 // wb_port_queue.sv
-// Port register with two prefetch entries
+// Port register with three prefetch entries
 // ============================================================================
 
 module wb_port_queue #(
@@ -21,15 +21,16 @@ module wb_port_queue #(
     output logic             empty
 );
 
-    // A read issued at one edge is pushed two edges later. Three places
-    // (port register, two entries) then keep the port busy at full rate.
-    localparam logic [2:0] PLACES = 3'd3;
+    // A read issued at one edge is pushed two edges later. Four places (port
+    // register, three entries) keep the port busy at full rate without
+    // counting this cycle's pop, so out_ready never reaches the macro reads.
+    localparam logic [2:0] PLACES = 3'd4;
 
     logic                  valid_q;
-    logic [1:0]            held_valid;
-    logic [1:0][WIDTH-1:0] held_data;
-    logic                  head;
-    logic                  tail;
+    logic [2:0]            held_valid;
+    logic [2:0][WIDTH-1:0] held_data;
+    logic [1:0]            head;
+    logic [1:0]            tail;
     logic [1:0]            in_flight;
 
     logic                  pop;
@@ -40,7 +41,9 @@ module wb_port_queue #(
     logic [2:0]            occupancy;
     logic                  control_enable;
     logic                  out_enable;
-    logic [1:0]            held_enable;
+    logic [2:0]            held_enable;
+    logic [1:0]            head_next;
+    logic [1:0]            tail_next;
 
     // Moves
     assign pop       = valid_q & out_ready;
@@ -50,8 +53,12 @@ module wb_port_queue #(
     assign to_held   = push & ~from_push;
 
     // Places taken, reads in flight included
-    assign occupancy = {2'b00, valid_q} + {2'b00, held_valid[0]} + {2'b00, held_valid[1]} + {1'b0, in_flight};
-    assign room      = (occupancy - {2'b00, pop}) < PLACES;
+    assign occupancy = {2'b00, valid_q} + {2'b00, held_valid[0]} + {2'b00, held_valid[1]} + {2'b00, held_valid[2]}
+                     + {1'b0, in_flight};
+    assign room      = occupancy < PLACES;
+
+    assign head_next = (head == 2'd2) ? 2'd0 : head + 2'd1;
+    assign tail_next = (tail == 2'd2) ? 2'd0 : tail + 2'd1;
     assign empty     = (occupancy == 3'd0);
 
     assign out_valid = valid_q;
@@ -72,20 +79,20 @@ module wb_port_queue #(
     always_ff @(posedge control_clk) begin
         if (!rst_n) begin
             valid_q    <= 1'b0;
-            held_valid <= 2'b00;
-            head       <= 1'b0;
-            tail       <= 1'b0;
+            held_valid <= 3'b000;
+            head       <= 2'd0;
+            tail       <= 2'd0;
             in_flight  <= 2'd0;
         end else begin
             valid_q   <= from_held | from_push | (valid_q & ~pop);
             in_flight <= in_flight + {1'b0, issue} - {1'b0, push};
             if (from_held) begin
                 held_valid[head] <= 1'b0;
-                head             <= ~head;
+                head             <= head_next;
             end
             if (to_held) begin
                 held_valid[tail] <= 1'b1;
-                tail             <= ~tail;
+                tail             <= tail_next;
             end
         end
     end
@@ -110,10 +117,10 @@ module wb_port_queue #(
     end
 
     // Entries
-    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    for (genvar entry = 0; entry < 3; entry++) begin : g_entry
         logic held_clk;
 
-        assign held_enable[entry] = to_held & (tail == entry[0]);
+        assign held_enable[entry] = to_held & (tail == 2'(entry));
 
         wb_clock_gate u_gate_held (
             .clk         (clk),

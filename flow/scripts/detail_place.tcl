@@ -25,6 +25,15 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx
 # Electrical repair
 # ============================================================================
 
+# Synthesis leaves one tie cell per level for every constant, so a tie
+# reaches pins across the die (the record FIFO's write mask): give each
+# load its own tie cell next to it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    set tie_cell [get_lib_cells */[file dirname $tie]]
+    set tie_library [get_name [get_property [lindex $tie_cell 0] library]]
+    repair_tie_fanout -separation 0 $tie_library/$tie
+}
+
 # Every switching port gets its own buffer next to the pin.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement

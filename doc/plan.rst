@@ -159,18 +159,19 @@ pipeline is given in the table below.
 ===== ===========================================================================
 Edge  Stage
 ===== ===========================================================================
-0     store accepted (``st_valid`` and ``st_ready``), slice credit taken
-1     top input register at the west edge, slice valid decoded
-2     spine register
-3     skid entry written, set and heat hashes computed into the entry
-4-5   issue: index and heat read addresses captured by the macros (even phase)
-5-6   read data registered, way metadata registered
-6-7   hit, free way, stream, slot and record decided: update register
-7-8   index and heat writes captured by the macros (odd phase); bank write
+0     store accepted (``st_valid`` and ``st_ready``) into the west-edge input
+      register with its decoded slice, slice credit taken
+1     spine register
+2     skid entry written, set and heat hashes computed into the entry
+3-4   issue: index and heat read addresses captured by the macros (even phase)
+4-5   read data registered, way metadata registered
+5-6   hit, free way, stream, slot and record decided: update register
+6-7   index and heat writes captured by the macros (odd phase); bank write
       and credit return at the same edge or, behind a drain read, one later
 ===== ===========================================================================
 
-Store to index update is therefore at most 8 edges without contention. The
+Store to index update is therefore at most 7 edges without contention,
+within the 8 that the requirements allow. The
 slice keeps a phase bit. Read addresses are presented on even-phase edges and
 writes on odd-phase edges, so one operation issues every two cycles at most,
 and the single-port index and heat macros each take one read and one write
@@ -257,7 +258,7 @@ contention.
 ================================================== =====
 Step                                               Edges
 ================================================== =====
-acceptance to skid entry written                   3
+acceptance to skid entry written                   2
 wait for an even-phase issue edge                  2
 reserved sweep slot ahead of it                    2
 issue to bank write                                3
@@ -266,7 +267,7 @@ credit pulse registered in the slice               0
 spine register at the top                          1
 ``st_ready`` register updated                      1
 next acceptance that can use the credit            1
-total loop ``L``                                   14
+total loop ``L``                                   13
 ================================================== =====
 
 With balanced addresses a slice receives one store every 4 cycles, so at most
@@ -274,7 +275,8 @@ With balanced addresses a slice receives one store every 4 cycles, so at most
 register that cannot know the next address, every slice must hold one credit
 for the next store, which the fourth entry covers, since the store accepted
 at the edge where a credit returns already counts that credit. The floor of
-``SKID_DEPTH`` is therefore 4. A slice moving to the next half needs no close
+``SKID_DEPTH`` is therefore 4. The loop has no edge to spare at that depth:
+one more register anywhere on it needs a fifth entry. A slice moving to the next half needs no close
 and no pause, since it can run one PU ahead, so a PU boundary adds nothing to
 the loop. The slice index is ``L[1:0]`` with no fold of upper bits, because
 a fold would change the slice order at the boundary of the folded field and
@@ -369,7 +371,34 @@ the west edge, the ingress, record merge and ring at the centre, and the
 eight staging macros in a row in the east half, next to the drain registers
 at the east edge.
 
-10 Verification
+9.1 Sizes
+---------
+
+The slice's outline follows from its first synthesis (run R01). The
+standard cells take 3,397 um2 and the ten macros 7,710 um2, so a core at 52%
+utilization needs 21,360 um2. At 1.4:1 that is 172.9 x 123.5 um, which the
+floorplan rounds to whole rows and sites and widens for the macro halos to
+174.5 x 124.2 um (1.405:1).
+
+The top's outline follows from the slice and the staging row. Two slices and
+a channel of 10.8 um give a core 360 um wide. The spine holds the 84 um high
+staging macros with their halos and two rows of routing room above and below,
+which gives 104.8 um. The die is 366 x 360 um with its margins.
+
+10 Power
+========
+
+Each level has M1 rails and M5 and M6 straps. The slice brings its grid up to
+M6 as pins, and the top joins it from an M8 and M9 mesh through M7. Static IR
+drop is shared out between the levels, because their drops add: 0.5% of the
+supply inside the slice and 2.0% at the top, with 1.5 mW for each SRAM
+macro. The top's run must carry the whole load of the four slices at their
+supply pins. The sign-off command loads each hardened block at the top with
+the power of the block's own run, which holds its ten macros at 1.5 mW and
+its cells at the workload's activity, so the slices' 60 mW of SRAM and their
+cells are counted in the top's 2.0%. The top is fed at its bump sites on M9.
+
+11 Verification
 ===============
 
 The index and PU protocol is model-checked by two Murphi models (``make

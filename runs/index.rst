@@ -1,0 +1,27 @@
+.. ==========================================================================
+.. index.rst
+.. Table of the implementation runs
+.. ==========================================================================
+
+========
+Run Log
+========
+
+Every run that decided something is listed in the table below, newest last.
+Timing is at SS under the grade set-up with 38 ps of setup uncertainty.
+Clocks are ideal up to placement. Overflow and DRC count are those of global
+and detailed routing, which no run has reached yet.
+
+===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
+Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC   Area um2  Cells    Record
+===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
+R01   442af14  wb_slice placement  +164      0         +23.1    n/a      n/a   11,702    28,047   r01_slice_first_place
+R02   442af14  both     synthesis  n/a       n/a       n/a      n/a      n/a   n/a       121,496  r02_skid_depth
+R03   442af14  wb_top   placement  -78.7     -395      +13.2    n/a      n/a   106,530   44,622   r03_top_first_place
+R04   2d9fada  both     mutants    n/a       n/a       n/a      n/a      n/a   n/a       n/a      r04_mutant_baseline
+===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
+
+Area is the design area that the placer reports: standard cells for the
+slice, and standard cells with the slices and macros for the top. Cells are
+placed standard cells without taps and macros, except in R02, which gives the
+synthesized count of the whole design.

@@ -217,6 +217,11 @@ package wb_model_pkg;
     int         sweep_min[4];
     int         idle_min;
 
+    // spans in which the sweep of a slice is known to be off
+    longint     sweep_off_lo[4][$];
+    longint     sweep_off_hi[4][$];
+    longint     sweep_on_sent[4];
+
     // heat counters
     wb_heat_cell cells[int];
 
@@ -310,6 +315,9 @@ package wb_model_pkg;
           next_q[x][s] = 0;
         end
         thr_hist[x].delete();
+        sweep_off_lo[x].delete();
+        sweep_off_hi[x].delete();
+        sweep_on_sent[x] = t;
         dflt.t_sent = LONG_AGO;
         dflt.t_done = LONG_AGO;
         dflt.value = 3;
@@ -359,15 +367,22 @@ package wb_model_pkg;
         e.certain = 0;
         thr_hist[node - 1].push_back(e);
       end
-      if (node >= 1 && node <= 4 && addr == 1 && (value & 255) != 0)
+      if (node >= 1 && node <= 4 && addr == 1 && (value & 255) != 0) begin
         if ((value & 255) < sweep_min[node - 1])
           sweep_min[node - 1] = value & 255;
+        sweep_resume(node - 1, t);
+      end
       if (node == 0 && addr == 3 && (value & 16'hffff) != 0)
         if ((value & 16'hffff) < idle_min)
           idle_min = value & 16'hffff;
     endfunction
 
-    function void cfg_done(int node, int addr, int value, longint t);
+    // t_sent is needed only for SWEEP_INTERVAL, whose off spans must not
+    // start while a later write of another value may still be in flight
+    function void cfg_done(int node, int addr, int value, longint t, longint t_sent = FOREVER);
+      if (node >= 1 && node <= 4 && addr == 1 && (value & 255) == 0)
+        if (sweep_on_sent[node - 1] < t_sent)
+          sweep_pause(node - 1, t);
       if (node >= 1 && node <= 4 && addr == 0) begin
         for (int i = thr_hist[node - 1].size() - 1; i >= 0; i--)
           if (!thr_hist[node - 1][i].certain && thr_hist[node - 1][i].value == (value & 15)) begin
@@ -387,6 +402,31 @@ package wb_model_pkg;
         e.certain = 1;
         thr_hist[node - 1].push_back(e);
       end
+    endfunction
+
+    function void sweep_pause(int x, longint t);
+      int last;
+      last = sweep_off_hi[x].size() - 1;
+      if (last >= 0 && sweep_off_hi[x][last] == FOREVER)
+        return;
+      sweep_off_lo[x].push_back(t);
+      sweep_off_hi[x].push_back(FOREVER);
+    endfunction
+
+    function void sweep_resume(int x, longint t);
+      int last;
+      sweep_on_sent[x] = t;
+      last = sweep_off_hi[x].size() - 1;
+      if (last >= 0 && sweep_off_hi[x][last] == FOREVER)
+        sweep_off_hi[x][last] = t;
+    endfunction
+
+    // First time at or after t at which the sweep of slice x may run
+    function longint sweep_free_at(int x, longint t);
+      for (int i = 0; i < sweep_off_lo[x].size(); i++)
+        if (t >= sweep_off_lo[x][i] && t < sweep_off_hi[x][i])
+          t = sweep_off_hi[x][i];
+      return t;
     endfunction
 
     function void thr_range(int x, longint a, longint b, output int lo, output int hi);
@@ -553,12 +593,12 @@ package wb_model_pkg;
         v = c.value[i];
         h = c.halved[i];
         add_state(nv, nh, (v >= 15) ? 15 : v + 1, h);
-        tau = (h + pmin > c.last_acc) ? h + pmin : c.last_acc;
+        tau = sweep_free_at(x, (h + pmin > c.last_acc) ? h + pmin : c.last_acc);
         while (tau <= st[id].rec_time && v > 0) begin
           v = v >> 1;
           h = tau;
           add_state(nv, nh, (v >= 15) ? 15 : v + 1, h);
-          tau = h + pmin;
+          tau = sweep_free_at(x, h + pmin);
         end
       end
 
@@ -975,8 +1015,8 @@ package wb_model_pkg;
         if (!st[id].recorded)
           fail($sformatf("store of line %h accepted at cycle %0d has no record", st[id].addr, st[id].acc));
         else if (!st[id].delivered)
-          fail($sformatf("line %h accepted at cycle %0d has not left the drain port by cycle %0d",
-                         st[id].addr, st[id].acc, t));
+          fail($sformatf("line %h accepted at cycle %0d into PU %0d of stream %0d has not left the drain port by cycle %0d, %0d cold and %0d hot PUs drained",
+                         st[id].addr, st[id].acc, st[id].pu, st[id].hot, t, pu_count[0], pu_count[1]));
         else if (st[id].dr_time > t)
           fail($sformatf("line %h left the drain port at cycle %0d, after flush_done at %0d",
                          st[id].addr, st[id].dr_time, t));
@@ -999,6 +1039,22 @@ package wb_model_pkg;
         fail($sformatf("%0d drained lines were neither named nor padding", pend_line.size()));
       if (in_pu)
         fail($sformatf("drain port stopped at offset %0d of a PU", cur_off));
+      check_pus_named();
+    endfunction
+
+    // No close rule closes an empty PU, so every PU drained since the last
+    // core reset holds at least one line named by a record.
+    function void check_pus_named();
+      bit named;
+      for (int s = 0; s < 2; s++)
+        for (int pu = 0; pu < pu_count[s]; pu++) begin
+          named = 0;
+          for (int x = 0; x < 4; x++)
+            if (qcount.exists(quarter_key(s, pu, x)))
+              named = 1;
+          if (!named)
+            fail($sformatf("PU %0d of stream %0d left the drain port with no line named by a record", pu, s));
+        end
     endfunction
 
   endclass

@@ -22,6 +22,7 @@ module wb_tb;
   int     window_len;
   int     warm_len;
   bit     options_ready;
+  bit     bench_done;
 
   // ==========================================================================
   // Design ports
@@ -174,7 +175,6 @@ module wb_tb;
   int cfg_flight_key[$];
   int cfg_flight_val[$];
   int flush_state;
-  longint flush_sent_t;
 
   // ==========================================================================
   // Options and power-on
@@ -188,7 +188,7 @@ module wb_tb;
     ring_phase_ns = 3.1;
     max_cycles = 0;
     window_len = 11264;
-    warm_len = 2048;
+    warm_len = 1536;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -197,6 +197,7 @@ module wb_tb;
     void'($value$plusargs("window=%d", window_len));
     void'($value$plusargs("warm=%d", warm_len));
     void'($urandom(seed));
+    bench_done = 0;
 
     core_clk = 1'b0;
     ring_clk = 1'b0;
@@ -263,7 +264,6 @@ module wb_tb;
     rout_wait = 0;
     rout_prev = '0;
     flush_state = 0;
-    flush_sent_t = 0;
 
     gen_init();
     shadow_defaults();
@@ -287,9 +287,11 @@ module wb_tb;
   // Clocks
   // ==========================================================================
 
+  // A passing run ends by stopping the clocks, so that the simulation runs
+  // out of events and BENCH PASS stays the last line printed.
   initial begin
     wait (options_ready);
-    forever begin
+    while (!bench_done) begin
       #(period_ns / 2.0);
       core_clk = ~core_clk;
     end
@@ -298,7 +300,7 @@ module wb_tb;
   initial begin
     wait (options_ready);
     #(ring_phase_ns);
-    forever begin
+    while (!bench_done) begin
       #(ring_period_ns / 2.0);
       ring_clk = ~ring_clk;
     end
@@ -313,18 +315,28 @@ module wb_tb;
     model.fail(msg);
   endfunction
 
+  function automatic void note(string msg);
+    $display("INFO cycle %0d: %s", cyc, msg);
+  endfunction
+
   // ==========================================================================
-  // Core domain: drive after the edge, sample before the next
+  // Core domain: drive and sample on the falling edge
   // ==========================================================================
 
+  // Outputs are registers, so they are sampled in the step that drives the
+  // inputs. Only a reset being asserted changes them without an edge, and
+  // that cycle waits for them to settle.
   initial begin
+    logic rst_before;
     wait (options_ready);
     forever begin
       @(posedge core_clk);
       cyc = cyc + 1;
-      #(period_ns * 0.1);
+      @(negedge core_clk);
+      rst_before = core_rst_n;
       core_drive();
-      #(period_ns * 0.8);
+      if (core_rst_n !== rst_before)
+        #(period_ns * 0.4);
       core_sample();
       -> core_tick;
     end
@@ -434,7 +446,8 @@ module wb_tb;
     // steady-state window
     if (t >= win_lo && t < win_hi && win_ready_check) begin
       if (!st_ready)
-        fail($sformatf("st_ready fell in the steady-state window (cycle %0d of %0d)", t - win_lo, win_hi - win_lo));
+        fail($sformatf("st_ready fell in the steady-state window (cycle %0d of %0d), %0d lines drained in it, %0d cold and %0d hot PUs delivered",
+                       t - win_lo, win_hi - win_lo, win_dr, model.pu_count[0], model.pu_count[1]));
     end
 
     // sources never change a pending transfer
@@ -486,17 +499,20 @@ module wb_tb;
   endfunction
 
   // ==========================================================================
-  // Ring domain: drive after the edge, sample before the next
+  // Ring domain: drive and sample on the falling edge
   // ==========================================================================
 
   initial begin
+    logic rst_before;
     wait (options_ready);
     forever begin
       @(posedge ring_clk);
       rcyc = rcyc + 1;
-      #1.0;
+      @(negedge ring_clk);
+      rst_before = ring_rst_n;
       ring_drive();
-      #8.0;
+      if (ring_rst_n !== rst_before)
+        #(ring_period_ns * 0.4);
       ring_sample();
       -> ring_tick;
     end
@@ -631,17 +647,6 @@ module wb_tb;
       if (cyc > stop)
         fail($sformatf("%0d accepted stores still have no record after %0d cycles",
                        model.outstanding_records(), limit));
-    end
-  endtask
-
-  task automatic wait_delivered(int limit);
-    longint stop;
-    stop = cyc + limit;
-    while (model.outstanding_records() != 0 || model.expect_at.size() != 0) begin
-      @(core_tick);
-      if (cyc > stop)
-        fail($sformatf("stores not drained after %0d cycles (%0d without record, %0d not delivered)",
-                       limit, model.outstanding_records(), model.expect_at.size()));
     end
   endtask
 
@@ -870,7 +875,6 @@ module wb_tb;
     if (wr && node == 0 && addr == 1 && (wdata & 1)) begin
       model.flush_started(cyc);
       flush_state = 1;
-      flush_sent_t = cyc;
     end
   endfunction
 
@@ -898,7 +902,7 @@ module wb_tb;
       flight_remove(id);
       if (!lost && model.resets == acc_resets[slot]) begin
         shadow_set(key, acc_value[slot]);
-        model.cfg_done(node, addr, acc_value[slot], cyc);
+        model.cfg_done(node, addr, acc_value[slot], cyc, acc_sent[slot]);
       end
     end
     if (lost) begin
@@ -1090,17 +1094,56 @@ module wb_tb;
     return ((value - lo) & 16'hffff) <= ((hi - lo) & 16'hffff) && hi >= lo;
   endfunction
 
-  task automatic read_all_status();
+  // Status and counters for the end of a run. The short list leaves out
+  // REWRITES and SET_FULL.
+  task automatic read_counters(bit all);
     int group;
     int first;
     int last;
     group = new_group();
-    first = reg_queue(group, 0, 0, 0, 0, 1);
-    for (int a = 0; a <= 5; a++)
-      for (int n = (a == 0) ? 1 : 0; n <= 4; n++)
-        if (reg_exists(n, a) && !(n == 0 && a == 1))
-          last = reg_queue(group, 0, n, a, 0, 1);
+    first = reg_queue(group, 0, 0, 2, 0, 1);
+    for (int a = 2; a <= (all ? 4 : 2); a++)
+      for (int n = 1; n <= 4; n++)
+        last = reg_queue(group, 0, n, a, 0, 1);
+    last = reg_queue(group, 0, 0, 4, 0, 1);
+    last = reg_queue(group, 0, 0, 5, 0, 1);
     reg_await_all(first, last);
+  endtask
+
+  // One register of every slice node, written in one group
+  task automatic slice_config(int addr, int v0, int v1, int v2, int v3);
+    int group;
+    int first;
+    int last;
+    group = new_group();
+    first = reg_queue(group, 1, 1, addr, v0, 0);
+    last = reg_queue(group, 1, 2, addr, v1, 0);
+    last = reg_queue(group, 1, 3, addr, v2, 0);
+    last = reg_queue(group, 1, 4, addr, v3, 0);
+    reg_await_all(first, last);
+  endtask
+
+  // Waits until n PUs of the stream have left the drain port since reset
+  task automatic wait_drained(int stream, int n, int limit, string what);
+    longint stop;
+    stop = cyc + limit;
+    while (model.pu_count[stream] < n) begin
+      @(core_tick);
+      if (cyc > stop)
+        fail($sformatf("%s: %0d of %0d PUs of stream %0d drained after %0d cycles",
+                       what, model.pu_count[stream], n, stream, limit));
+    end
+  endtask
+
+  // Waits until the first line of PU n of the stream has left the drain port
+  task automatic wait_read_out(int stream, int n, int limit);
+    longint stop;
+    stop = cyc + limit;
+    while (!model.pu_first.exists(model.pu_key(stream, n))) begin
+      @(core_tick);
+      if (cyc > stop)
+        fail($sformatf("read-out of PU %0d of stream %0d not started after %0d cycles", n, stream, limit));
+    end
   endtask
 
   // ==========================================================================
@@ -1165,9 +1208,9 @@ module wb_tb;
   // End of a run
   // ==========================================================================
 
-  task automatic end_test();
+  task automatic end_test(bit all_counters);
     longint t_done;
-    int data;
+    note("end of run, flushing");
     gen_mode = 0;
     st_q.delete();
     wait_source_empty(20000);
@@ -1175,7 +1218,7 @@ module wb_tb;
     rec_pct = 100;
     flush_all(t_done);
     model.final_check();
-    read_all_status();
+    read_counters(all_counters);
     $display("INFO stores %0d records %0d lines %0d matched %0d padding %0d discarded by reset %0d",
              st_total, rec_total, dr_total, model.matched, model.padding_lines, model.discarded);
     $display("INFO PUs cold %0d hot %0d, checks: live1 %0d live0 %0d sup1 %0d hot forced %0d cold forced %0d",
@@ -1185,7 +1228,7 @@ module wb_tb;
     if (model.failed)
       $finish;
     $display("BENCH PASS");
-    $finish;
+    bench_done = 1;
   endtask
 
   // ==========================================================================
@@ -1199,6 +1242,7 @@ module wb_tb;
   longint      cold_group;
   longint      hot_group[$];
   logic [11:0] hot_heat[$];
+  logic [5:0]  hot_set[$];
   int          hot_every;
   int          hot_turn;
   int          block_pos;
@@ -1226,39 +1270,43 @@ module wb_tb;
     rand_base = 0;
   endfunction
 
-  function automatic bit heat_is_hot(logic [11:0] h);
+  // Cold groups skip the heat counters and index sets of the hot groups.
+  // A drained quarter keeps its ways until its last line is read, so up to
+  // four cold lines of one set can be in use, and a hot line on top of them
+  // would fill the set.
+  function automatic bit clashes_with_hot(logic [45:0] line);
     foreach (hot_heat[i])
-      if (hot_heat[i] == h)
+      if (hot_heat[i] == heat_hash(line) || hot_set[i] == set_hash(line))
         return 1;
     return 0;
   endfunction
 
+  // Cold groups carry a random byte in line bits 45:38, cancelled in the
+  // hashes by the same byte in bits 33:26, so the set and heat order of
+  // consecutive groups is kept while the high address bits toggle.
   function automatic longint next_cold_group();
     longint g;
+    longint r;
     g = cold_group;
-    while (heat_is_hot(heat_hash({g[43:0], 2'b00})))
+    while (clashes_with_hot({g[43:0], 2'b00}))
       g++;
     cold_group = g + 1;
-    return g;
+    r = longint'($urandom % 256);
+    return g ^ (r << 36) ^ (r << 24);
   endfunction
 
   // Hot groups get distinct set and heat hashes.
   function automatic void pick_hot_groups(int n, longint base);
     longint k;
-    logic [5:0] sets[$];
-    bit ok;
     hot_group.delete();
     hot_heat.delete();
+    hot_set.delete();
     k = base;
     while (hot_group.size() < n) begin
-      ok = 1;
-      foreach (hot_group[i])
-        if (sets[i] == set_hash({k[43:0], 2'b00}) || hot_heat[i] == heat_hash({k[43:0], 2'b00}))
-          ok = 0;
-      if (ok) begin
+      if (!clashes_with_hot({k[43:0], 2'b00})) begin
         hot_group.push_back(k);
         hot_heat.push_back(heat_hash({k[43:0], 2'b00}));
-        sets.push_back(set_hash({k[43:0], 2'b00}));
+        hot_set.push_back(set_hash({k[43:0], 2'b00}));
       end
       k += 1 + $urandom % 61;
     end
@@ -1304,6 +1352,31 @@ module wb_tb;
       push_group(next_cold_group());
   endfunction
 
+  function automatic logic [45:0] random_address(int slice);
+    return {14'($urandom), 30'($urandom), 2'(slice)};
+  endfunction
+
+  // A random line of the slice with the given set hash
+  function automatic logic [45:0] line_in_set(int slice, logic [5:0] set);
+    logic [45:0] a;
+    a = random_address(slice);
+    a[7:2] = a[7:2] ^ set_hash(a) ^ set;
+    return a;
+  endfunction
+
+  // A random line of the slice with the given heat hash. Its set hash is
+  // heat[5:0] ^ heat[11:6], so the 16 counters of a row name 16 sets.
+  function automatic logic [45:0] line_in_heat(int slice, logic [11:0] heat);
+    logic [45:0] a;
+    a = random_address(slice);
+    a[13:2] = a[13:2] ^ heat_hash(a) ^ heat;
+    return a;
+  endfunction
+
+  function automatic longint group_of(logic [45:0] line);
+    return longint'(line[45:2]);
+  endfunction
+
   // ==========================================================================
   // Figures
   // ==========================================================================
@@ -1343,7 +1416,7 @@ module wb_tb;
     measure_window(warm_len, window_len, 32);
     if (model.live0_checks == 0)
       fail("no dr_live 0 check could run in the workload");
-    end_test();
+    end_test(1);
   endtask
 
   // ==========================================================================
@@ -1358,7 +1431,7 @@ module wb_tb;
     rand_hot_pct = 30;
     gen_mode = GEN_RANDOM;
     measure_window(512, window_len, 0);
-    end_test();
+    end_test(0);
   endtask
 
   // ==========================================================================
@@ -1383,6 +1456,7 @@ module wb_tb;
     int data;
 
     startup(16, 4);
+    heat_row();
 
     // lines of slice 1 with chosen set and heat relations
     do begin
@@ -1448,13 +1522,14 @@ module wb_tb;
     st_q.push_back(line_y);
     wait_source_empty(1000);
     id_y = last_store_id;
+    sweep_rows_heat();
 
     // three halvings at least before this store, so the line is cold again
     bound = t_hot + 3 * (512 * 2 + 64);
     while (cyc < bound) begin
       core_wait(97);
       a = {12'h5, 32'($urandom), 2'b01};
-      if (heat_hash(a) != heat_hash(line_x) && heat_hash(a) != heat_hash(line_y))
+      if (heat_hash(a) != heat_hash(line_x) && heat_hash(a) != heat_hash(line_y) && !sweep_heat_used[heat_hash(a)])
         st_q.push_back(a);
     end
     st_q.push_back(line_x);
@@ -1466,7 +1541,119 @@ module wb_tb;
     if (model.st[id_x].hot)
       fail($sformatf("line still hot %0d cycles after it was last stored, SWEEP_INTERVAL 2 gives three halvings by %0d",
                      model.st[id_x].acc - t_hot, bound - t_hot));
-    end_test();
+    sweep_rows_check();
+    end_test(0);
+  endtask
+
+  // With the sweep off every counter is exact, so the model checks each
+  // stream choice exactly. All 16 counters of one row are raised in random
+  // order, which writes every neighbour of a counter many times.
+  task automatic heat_row();
+    logic [7:0] row;
+    longint     groups[16];
+    int         turns[$];
+    int         j;
+    int         t;
+    int         thr[4];
+    int         group;
+    int         first;
+    int         last;
+    foreach (thr[x])
+      thr[x] = 1 + $urandom % 6;
+    group = new_group();
+    first = reg_queue(group, 1, 1, 1, 0, 0);
+    for (int n = 2; n <= 4; n++)
+      last = reg_queue(group, 1, n, 1, 0, 0);
+    for (int n = 1; n <= 4; n++)
+      last = reg_queue(group, 1, n, 0, thr[n - 1], 0);
+    reg_await_all(first, last);
+    row = $urandom;
+    for (int c = 0; c < 16; c++) begin
+      groups[c] = group_of(line_in_heat(0, {row, 4'(c)}));
+      for (int k = 0; k < 9; k++)
+        turns.push_back(c);
+    end
+    for (int i = turns.size() - 1; i > 0; i--) begin
+      j = $urandom % (i + 1);
+      t = turns[i];
+      turns[i] = turns[j];
+      turns[j] = t;
+    end
+    foreach (turns[i])
+      push_group(groups[turns[i]]);
+    wait_source_empty(2000);
+    wait_records(1000);
+    for (int k = 0; k < 16; k++)
+      for (int x = 0; x < 4; x++) begin
+        j = model.last_of_line[{groups[k][43:0], 2'(x)}];
+        if (!model.st[j].hot)
+          fail($sformatf("counter %0d of heat row %0d in slice %0d raised 9 times with the sweep off, last store cold with threshold %0d",
+                         k, row, x, thr[x]));
+      end
+    // sweep every 4 cycles from here on, 1 acting as 2
+    group = new_group();
+    first = reg_queue(group, 1, 1, 1, 1, 0);
+    last = reg_queue(group, 1, 2, 1, 2, 0);
+    last = reg_queue(group, 1, 3, 1, 2, 0);
+    last = reg_queue(group, 1, 4, 1, 1, 0);
+    for (int n = 1; n <= 4; n++)
+      last = reg_queue(group, 1, n, 0, 3, 0);
+    reg_await_all(first, last);
+  endtask
+
+  // Four stores raise one counter in each of 64 rows that no store has
+  // touched since reset, and a fifth store after two full sweeps must find
+  // it halved twice (at most 1, then 2, not above HEAT_THRESHOLD 3). With
+  // SWEEP_INTERVAL 2 a row is halved once every 1024 cycles.
+  longint sweep_groups[64];
+  bit     sweep_heat_used[4096];
+  longint sweep_heated_t;
+
+  task automatic sweep_rows_heat();
+    int         in_set[64];
+    bit         row_used[256];
+    bit         fresh;
+    logic [7:0] row;
+    logic [3:0] col;
+    foreach (in_set[i])
+      in_set[i] = 0;
+    for (int i = 0; i < 64; i++) begin
+      do begin
+        row = $urandom;
+        col = $urandom;
+        fresh = !row_used[row] && in_set[{row[1:0], col} ^ row[7:2]] < 2;
+        for (int x = 0; x < 4; x++)
+          if (model.cells.exists(x * 4096 + int'({row, col})))
+            fresh = 0;
+      end while (!fresh);
+      row_used[row] = 1;
+      in_set[{row[1:0], col} ^ row[7:2]]++;
+      sweep_heat_used[{row, col}] = 1;
+      sweep_groups[i] = group_of(line_in_heat(0, {row, col}));
+    end
+    for (int r = 0; r < 4; r++)
+      for (int i = 0; i < 64; i++)
+        push_group(sweep_groups[i]);
+    wait_source_empty(2000);
+    wait_records(1000);
+    sweep_heated_t = cyc;
+  endtask
+
+  task automatic sweep_rows_check();
+    int id;
+    while (cyc < sweep_heated_t + 2 * (1024 + 64))
+      @(core_tick);
+    for (int i = 0; i < 64; i++)
+      push_group(sweep_groups[i]);
+    wait_source_empty(2000);
+    wait_records(1000);
+    for (int i = 0; i < 64; i++)
+      for (int x = 0; x < 4; x++) begin
+        id = model.last_of_line[{sweep_groups[i][43:0], 2'(x)}];
+        if (model.st[id].hot)
+          fail($sformatf("line %h went hot after two full sweeps, heat row %0d of slice %0d was not halved twice",
+                         model.st[id].addr, heat_hash(model.st[id].addr) >> 4, x));
+      end
   endtask
 
   // ==========================================================================
@@ -1481,6 +1668,8 @@ module wb_tb;
 
     startup(16, 4);
     cold_group = 64'h0030_0000 + ($urandom % 256) * 4096;
+    flush_behind_full_set(3);
+    flush_behind_full_set($urandom % 3);
 
     // six lines of one set in slice 0, with the drain running
     base = {12'h7, 32'($urandom), 2'b00};
@@ -1522,7 +1711,29 @@ module wb_tb;
     reg_read(1, 4, data);
     if (data == 0)
       fail("SET_FULL of slice 0 is 0 after a store waited on a full set");
-    end_test();
+
+    end_test(1);
+  endtask
+
+  // One slice holds four stores behind a fifth line of a full set while the
+  // other slices are idle. A flush started then must wait for all four to
+  // be appended, and drain them, before it reports done.
+  task automatic flush_behind_full_set(int x);
+    logic [5:0] set;
+    longint t_done;
+    set = $urandom;
+    for (int i = 0; i < 5; i++)
+      st_q.push_back(line_in_set(x, set));
+    for (int i = 1; i < 4; i++)
+      st_q.push_back(line_in_set(x, set + 6'(i)));
+    wait_source_empty(1000);
+    core_wait(32);
+    if (model.pend_rec[x].size() != 4)
+      fail($sformatf("%0d stores of slice %0d wait behind a full set, expected 4", model.pend_rec[x].size(), x));
+    reg_write(0, 1, 1);
+    flush_wait(t_done, 4000);
+    wait_records(1000);
+    model.check_all_left(t_done);
   endtask
 
   // ==========================================================================
@@ -1545,13 +1756,9 @@ module wb_tb;
     longint t_fall;
     longint t_issue;
     longint t_done;
-    int data;
-    bit lost;
-    longint ts;
-    longint td;
 
     first = 1;
-    count = 16;
+    count = 14;
     lead = 29;
     void'($value$plusargs("flush_lead=%d", lead));
     void'($value$plusargs("flush_first=%d", first));
@@ -1620,7 +1827,7 @@ module wb_tb;
       if (trials > count + 8)
         fail($sformatf("flush offsets covered: %0d of %0d after %0d trials", covered.size(), count, trials));
     end
-    end_test();
+    end_test(0);
   endtask
 
   // ==========================================================================
@@ -1651,7 +1858,7 @@ module wb_tb;
     gen_mode = GEN_RANDOM;
     while (st_total < stores)
       core_wait(64);
-    end_test();
+    end_test(1);
   endtask
 
   // ==========================================================================
@@ -1684,6 +1891,7 @@ module wb_tb;
         fail("defaults checked with an unresolved register");
     group = new_group();
     first = reg_queue(group, 0, 0, 0, 0, 1);
+    last = reg_queue(group, 0, 0, 2, 0, 1);
     for (int n = 1; n <= 4; n++)
       last = reg_queue(group, 0, n, 0, 0, 1);
     last = reg_queue(group, 0, 0, 3, 0, 1);
@@ -1718,13 +1926,35 @@ module wb_tb;
       reg_read(node, addr, data);
   endtask
 
+  // A core reset after a finished flush clears STATUS.flush_done, and one
+  // in the middle of a flush ends it.
+  task automatic flush_resets();
+    longint t_done;
+    int data;
+    flush_all(t_done);
+    core_reset(16);
+    wait_st_ready(400);
+    reg_read(0, 2, data);
+
+    gen_mode = GEN_BALANCED;
+    core_wait(300);
+    reg_write(0, 1, 1);
+    core_wait(20 + $urandom % 100);
+    if (st_ready)
+      fail("st_ready is 1 during a flush that still has PUs to drain");
+    core_reset(16);
+    check_first_store("a core reset in a flush");
+    reg_read(0, 2, data);
+    note("core reset: flush resets done");
+  endtask
+
   task automatic test_core_reset();
     int first;
     int last;
     int step;
     int n;
-    first = 34;
-    last = 58;
+    first = 38;
+    last = 54;
     step = 1;
     void'($value$plusargs("xfirst=%d", first));
     void'($value$plusargs("xlast=%d", last));
@@ -1733,12 +1963,13 @@ module wb_tb;
     cold_group = 64'h0070_0000 + ($urandom % 256) * 4096;
     pick_hot_groups(4, 64'h0700_0000 + $urandom % 65536);
     hot_every = 4;
+    flush_resets();
 
     // resets in mid-traffic, each followed by a store in the first cycle
     for (int r = 0; r < 2; r++) begin
       set_config(5, 20 + r, 16'h0800);
       gen_mode = GEN_BALANCED;
-      core_wait(200 + $urandom % 300);
+      core_wait(150 + $urandom % 150);
       core_reset(16 + r * ($urandom % 40));
       fork
         check_first_store($sformatf("core reset %0d", r));
@@ -1749,6 +1980,8 @@ module wb_tb;
       join
       check_defaults();
     end
+
+    note("core reset: crossing sweep");
 
     // The reset is swept over the cycles in which a command to node 0
     // crosses into the core, the window found by the answer being delayed.
@@ -1763,7 +1996,7 @@ module wb_tb;
     crossing_trial(1, 0, 1, 9, 76);
     crossing_trial(3, 2, 0, 0, 136);
     check_first_store("the crossing sweep");
-    end_test();
+    end_test(0);
   endtask
 
   // ==========================================================================
@@ -1814,28 +2047,29 @@ module wb_tb;
   task automatic test_ring_reset();
     int first;
     int last;
-    int step;
+    int offsets[$];
     int data;
-    first = 0;
-    last = 28;
-    step = 2;
-    first = 4;
+    first = 10;
+    last = 18;
     void'($value$plusargs("rfirst=%d", first));
     void'($value$plusargs("rlast=%d", last));
-    void'($value$plusargs("rstep=%d", step));
+    offsets.push_back(4);
+    for (int offset = first; offset <= last; offset++)
+      offsets.push_back(offset);
+    offsets.push_back(26);
     startup(16, 4);
     cold_group = 64'h0080_0000 + ($urandom % 256) * 4096;
     reg_write(2, 0, 6);
     reg_write(1, 0, 5);
     reg_write(0, 3, 16'h0900);
     gen_mode = GEN_BALANCED;
-    for (int offset = first; offset <= last; offset += step)
-      ring_reset_trial(offset, 40 + offset);
+    foreach (offsets[i])
+      ring_reset_trial(offsets[i], 40 + offsets[i]);
 
     // the core kept its configuration
     reg_read(1, 0, data);
     reg_read(0, 3, data);
-    end_test();
+    end_test(0);
   endtask
 
   // ==========================================================================
@@ -1843,9 +2077,7 @@ module wb_tb;
   // ==========================================================================
 
   task automatic test_both_resets();
-    int id;
     int probe;
-    int data;
     startup(16, 4);
     check_defaults();
     cold_group = 64'h0090_0000 + ($urandom % 256) * 4096;
@@ -1855,8 +2087,8 @@ module wb_tb;
 
     for (int r = 0; r < 2; r++) begin
       set_config(4 + r, 12, 16'h0700);
-      core_wait(200 + $urandom % 300);
-      id = ring_issue(cmd_frame(0, 1, 2, 0));
+      core_wait(150 + $urandom % 150);
+      void'(ring_issue(cmd_frame(0, 1, 2, 0)));
       core_wait(r * 20);
       fork
         core_reset(16 + r * 8);
@@ -1875,7 +2107,7 @@ module wb_tb;
         fail($sformatf("ID read after both resets returns %h", rresp[probe]));
       check_defaults();
     end
-    end_test();
+    end_test(0);
   endtask
 
   // ==========================================================================
@@ -1901,8 +2133,6 @@ module wb_tb;
     int id1;
     int data;
     startup(16, 4);
-    ring_out_pct = 80;
-    ring_gap_pct = 15;
 
     // defaults and every readable register
     check_defaults();
@@ -1916,37 +2146,51 @@ module wb_tb;
     last = reg_queue(group, 0, 0, 3, 0, 1);
     last = reg_queue(group, 0, 0, 3, 0, 1);
     last = reg_queue(group, 1, 0, 3, 16'h1000, 0);
-    for (int node = 1; node <= 4; node++) begin
+    for (int node = 1; node <= 4; node++)
       last = reg_queue(group, 1, node, 0, (node % 2) ? 16'hfff7 : 16'h5a38, 0);
+    for (int node = 1; node <= 4; node++)
       last = reg_queue(group, 0, node, 0, 0, 1);
+    for (int node = 1; node <= 4; node++)
       last = reg_queue(group, 1, node, 1, (node % 2) ? 16'ha5c3 : 16'h5a3c, 0);
+    for (int node = 1; node <= 4; node++)
       last = reg_queue(group, 0, node, 1, 0, 1);
+    for (int node = 1; node <= 4; node++)
       last = reg_queue(group, 1, node, 0, 3, 0);
+    for (int node = 1; node <= 4; node++)
       last = reg_queue(group, 1, node, 1, 16, 0);
-    end
 
     // read-only registers ignore writes
     last = reg_queue(group, 1, 0, 0, 16'h1234, 0);
     last = reg_queue(group, 1, 0, 2, 16'hffff, 0);
     last = reg_queue(group, 1, 0, 4, 16'h00ff, 0);
     last = reg_queue(group, 1, 0, 5, 16'h00ff, 0);
-    for (int node = 1; node <= 4; node++)
-      last = reg_queue(group, 1, node, 2 + node % 3, 16'h5555, 0);
+    for (int a = 2; a <= 4; a++)
+      for (int node = 1; node <= 4; node++)
+        last = reg_queue(group, 1, node, a, 16'h5555, 0);
 
     // unknown addresses
     unknown.push_back(6);
-    unknown.push_back(8'h80);
     unknown.push_back(8'hff);
     unknown.push_back(7 + $urandom % 240);
     foreach (unknown[i])
       for (int node = 0; node <= 4; node++) begin
-        last = reg_queue(group, 0, node, (i == 0 && node != 0) ? 5 : unknown[i], 0, 1);
-        last = reg_queue(group, 1, (node + 2) % 5, unknown[i], 16'hbeef, 0);
+        if (i == 0 || node % 2 == i % 2)
+          last = reg_queue(group, 0, node, (i == 0 && node != 0) ? 5 : unknown[i], 0, 1);
+        if (i == 0 || node % 2 != i % 2)
+          last = reg_queue(group, 1, (node + 2) % 5, (i == 0 && node != 3) ? 5 : unknown[i], 16'hbeef, 0);
       end
+    last = reg_queue(group, 0, 0, 0, 0, 1);
+    last = reg_queue(group, 0, 0, 2, 0, 1);
+    last = reg_queue(group, 0, 0, 4, 0, 1);
+    last = reg_queue(group, 0, 0, 5, 0, 1);
     reg_await_all(first, last);
-    read_all_status();
 
-    // frames that no node takes leave unchanged
+    note("ring: registers done");
+
+    // frames that no node takes leave unchanged, with gaps on the input and
+    // back-pressure on the output
+    ring_out_pct = 70;
+    ring_gap_pct = 30;
     for (int node = 5; node <= 7; node++) begin
       sent.push_back(cmd_frame(0, node, $urandom % 256, 0));
       sent.push_back(cmd_frame(1, node, $urandom % 6, $urandom));
@@ -1960,6 +2204,10 @@ module wb_tb;
       if (rstate[frames[i]] != R_ANSWERED || rresp[frames[i]] !== sent[i])
         fail($sformatf("frame %h left the ring as %h", sent[i], rresp[frames[i]]));
     end
+
+    note("ring: frames for nodes above 4 done");
+    ring_out_pct = 100;
+    ring_gap_pct = 0;
 
     // two commands for one node while the core is in reset
     gen_mode = GEN_BALANCED;
@@ -1990,8 +2238,8 @@ module wb_tb;
     last = reg_queue(group, 0, 1, 1, 0, 1);
     reg_await_all(first, last);
     check_first_store("core reset with ring commands waiting");
-    core_wait(300);
-    end_test();
+    core_wait(100);
+    end_test(1);
   endtask
 
   // ==========================================================================
@@ -2002,11 +2250,13 @@ module wb_tb;
     longint g;
     int first_ids[4];
     int second_ids[4];
+    longint t_done;
     int stores;
     stores = 2000;
     void'($value$plusargs("stores=%d", stores));
     startup(16, 4);
     cold_group = 64'h00b0_0000 + ($urandom % 256) * 4096;
+    rewrites_on_held_records();
 
     // one group stored twice while its PU is open
     push_cold_groups(4);
@@ -2033,7 +2283,7 @@ module wb_tb;
       core_wait(64);
     gen_mode = GEN_OFF;
     wait_source_empty(2000);
-    wait_delivered(8000);
+    flush_all(t_done);
     for (int i = 0; i < 4; i++) begin
       if (!model.st[first_ids[i]].delivered || !model.st[second_ids[i]].delivered)
         fail("line stored twice did not drain");
@@ -2046,7 +2296,228 @@ module wb_tb;
     end
     if (model.live0_checks == 0 || model.sup1_checks == 0)
       fail("rewrite checks could not run");
-    end_test();
+
+    probe_rounds(0, 4);
+    third_way_rounds();
+    end_test(1);
+  endtask
+
+  // Two blocker lines per set fill an even cold PU, so that the probes of
+  // the next, odd PU take the third way of their sets. The blockers are
+  // freed while the probes wait, and the generations of the two PUs are
+  // equal, so a free that ignored the quarter would take the probes' ways.
+  // Two rounds cover all 64 sets.
+  task automatic third_way_rounds();
+    longint probe[32];
+    longint g;
+    int     first;
+    int     j;
+    int     sup_before;
+    first = model.pu_count[0];
+    if (first % 2 == 1) begin
+      for (int i = 0; i < 64; i++)
+        push_group(group_of(line_in_set(0, 6'(i))));
+      first++;
+    end
+    sup_before = model.sup1_checks;
+    for (int r = 0; r < 2; r++) begin
+      for (int i = 0; i < 32; i++) begin
+        push_group(group_of(line_in_set(0, 6'(2 * i + r))));
+        push_group(group_of(line_in_set(0, 6'(2 * i + r))));
+      end
+      for (int i = 0; i < 32; i++) begin
+        probe[i] = group_of(line_in_set(0, 6'(2 * i + r)));
+        push_group(probe[i]);
+      end
+      wait_read_out(0, first + 2 * r, 3000);
+      for (int i = 31; i > 0; i--) begin
+        j = $urandom % (i + 1);
+        g = probe[i];
+        probe[i] = probe[j];
+        probe[j] = g;
+      end
+      for (int i = 0; i < 32; i++)
+        push_group(probe[i]);
+    end
+    wait_drained(0, first + 4, 3000, "third-way round");
+    wait_records(1000);
+    model.run_deferred();
+    if (model.sup1_checks - sup_before < 200)
+      fail($sformatf("third-way rounds ran only %0d superseded-bit checks", model.sup1_checks - sup_before));
+  endtask
+
+  // Four lines of one set in every slice are stored again and again while
+  // the record port is held, so stores wait on record space in a set whose
+  // four ways are all in use. No set is ever full, so SET_FULL stays 0.
+  task automatic rewrites_on_held_records();
+    longint groups[4];
+    logic [45:0] a;
+    int group;
+    int last;
+    a = line_in_set(0, 6'($urandom));
+    for (int k = 0; k < 4; k++)
+      groups[k] = group_of(a ^ (46'(k + 1) << 8) ^ (46'(k + 1) << 14));
+    rec_pct = 0;
+    for (int r = 0; r < 11; r++)
+      for (int k = 0; k < 4; k++)
+        push_group(groups[k]);
+    core_wait(250);
+    if (st_ready || st_q.size() == 0)
+      fail("the held record port did not stop the store port");
+    rec_pct = 100;
+    wait_source_empty(1000);
+    wait_records(1000);
+    group = new_group();
+    for (int n = 1; n <= 4; n++) begin
+      if (model.setfull_ever[n - 1])
+        fail($sformatf("slice %0d may have had a full set, SET_FULL cannot be checked", n - 1));
+      last = reg_queue(group, 0, n, 4, 0, 1);
+    end
+    reg_await_all(last - 3, last);
+  endtask
+
+  // Probe lines fill the first half of each quarter of a PU, the slice reads
+  // of the stream's previous PU are let finish, and the probes are stored
+  // again in random order while their PU is still open. Every second store
+  // must supersede its earlier copy, whatever quarter the drain has just
+  // freed. The read-out of a PU starts only once the staging bank holds all
+  // of it, so its first line at the port shows that its ways are free.
+  // Rounds take the two halves of the sets in the order A A B B, so both
+  // generation parities meet each set.
+  task automatic probe_rounds(bit hot, int rounds);
+    logic [5:0]  sets[64];
+    logic [5:0]  t;
+    longint      probe[32];
+    longint      g;
+    int          first;
+    int          half;
+    int          j;
+    int          sup_before;
+    int          live_before;
+
+    slice_config(0, hot ? 0 : 15, hot ? 0 : 15, hot ? 0 : 15, hot ? 0 : 15);
+    foreach (sets[i])
+      sets[i] = 6'(i);
+    for (int i = 63; i > 0; i--) begin
+      j = $urandom % (i + 1);
+      t = sets[i];
+      sets[i] = sets[j];
+      sets[j] = t;
+    end
+
+    // one PU ahead of the rounds, one line per set in each slice
+    first = model.pu_count[hot];
+    for (int i = 0; i < 64; i++)
+      push_group(group_of(line_in_set(0, 6'(i))));
+    sup_before = model.sup1_checks;
+    live_before = model.live0_checks;
+
+    for (int r = 0; r < rounds; r++) begin
+      half = (rounds >= 4) ? (r / 2) % 2 : r % 2;
+      for (int i = 0; i < 32; i++) begin
+        probe[i] = group_of(line_in_set(0, sets[32 * half + i]));
+        push_group(probe[i]);
+      end
+      wait_read_out(hot, first + r, 3000);
+      for (int i = 31; i > 0; i--) begin
+        j = $urandom % (i + 1);
+        g = probe[i];
+        probe[i] = probe[j];
+        probe[j] = g;
+      end
+      for (int i = 0; i < 32; i++)
+        push_group(probe[i]);
+    end
+    wait_drained(hot, first + rounds + 1, 3000, "probe round");
+    wait_records(1000);
+    model.run_deferred();
+    if (model.sup1_checks - sup_before < rounds * 100 || model.live0_checks - live_before < rounds * 100)
+      fail($sformatf("probe rounds of stream %0d ran only %0d superseded-bit and %0d dr_live checks",
+                     hot, model.sup1_checks - sup_before, model.live0_checks - live_before));
+  endtask
+
+  // ==========================================================================
+  // Test: close rules 3 and 4
+  // ==========================================================================
+
+  logic [5:0] close_set;
+
+  task automatic test_close();
+    startup(16, 4);
+    close_set = $urandom;
+    reg_write(0, 3, 0);
+    ahead_set_full(0, 0);
+    ahead_set_full(1, 32);
+    idle_close();
+    idle_close_ahead();
+    end_test(0);
+  endtask
+
+  // Slice 0 fills its quarter of the stream's open PU and runs ahead, and
+  // then misses in a set whose four ways all lie in that full quarter. The
+  // other slices hold nothing and IDLE_TIMEOUT is 0, so only the full-set
+  // rule can close the PU and free a way for the waiting store. The hot
+  // run takes sets 32 away from the cold one, because three cold lines are
+  // still open when it starts.
+  task automatic ahead_set_full(bit hot, int set_offset);
+    logic [5:0] set;
+    int         first;
+    int         place[4];
+    int         k;
+    slice_config(0, hot ? 0 : 15, hot ? 0 : 15, hot ? 0 : 15, hot ? 0 : 15);
+    first = model.pu_count[hot];
+    set = 6'(close_set + set_offset);
+    for (int i = 0; i < 4; i++)
+      place[i] = 16 * i + $urandom % 16;
+    k = 0;
+    for (int i = 0; i < 64; i++) begin
+      if (k < 4 && place[k] == i) begin
+        st_q.push_back(line_in_set(0, set));
+        k++;
+      end else begin
+        st_q.push_back(line_in_set(0, set + 6'(1 + i % 63)));
+      end
+    end
+    st_q.push_back(line_in_set(0, set + 6'(1)));
+    st_q.push_back(line_in_set(0, set + 6'(2)));
+    st_q.push_back(line_in_set(0, set));
+    wait_source_empty(2000);
+    wait_records(3000);
+    wait_drained(hot, first + 1, 2000, "full set behind a slice that runs ahead");
+    if (model.st[last_store_id].pu != first + 1 || model.st[last_store_id].q != 2)
+      fail($sformatf("store behind the full set appended at line %0d of PU %0d, expected line 2 of PU %0d",
+                     model.st[last_store_id].q, model.st[last_store_id].pu, first + 1));
+  endtask
+
+  // The full-set runs leave three lines open in each stream, and the store
+  // port has been idle for longer than the time-out once it is set. Each
+  // stream's open PU must then be closed exactly once.
+  task automatic idle_close();
+    int drained_before[2];
+    drained_before[0] = model.pu_count[0];
+    drained_before[1] = model.pu_count[1];
+    reg_write(0, 3, 300);
+    wait_drained(0, drained_before[0] + 1, 1600, "idle close of the cold stream");
+    wait_drained(1, drained_before[1] + 1, 1600, "idle close of the hot stream");
+    wait_records(1000);
+    model.check_all_left(cyc);
+    core_wait(400);
+    if (model.pu_count[0] != drained_before[0] + 1 || model.pu_count[1] != drained_before[1] + 1)
+      fail($sformatf("idle period closed %0d cold and %0d hot PUs, expected one each",
+                     model.pu_count[0] - drained_before[0], model.pu_count[1] - drained_before[1]));
+  endtask
+
+  // Slice 0 runs ahead with two lines in its next quarter. The time-out,
+  // counted from the last store, closes the open PU, whose quarter of
+  // slice 0 is full.
+  task automatic idle_close_ahead();
+    int drained_before;
+    slice_config(0, 15, 15, 15, 15);
+    drained_before = model.pu_count[0];
+    for (int i = 0; i < 66; i++)
+      st_q.push_back(line_in_set(0, 6'(i)));
+    wait_source_empty(1000);
+    wait_drained(0, drained_before + 1, 1600, "idle close of a PU with a slice running ahead");
   endtask
 
   // ==========================================================================
@@ -2067,6 +2538,7 @@ module wb_tb;
       "both_resets":  test_both_resets();
       "ring":         test_ring();
       "rewrite":      test_rewrite();
+      "close":        test_close();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

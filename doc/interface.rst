@@ -137,7 +137,9 @@ The open PU of a stream is closed when any of the following holds:
    ``IDLE_TIMEOUT`` cycles, and the PU holds at least one line.
 
 A close is taken only after the drain of the stream's previous PU has
-started. Lines of a closed PU that no store filled are padding. They are
+started. The idle time-out closes each stream's non-empty open PU once per
+idle period. Once those closes are done a new idle period begins, so a PU
+that a slice running ahead had already begun is closed one period later. Lines of a closed PU that no store filled are padding. They are
 drained with ``dr_live`` at 0, and have no record. Closed PUs of both
 streams are drained in the order in which they closed, each as one run of
 256 lines ending with ``dr_last``.

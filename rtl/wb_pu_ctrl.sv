@@ -186,10 +186,16 @@ module wb_pu_ctrl (
     logic idle_clk;
     logic idle_enable;
     logic idle_saturated;
+    logic idle_restart;
 
+    // Once every used stream has had its idle close and the flags have
+    // settled, a new idle period starts. A PU that a slice running ahead
+    // had already begun is then closed one period later instead of waiting
+    // for the next store.
     assign idle_saturated = &idle_count;
     assign idle_expired   = (idle_timeout != 16'd0) & (idle_count >= idle_timeout);
-    assign idle_enable    = accept | ~idle_saturated | (|close);
+    assign idle_restart   = idle_expired & (|idle_taken) & (&settled) & ~(|(any_used & ~idle_taken));
+    assign idle_enable    = accept | ~idle_saturated | (|close) | idle_restart;
 
     wb_clock_gate u_gate_idle (
         .clk         (clk),
@@ -203,7 +209,7 @@ module wb_pu_ctrl (
         if (!rst_n) begin
             idle_count <= 16'd0;
             idle_taken <= 2'b00;
-        end else if (accept) begin
+        end else if (accept | idle_restart) begin
             idle_count <= 16'd0;
             idle_taken <= 2'b00;
         end else begin

@@ -2509,7 +2509,7 @@ module wb_tb;
 
   // Slice 0 runs ahead with two lines in its next quarter. The time-out,
   // counted from the last store, closes the open PU, whose quarter of
-  // slice 0 is full.
+  // slice 0 is full, and one period later the PU that holds the two lines.
   task automatic idle_close_ahead();
     int drained_before;
     slice_config(0, 15, 15, 15, 15);
@@ -2518,6 +2518,12 @@ module wb_tb;
       st_q.push_back(line_in_set(0, 6'(i)));
     wait_source_empty(1000);
     wait_drained(0, drained_before + 1, 1600, "idle close of a PU with a slice running ahead");
+
+    // The two lines ahead open the next PU, which the following idle
+    // period must close with no further store.
+    wait_drained(0, drained_before + 2, 1600, "idle close of the PU begun by the slice running ahead");
+    wait_records(1000);
+    model.check_all_left(cyc);
   endtask
 
   // ==========================================================================

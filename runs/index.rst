@@ -19,6 +19,8 @@ R01   442af14  wb_slice placement  +164      0         +23.1    n/a      n/a   1
 R02   442af14  both     synthesis  n/a       n/a       n/a      n/a      n/a   n/a       121,496  r02_skid_depth
 R03   442af14  wb_top   placement  -78.7     -395      +13.2    n/a      n/a   106,530   44,622   r03_top_first_place
 R04   2d9fada  both     mutants    n/a       n/a       n/a      n/a      n/a   n/a       n/a      r04_mutant_baseline
+R05   bc97586  wb_slice placement  +164      0         +23.1    n/a      n/a   11,702    28,054   r05_top_place
+R05   bc97586  wb_top   placement  -19.7     -19.7     +13.1    n/a      n/a   106,951   47,284   r05_top_place
 ===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

@@ -9,7 +9,7 @@ levels: `wb_slice`, hardened once and placed four times, and `wb_top`, which
 holds the spine, the staging buffer, the record FIFO and the configuration
 ring. The design has 49 SRAM macros.
 
-![wb_slice after placement (run R01)](runs/images/wb_slice_place.png)
+![wb_slice after placement (run R01)](runs/images/wb_slice_place.png) ![wb_top after placement (run R05)](runs/images/wb_top_place.png)
 
 **Status: not signed off.** Both levels are placed at full size. Clock trees,
 scan insertion, routing, GDS and the full sign-off run have not been done.
@@ -17,23 +17,24 @@ scan insertion, routing, GDS and the full sign-off run have not been done.
 ## Targets and results
 
 The table gives each target of the specification against the latest
-measured figure, with the run that made it (runs/index.rst). Figures from a
+measured figure, with the run that made it. runs/index.rst gives each run's
+commit and record. Figures from a
 placed database use ideal clocks and estimated wires.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup at SS, grade derates, 38 ps uncertainty | WNS >= 0 | +164 ps (placed) | TOP_WNS (placed) | R01, R03 |
-| hold at SS / FF | >= 0 | +23.1 ps at SS (placed); FF not run | TOP_HOLD at SS (placed) | R01, R03 |
-| max transition, data / clock | 110 / 70 ps | 23 nets over after repair | TOP_SLEW | R01, R03 |
+| core_clk setup at SS, grade derates, 38 ps uncertainty | WNS >= 0 | +164 ps (placed) | -19.7 ps (placed) | R01, R05 |
+| hold at SS / FF | >= 0 | +23.1 ps at SS (placed); FF not run | +13.1 ps at SS (placed) | R01, R05 |
+| max transition, data / clock | 110 / 70 ps | 23 nets over after repair | about 700 pins over at the drain port | R01, R05 |
 | clock nets above the last gate on M5-M6 / M6-M7 | yes | not built | not built | |
 | insertion delay / skew | 595 / 100 ps | not built | not built | |
 | idle power / full load | <= 15% | not measured | not measured | |
-| flops behind clock gates | >= 95% | 99.6% (RTL count) | 99.0% (RTL count) | R03 |
-| SLVT share | <= 35% | 7.7% | TOP_SLVT | R01, R03 |
+| flops behind clock gates | >= 95% | 99.6% | 99.0% | a Yosys count of the RTL before the third port entry; no project script yet |
+| SLVT share | <= 35% | 7.7% | 7.6% | R01, R05 |
 | static IR drop | 0.5% slice, 2.0% top | not run | not run | |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 28,047 each | TOP_CELLS own | R02 |
+| placed cells | about 111,000 | 28,054 each | 47,284 own; 159,500 in all | R02, R05 |
 
 ## Building
 

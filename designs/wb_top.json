@@ -92,7 +92,8 @@
     "fakeram_256x64",
     "fakeram7_64x256",
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "wb_slice"
   ],
   "flow": {
     "config": "flow/wb_top/config.mk",

@@ -190,6 +190,7 @@ package wb_model_pkg;
 
     // drain port
     int     pu_count[2];
+    bit     pu_order[$];      // stream of every drained PU, in drain order
     bit     in_pu;
     bit     cur_hot;
     int     cur_off;
@@ -205,6 +206,7 @@ package wb_model_pkg;
     int     set_stream[256][2];
     int     nfull[2];
     bit     setfull_ever[4];
+    bit     setfull_seen[4];  // as setfull_ever, cleared by a test for one phase
     longint pu_lines[longint][$];
 
     // windows in which a close rule other than filling can fire
@@ -308,6 +310,7 @@ package wb_model_pkg;
         rec_count[x] = 0;
         sup_count[x] = 0;
         setfull_ever[x] = 0;
+        setfull_seen[x] = 0;
         sweep_min[x] = 16;
         for (int s = 0; s < 2; s++) begin
           started[x][s] = 0;
@@ -333,6 +336,7 @@ package wb_model_pkg;
       nfull[1] = 0;
       pu_count[0] = 0;
       pu_count[1] = 0;
+      pu_order.delete();
       in_pu = 0;
       cur_hot = 0;
       cur_off = 0;
@@ -510,8 +514,10 @@ package wb_model_pkg;
         full_after[s] = set_use[k] >= 5 && set_stream[k][s] > 0;
         nfull[s] += int'(full_after[s]) - int'(full_before[s]);
       end
-      if (set_use[k] >= 5)
+      if (set_use[k] >= 5) begin
         setfull_ever[line[1:0]] = 1;
+        setfull_seen[line[1:0]] = 1;
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -811,6 +817,7 @@ package wb_model_pkg;
         in_pu = 0;
         pk = pu_key(cur_hot, pu);
         pu_count[cur_hot]++;
+        pu_order.push_back(cur_hot);
         if (pu_lines.exists(pk)) begin
           foreach (pu_lines[pk][i])
             line_change(pu_lines[pk][i], 0, cur_hot ? 0 : -1, cur_hot ? -1 : 0);

@@ -1668,6 +1668,7 @@ module wb_tb;
 
     startup(16, 4);
     cold_group = 64'h0030_0000 + ($urandom % 256) * 4096;
+    set_full_count();
     flush_behind_full_set(3);
     flush_behind_full_set($urandom % 3);
 
@@ -1713,6 +1714,49 @@ module wb_tb;
       fail("SET_FULL of slice 0 is 0 after a store waited on a full set");
 
     end_test(1);
+  endtask
+
+  // Every slice takes four lines of one set and then a fifth, which waits
+  // until the full-set close has drained the four. SET_FULL, 0 since the
+  // reset, must count nearly every cycle of that wait. The first cycles
+  // after the acceptance and the record path are left as margin.
+  localparam int SET_FULL_MARGIN = 24;
+
+  task automatic set_full_count();
+    logic [5:0]  set;
+    longint      groups[5];
+    int          setfull[4];
+    int          id;
+    int          tags[4];
+    int          group;
+    longint      wait_len;
+    bit          lost;
+    longint      t_sent;
+    longint      t_done;
+    set = $urandom;
+    for (int i = 0; i < 5; i++)
+      groups[i] = group_of(line_in_set(0, set));
+    for (int i = 0; i < 5; i++)
+      push_group(groups[i]);
+    wait_source_empty(1000);
+    wait_records(2000);
+    group = new_group();
+    for (int x = 0; x < 4; x++)
+      tags[x] = reg_queue(group, 0, x + 1, 4, 0, 1);
+    for (int x = 0; x < 4; x++)
+      reg_await(tags[x], setfull[x], lost, t_sent, t_done);
+    for (int x = 0; x < 4; x++) begin
+      id = model.last_of_line[{groups[4][43:0], 2'(x)}];
+      wait_len = model.st[id].rec_time - model.st[id].acc;
+      $display("INFO slice %0d: fifth line of set %0d waited %0d cycles, SET_FULL reads %0d",
+               x, set, wait_len, setfull[x]);
+      if (wait_len < 200)
+        fail($sformatf("fifth line of a full set in slice %0d was appended after %0d cycles, before the drain could free a way",
+                       x, wait_len));
+      if (setfull[x] < wait_len - SET_FULL_MARGIN || setfull[x] > wait_len)
+        fail($sformatf("SET_FULL of slice %0d reads %0d after a store waited %0d cycles on a full set",
+                       x, setfull[x], wait_len));
+    end
   endtask
 
   // One slice holds four stores behind a fifth line of a full set while the
@@ -2299,7 +2343,121 @@ module wb_tb;
 
     probe_rounds(0, 4);
     third_way_rounds();
+    set_ways_rounds();
     end_test(1);
+  endtask
+
+  // Every slice takes four new lines in each of eight sets, which fill the
+  // four ways, and stores them again while their PU is open. In the cold
+  // pass the drain of the previous PU is let finish between the first 24
+  // lines and their rewrites, so that freeing the other half's ways must
+  // leave these. The hot pass does not wait, to save run time, and finds
+  // any way that a cold drain failed to free. The last two sets are stored
+  // after the rewrites, so that first copies also take slots 48 to 55.
+  // Eight rounds cover all 64 sets, once per stream, and no set is ever
+  // full, so SET_FULL must not move.
+  task automatic set_ways_rounds();
+    logic [5:0] sets[64];
+    logic [5:0] t;
+    longint     groups[8][4];
+    longint     order[$];
+    longint     g;
+    int         first;
+    int         j;
+    int         sup_before;
+    int         setfull_start[4];
+    int         setfull_end[4];
+    int         tags[4];
+    int         group;
+    bit         lost;
+    longint     t_sent;
+    longint     t_done;
+
+    for (int x = 0; x < 4; x++)
+      model.setfull_seen[x] = 0;
+    group = new_group();
+    for (int x = 0; x < 4; x++)
+      tags[x] = reg_queue(group, 0, x + 1, 4, 0, 0);
+    for (int x = 0; x < 4; x++)
+      reg_await(tags[x], setfull_start[x], lost, t_sent, t_done);
+
+    for (int hot = 0; hot < 2; hot++) begin
+      slice_config(0, hot ? 0 : 15, hot ? 0 : 15, hot ? 0 : 15, hot ? 0 : 15);
+      foreach (sets[i])
+        sets[i] = 6'(i);
+      for (int i = 63; i > 0; i--) begin
+        j = $urandom % (i + 1);
+        t = sets[i];
+        sets[i] = sets[j];
+        sets[j] = t;
+      end
+      first = model.pu_count[hot];
+      sup_before = model.sup1_checks;
+
+      for (int r = 0; r < 8; r++) begin
+        for (int k = 0; k < 8; k++)
+          for (int w = 0; w < 4; w++)
+            groups[k][w] = group_of(line_in_set(0, sets[8 * r + k]));
+
+        // first 24 lines, then the previous PU's drain
+        for (int k = 0; k < 6; k++)
+          for (int w = 0; w < 4; w++)
+            push_group(groups[k][w]);
+        if (r > 0 && !hot) begin
+          wait_source_empty(2000);
+          wait_read_out(hot, first + r - 1, 3000);
+        end
+        order.delete();
+        for (int k = 0; k < 6; k++)
+          for (int w = 0; w < 4; w++)
+            order.push_back(groups[k][w]);
+        for (int i = order.size() - 1; i > 0; i--) begin
+          j = $urandom % (i + 1);
+          g = order[i];
+          order[i] = order[j];
+          order[j] = g;
+        end
+        foreach (order[i])
+          push_group(order[i]);
+
+        // slots 48 to 63
+        for (int k = 6; k < 8; k++)
+          for (int w = 0; w < 4; w++)
+            push_group(groups[k][w]);
+        for (int k = 7; k >= 6; k--) begin
+          order.delete();
+          for (int w = 0; w < 4; w++)
+            order.push_back(groups[k][w]);
+          for (int i = 3; i > 0; i--) begin
+            j = $urandom % (i + 1);
+            g = order[i];
+            order[i] = order[j];
+            order[j] = g;
+          end
+          foreach (order[i])
+            push_group(order[i]);
+        end
+      end
+      wait_drained(hot, first + 8, 4000, "four-way round");
+      wait_records(1000);
+      model.run_deferred();
+      if (model.sup1_checks - sup_before < 600)
+        fail($sformatf("four-way rounds of stream %0d ran only %0d superseded-bit checks",
+                       hot, model.sup1_checks - sup_before));
+    end
+
+    group = new_group();
+    for (int x = 0; x < 4; x++)
+      tags[x] = reg_queue(group, 0, x + 1, 4, 0, 0);
+    for (int x = 0; x < 4; x++)
+      reg_await(tags[x], setfull_end[x], lost, t_sent, t_done);
+    for (int x = 0; x < 4; x++) begin
+      if (model.setfull_seen[x])
+        fail($sformatf("a set of slice %0d may have been full in the four-way rounds, SET_FULL cannot be checked", x));
+      if (setfull_end[x] != setfull_start[x])
+        fail($sformatf("SET_FULL of slice %0d rose from %0d to %0d while no set held more than four lines",
+                       x, setfull_start[x], setfull_end[x]));
+    end
   endtask
 
   // Two blocker lines per set fill an even cold PU, so that the probes of
@@ -2450,6 +2608,7 @@ module wb_tb;
     ahead_set_full(1, 32);
     idle_close();
     idle_close_ahead();
+    setfull_tie_trials();
     end_test(0);
   endtask
 
@@ -2524,6 +2683,87 @@ module wb_tb;
     wait_drained(0, drained_before + 2, 1600, "idle close of the PU begun by the slice running ahead");
     wait_records(1000);
     model.check_all_left(cyc);
+  endtask
+
+  // Close rule 3 with the four ways of a set split two and two between the
+  // streams. The cold stream must close first on the tie, and the hot one
+  // next, because the cold ways then lie in a closed quarter. Each slice
+  // runs two trials alone, and their cold pairs cover all four ways. A line
+  // goes hot when its heat counter was raised once before, with
+  // HEAT_THRESHOLD 1 and the sweep off.
+  task automatic setfull_tie_trials();
+    logic [45:0] lines[8][5];
+    logic [11:0] heat;
+    logic [5:0]  sets[8];
+    bit          used[64];
+    bit          hot_way[8][4];
+    int          pair;
+    int          cold_way;
+    int          x;
+    int          base;
+    longint      stop;
+    longint      t_done;
+
+    set_config(1, 0, 0);
+    pair = $urandom % 4;
+    for (int k = 0; k < 8; k++) begin
+      x = k / 2;
+      do
+        sets[k] = $urandom;
+      while (k % 2 == 1 && sets[k] == sets[k - 1]);
+      foreach (used[i])
+        used[i] = 0;
+      for (int w = 0; w < 5; w++) begin
+        do
+          heat[11:6] = $urandom;
+        while (used[heat[11:6]]);
+        used[heat[11:6]] = 1;
+        heat[5:0] = sets[k] ^ heat[11:6];
+        lines[k][w] = line_in_heat(x, heat);
+      end
+      cold_way = (pair + 2 * (k % 2)) % 4;
+      for (int w = 0; w < 4; w++)
+        hot_way[k][w] = !(w == cold_way || w == (cold_way + 1) % 4);
+    end
+
+    // raise the counters of the hot lines, then drain the raising lines
+    for (int k = 0; k < 8; k++)
+      for (int w = 0; w < 4; w++)
+        if (hot_way[k][w])
+          st_q.push_back(line_in_heat(k / 2, heat_hash(lines[k][w])));
+    wait_source_empty(1000);
+    flush_all(t_done);
+
+    // The next trial starts once the read-out of this one's first PU has
+    // begun, by which time both of its closes have been taken.
+    base = model.pu_order.size();
+    for (int k = 0; k < 8; k++) begin
+      for (int w = 0; w < 5; w++)
+        st_q.push_back(lines[k][w]);
+      wait_source_empty(1000);
+      stop = cyc + 3000;
+      while (!(model.in_pu || model.pu_order.size() > base + 2 * k)) begin
+        @(core_tick);
+        if (cyc > stop)
+          fail($sformatf("full set of trial %0d in slice %0d closed no PU", k, k / 2));
+      end
+      wait_records(1000);
+      for (int w = 0; w < 4; w++)
+        if (model.st[model.last_of_line[lines[k][w]]].hot != hot_way[k][w])
+          fail($sformatf("way %0d of the full-set trial %0d went to stream %0d", w, k,
+                         model.st[model.last_of_line[lines[k][w]]].hot));
+    end
+    stop = cyc + 3000;
+    while (model.pu_order.size() < base + 16) begin
+      @(core_tick);
+      if (cyc > stop)
+        fail($sformatf("%0d of 16 PUs of the full-set trials drained", model.pu_order.size() - base));
+    end
+    for (int k = 0; k < 8; k++)
+      if (model.pu_order[base + 2 * k] != 0 || model.pu_order[base + 2 * k + 1] != 1)
+        fail($sformatf("trial %0d in slice %0d, cold ways %0d and %0d of a full set: PUs of streams %0d then %0d closed, expected 0 then 1",
+                       k, k / 2, (pair + 2 * (k % 2)) % 4, (pair + 2 * (k % 2) + 1) % 4,
+                       model.pu_order[base + 2 * k], model.pu_order[base + 2 * k + 1]));
   endtask
 
   // ==========================================================================

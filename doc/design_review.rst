@@ -39,33 +39,33 @@ R3   Waiting for a whole half to be    high     Line-by-line release of halves  
 R4   A hot/cold mix independent of     high     Balanced addresses are defined per  workload (balanced hot set);
      the slice pads PUs (231 to 242             stream as well; the random mix is   random (figures printed)
      lines) and caps stores near 0.93           measured and printed
-R5   A scrambling set hash fills a     medium   Slice and set hashes one-to-one     workload; setfull; random
+R5   A scrambling set hash fills a     medium   Slice and set hashes one-to-one     workload; full_set; random
      set after about 44 stores                  over consecutive lines
 R6   A close lets a drain read reach   high     The drain reads a PU only after     flush (every offset after a
      slot 0 before its late append              every slice shows ``pu_quiet`` for  swap); message model
                                                 the stream
-R7   A store accepted on the edge of   medium   ``st_ready`` gated by the released  reset_core; reset_both; gate
+R7   A store accepted on the edge of   medium   ``st_ready`` gated by the released  core_reset; both_resets; gate
      reset is dropped; a closed clock           reset; every gate enable ORed with  simulation from random starts
      gate hides the reset from a skid           the reset
      entry
-R8   A ring without back-pressure      high     ``ring_in_ready``/``ring_out_ready`` reset_ring; ring (back-to-back
+R8   A ring without back-pressure      high     ``ring_in_ready``/``ring_out_ready`` ring_reset; ring (back-to-back
      drops bytes during a ring reset            added; a busy node holds its input  commands during a core reset)
      and a second command during a              and keeps the frame; level-based
      core reset                                 handshake carried out again after
                                                 a core reset
-R9   Two stores on one heat row lose   medium   Forwarding on the heat row, sweep   collide; pipeline model
+R9   Two stores on one heat row lose   medium   Forwarding on the heat row, sweep   one_slice; pipeline model
      an increment; a sweep between a            through the same stages, one
      read and a write undoes one; the           reserved slot in N
      sweep starves on one slice
 R10  Hold and scan buffers added       medium   Cells counted at synthesis and at   run records of the first
      after synthesis outweigh the               placement, ``SKID_DEPTH`` set from  synthesis and placement
      parameter's whole range                    the placed count
-L1   Rule 3 did not name the stream    low      The stream with most of the set's   setfull; message model
+L1   Rule 3 did not name the stream    low      The stream with most of the set's   full_set; close; message model
      to close                                   ways in filling quarters, cold on
                                                 a tie
-L2   A flush or time-out could close   low      Only a PU holding a line is         flush; idle time-out in
-     an empty PU                                closed, once per time-out           backpressure
-L3   A core reset cuts a PU transfer   low      Stated in the integration notes;    reset_core
+L2   A flush or time-out could close   low      Only a PU holding a line is         flush; close (idle
+     an empty PU                                closed, once per time-out           time-out)
+L3   A core reset cuts a PU transfer   low      Stated in the integration notes;    core_reset
      without ``dr_last``                        the back end shares the reset
 L4   Two slices allocate on one edge   low      Per-slice record queues at the top  workload; backpressure
      while the merge takes one record           with credits

@@ -49,3 +49,31 @@ wb_slice  20 (66.7%)       26 (85%)      18 (90%)
 Most survivors sit in the freeing of a quarter's ways, the slot generation
 bits and single bits of tags and counters of one slice, which the bench then
 checked only where a rewrite happened to meet them.
+
+4 After the tests grew
+======================
+
+The testbench was then extended run by run against the survivors: every PU
+must hold a line, cold groups carry high address bits, heat rows are checked
+counter by counter with the sweep off, rewrites fill all four ways of every
+index set in both streams while their PU is open, SET_FULL is bounded by the
+wait of a store behind a full set, a core reset lands in the middle of a
+flush, and a new run (``close``) checks close rule 3 for a slice running
+ahead and which stream closes on a split set. The scores are given in the
+table below.
+
+========= ================ ================ ==========================
+Level     All (of 30)      Control (of 20)  Run
+========= ================ ================ ==========================
+wb_top    29 (96.7%)       19 (95%)         mutant check at 61e95d1
+wb_slice  27 (90%)         19 (95%)         CI on a clean clone, 6f44e9c
+========= ================ ================ ==========================
+
+The slice's three survivors are a stream bit of way 2 in set 31 and of way 3
+in set 46, each of which shows only when a quarter of the other stream with
+the same generation finishes its drain while that way holds a line, and the
+heat column bit 3 of the operation register. The last one moves a store to
+counter ``c ^ 8`` of the same row for the read, the forwarding and the write
+alike, so no port can tell it apart. The control survivor leaves the
+decision flag set for one cycle after a core reset that lands in the middle
+of a decision, which no run yet times exactly.

@@ -56,6 +56,7 @@ Results go to `build/`, which is not committed.
 
 - doc/plan.rst: the specification, with floorplan, clocking and sizes
 - doc/interface.rst: ports, registers and ordering rules
+- doc/integration.rst: what the controller must provide around the block
 - doc/models.rst: the protocol models and what they found
 - doc/design_review.rst: faults found in the plan and their fixes
 - runs/index.rst: the runs and their records

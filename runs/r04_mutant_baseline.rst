@@ -65,7 +65,7 @@ table below.
 ========= ================ ================ ==========================
 Level     All (of 30)      Control (of 20)  Run
 ========= ================ ================ ==========================
-wb_top    29 (96.7%)       19 (95%)         mutant check at 61e95d1
+wb_top    29 (96.7%)       19 (95%)         CI on a clean clone, 6f44e9c
 wb_slice  27 (90%)         19 (95%)         CI on a clean clone, 6f44e9c
 ========= ================ ================ ==========================
 

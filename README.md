@@ -63,7 +63,13 @@ Results go to `build/`, which is not committed.
 
 ## Open items
 
-Misses stand in signoff/pending with their figures. The main open work is
-the clock tree, scan chains, routing, the slice's final views, the full
-sign-off run, and the project's own scripts for the targets that the sign-off
-command does not measure.
+Every check that CI runs passes, so signoff/pending is empty for now. The
+misses of the first full sign-off run will be listed there with their
+figures. The main open work is the clock tree, scan chains, routing, the
+slice's final views, the full sign-off run, and the project's own scripts for
+the targets that the sign-off command does not measure (flops behind clock
+gates, idle power, clock-net layers, flat timing, insertion delay and skew,
+IR-drop shares, scan shift and four-state simulations). At placement the top
+misses setup by 19.7 ps on one endpoint of the drain port register, and about
+700 pins at the east end of the spine exceed the 110 ps transition limit
+(run R05).

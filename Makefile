@@ -29,7 +29,7 @@ ci-function:
 	$(SIGNOFF) run signoff/wb_slice.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_wb_slice
 	$(SIGNOFF) run signoff/wb_top.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_wb_top
 
-ci-early: ci-flow synth-top
+ci-early: ci-flow synth-top check-gating
 	$(SIGNOFF) run signoff/wb_slice.toml -j 4 --early build/wb_slice/4_gpl.odb --out build/signoff/early_wb_slice
 	$(SIGNOFF) run signoff/wb_top.toml -j 4 --early build/wb_top/1_synth.v --out build/signoff/early_wb_top
 

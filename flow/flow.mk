@@ -40,7 +40,7 @@ define flow_sum
 endef
 
 .PHONY: grade check-grade synth-slice synth-top floorplan-slice pdn-slice gpl-slice place-slice \
-        abstract-slice floorplan-top pdn-top gpl-top place-top place ci-flow check-floorplan check-cases FORCE
+        abstract-slice floorplan-top pdn-top gpl-top place-top place ci-flow check-floorplan check-cases check-gating FORCE
 
 FLOW_COMMON := flow/scripts/libraries.tcl flow/scripts/checks.tcl
 FLOW_SDC_wb_slice := flow/sdc/wb_slice.tcl flow/sdc/wb_slice_func.sdc flow/sdc/wb_slice_shift.sdc
@@ -150,6 +150,13 @@ check-floorplan: $(FLOW_BUILD)/wb_slice/4_gpl.odb
 # unconnected supply each stop the stage that finds it.
 ci-flow: check-grade check-cases $(FLOW_BUILD)/wb_slice/4_gpl.odb check-floorplan
 
+# Share of flops behind clock gates on a placed level (at least 95%).
+FLOW_CHECK_GATING = FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 -exit scripts/check_gated_flops.tcl
+
+check-gating: $(FLOW_BUILD)/wb_slice/5_place.odb
+	CHECK_DESIGN=$(FLOW_BUILD)/wb_slice/5_place.odb $(FLOW_CHECK_GATING)
+	@if [ -f $(FLOW_BUILD)/wb_top/5_place.odb ]; then CHECK_DESIGN=$(FLOW_BUILD)/wb_top/5_place.odb $(FLOW_CHECK_GATING); fi
+
 # The checkers must fail on the planted faults under tests/cases.
 check-cases:
 	@if $(FLOW_PYTHON) scripts/check_grade.py tests/cases/grade_low_sram.tcl > $(FLOW_BUILD)/check_cases_grade.log 2>&1; then \
@@ -161,3 +168,8 @@ check-cases:
 	elif ! grep -q "^FAIL" $(FLOW_BUILD)/check_cases_floorplan.log; then \
 	    echo "check-cases: check_floorplan.tcl stopped without judging, see $(FLOW_BUILD)/check_cases_floorplan.log"; exit 1; \
 	else echo "check-cases: check_floorplan.tcl fails on tests/cases/floorplan_bad, as it must"; fi
+	@if CHECK_DESIGN=tests/cases/gating_low/gating_low.v CHECK_TOP=gating_low $(FLOW_CHECK_GATING) > $(FLOW_BUILD)/check_cases_gating.log 2>&1; then \
+	    echo "check-cases: check_gated_flops.tcl passed a netlist with one gated flop in three"; exit 1; \
+	elif ! grep -q "^FAIL 1 of 3" $(FLOW_BUILD)/check_cases_gating.log; then \
+	    echo "check-cases: check_gated_flops.tcl stopped without judging, see $(FLOW_BUILD)/check_cases_gating.log"; exit 1; \
+	else echo "check-cases: check_gated_flops.tcl fails on tests/cases/gating_low, as it must"; fi

@@ -59,3 +59,19 @@ bits, would shorten it. The east end of the spine is crowded: the three held
 entries and the port register (about 2,060 flops) sit in the 15 um between the
 staging row and the die edge, and about 700 pins there exceed the 110 ps
 transition limit after repair. Routing and the clock tree were not run.
+
+4 Clock gating
+==============
+
+``make check-gating`` (scripts/check_gated_flops.tcl) on the two placed
+databases of this run counts the flip-flops whose clock comes from an
+integrated clock gate, through buffers and inverters:
+
+::
+
+    PASS 5410 of 5434 flip-flops behind a clock gate (99.6%, at least 95.0%)
+    PASS 7403 of 7472 flip-flops behind a clock gate (99.1%, at least 95.0%)
+
+The first line is the slice, the second the top's own flops. The script
+fails on the three-flop netlist under tests/cases/gating_low, in which one
+flop of three is gated.

@@ -29,7 +29,7 @@ placed database use ideal clocks and estimated wires.
 | clock nets above the last gate on M5-M6 / M6-M7 | yes | not built | not built | |
 | insertion delay / skew | 595 / 100 ps | not built | not built | |
 | idle power / full load | <= 15% | not measured | not measured | |
-| flops behind clock gates | >= 95% | 99.6% | 99.0% | a Yosys count of the RTL before the third port entry; no project script yet |
+| flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
 | SLVT share | <= 35% | 7.7% | 7.6% | R01, R05 |
 | static IR drop | 0.5% slice, 2.0% top | not run | not run | |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
@@ -67,8 +67,8 @@ Every check that CI runs passes, so signoff/pending is empty for now. The
 misses of the first full sign-off run will be listed there with their
 figures. The main open work is the clock tree, scan chains, routing, the
 slice's final views, the full sign-off run, and the project's own scripts for
-the targets that the sign-off command does not measure (flops behind clock
-gates, idle power, clock-net layers, flat timing, insertion delay and skew,
+the targets that the sign-off command does not measure (idle power,
+clock-net layers, flat timing, insertion delay and skew,
 IR-drop shares, scan shift and four-state simulations). At placement the top
 misses setup by 19.7 ps on one endpoint of the drain port register, and about
 700 pins at the east end of the spine exceed the 110 ps transition limit

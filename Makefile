@@ -10,10 +10,11 @@ SIGNOFF    ?= signoff
 
 .PHONY: all ci ci-function ci-layout ci-early model signoff clean
 
-all: place
+all: final
 
 include flow/flow.mk
 -include model/model.mk
+-include tb/scan.mk tb/xstate.mk scripts/timing.mk scripts/layout.mk scripts/power.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -37,9 +38,20 @@ ci-early: ci-flow synth-top check-gating
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: place
-	$(SIGNOFF) run signoff/wb_slice.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/wb_top.toml -j $(THREADS)
+# Every level to GDS, both full runs, then the own checks. A failing step
+# does not stop the rest; the target fails at the end if any step failed.
+SIGNOFF_CHECKS := check-floorplan check-gating check-scan check-xstate check-timing check-layout check-ir check-idle-power
+
+signoff: final
+	@failed=""; \
+	for config in wb_slice wb_top; do \
+	    $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) || failed="$$failed $$config"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
 
 clean:
 	rm -rf build/wb_slice build/wb_top build/grade build/signoff

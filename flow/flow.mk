@@ -40,9 +40,10 @@ define flow_sum
 endef
 
 .PHONY: grade check-grade synth-slice synth-top floorplan-slice pdn-slice gpl-slice place-slice \
+        cts-slice grt-slice route-slice final-slice cts-top grt-top route-top final-top final \
         abstract-slice floorplan-top pdn-top gpl-top place-top place ci-flow check-floorplan check-cases check-gating FORCE
 
-FLOW_COMMON := flow/scripts/libraries.tcl flow/scripts/checks.tcl
+FLOW_COMMON := flow/scripts/libraries.tcl flow/scripts/checks.tcl flow/scripts/scan.tcl scripts/timing/derates.tcl
 FLOW_SDC_wb_slice := flow/sdc/wb_slice.tcl flow/sdc/wb_slice_func.sdc flow/sdc/wb_slice_shift.sdc
 FLOW_SDC_wb_top   := flow/sdc/wb_top.tcl flow/sdc/wb_top_func.sdc flow/sdc/wb_top_shift.sdc
 
@@ -76,7 +77,7 @@ $(FLOW_BUILD)/$(1)/1_synth.sum: $(3) FORCE
 $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.sum
 	@rm -rf $(FLOW_BUILD)/$(1)/orfs
 	$$(call flow_run,$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	    WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	    WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/$(1)/orfs SLICE_VIEWS=$(CURDIR)/$(FLOW_BUILD)/wb_slice/early NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	    $(CURDIR)/$(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v,$(FLOW_BUILD)/$(1)/logs/1_synth.log,$(1) synthesis)
 	cp $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v $$@
 	cp $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/1_synth_stat.txt
@@ -84,7 +85,7 @@ $(FLOW_BUILD)/$(1)/1_synth.v: $(FLOW_BUILD)/$(1)/1_synth.sum
 endef
 
 $(eval $(call flow_synth,wb_slice,,))
-$(eval $(call flow_synth,wb_top,--black-box wb_slice,$(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib))
+$(eval $(call flow_synth,wb_top,--black-box wb_slice,$(FLOW_BUILD)/wb_slice/early/wb_slice.lef $(FLOW_BUILD)/wb_slice/early/wb_slice_ss.lib))
 
 synth-slice: $(FLOW_BUILD)/wb_slice/1_synth.v
 synth-top: $(FLOW_BUILD)/wb_top/1_synth.v
@@ -93,45 +94,105 @@ synth-top: $(FLOW_BUILD)/wb_top/1_synth.v
 # OpenROAD stages
 # ============================================================================
 
-# flow_stage level, stage, script, inputs
+# flow_stage level, stage, script, inputs, environment
 define flow_stage
 $(FLOW_BUILD)/$(1)/$(2).sum: $(4) FORCE
 	$$(call flow_sum,$$@,$(3) $(4) $(FLOW_COMMON) $(FLOW_SDC_$(1)) flow/$(1)/settings.tcl)
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
-	$$(call flow_run,$$(call FLOW_OPENROAD,$(1)) $(3),$(FLOW_BUILD)/$(1)/logs/$(2).log,$(1) $(2))
+	$$(call flow_run,$(5) $$(call FLOW_OPENROAD,$(1)) $(3),$(FLOW_BUILD)/$(1)/logs/$(2).log,$(1) $(2))
 endef
+
+FLOW_REPAIR_CORNERS := FLOW_CORNERS="SS FF"
 
 $(eval $(call flow_stage,wb_slice,2_floorplan,flow/scripts/wb_slice_floorplan.tcl,$(FLOW_BUILD)/wb_slice/1_synth.v $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,3_pdn,flow/scripts/wb_slice_pdn.tcl,$(FLOW_BUILD)/wb_slice/2_floorplan.odb))
 $(eval $(call flow_stage,wb_slice,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_slice/3_pdn.odb $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUILD)/wb_slice/4_gpl.odb $(FLOW_GRADE)))
+$(eval $(call flow_stage,wb_slice,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_place.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_slice,5_2_grt,flow/scripts/global_route.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_1_cts.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_slice,5_3_route,flow/scripts/detail_route.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_2_grt.odb $(FLOW_GRADE)))
+$(eval $(call flow_stage,wb_slice,5_4_eco,flow/scripts/eco.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_4_eco.odb $(FLOW_GRADE),FLOW_SOURCE=5_4_eco))
+
+FLOW_SLICE_VIEWS := $(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib $(FLOW_BUILD)/wb_slice/wb_slice_ff.lib
 
 $(eval $(call flow_stage,wb_top,2_floorplan,flow/scripts/wb_top_floorplan.tcl,$(FLOW_BUILD)/wb_top/1_synth.v $(FLOW_GRADE) $(FLOW_BUILD)/wb_slice/wb_slice.lef))
 $(eval $(call flow_stage,wb_top,3_pdn,flow/scripts/wb_top_pdn.tcl,$(FLOW_BUILD)/wb_top/2_floorplan.odb))
-$(eval $(call flow_stage,wb_top,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_top/3_pdn.odb $(FLOW_GRADE) $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib))
-$(eval $(call flow_stage,wb_top,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUILD)/wb_top/4_gpl.odb $(FLOW_GRADE) $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib))
+$(eval $(call flow_stage,wb_top,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_top/3_pdn.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS) $(FLOW_BUILD)/wb_slice/scan_chains.txt))
+$(eval $(call flow_stage,wb_top,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUILD)/wb_top/4_gpl.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
+$(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_place.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_1_cts.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_top,5_3_route,flow/scripts/detail_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_2_grt.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
+$(eval $(call flow_stage,wb_top,5_4_eco,flow/scripts/eco.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_top,6_final,flow/scripts/final.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_4_eco.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),FLOW_SOURCE=5_4_eco))
 
-# The slice's views for the top: abstract LEF and an SS Liberty model.
-$(FLOW_BUILD)/wb_slice/abstract.sum: $(FLOW_BUILD)/wb_slice/5_place.odb FORCE
-	$(call flow_sum,$@,flow/scripts/abstract.tcl $(FLOW_BUILD)/wb_slice/5_place.odb $(FLOW_COMMON) $(FLOW_SDC_wb_slice))
+# ============================================================================
+# GDS
+# ============================================================================
 
-$(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib $(FLOW_BUILD)/wb_slice/wb_slice_tt.lib $(FLOW_BUILD)/wb_slice/wb_slice_ff.lib &: $(FLOW_BUILD)/wb_slice/abstract.sum
-	$(call flow_run,FLOW_CORNER=SS $(call FLOW_OPENROAD,wb_slice) flow/scripts/abstract.tcl,$(FLOW_BUILD)/wb_slice/logs/abstract_ss.log,wb_slice SS views)
-	$(call flow_run,FLOW_CORNER=TT $(call FLOW_OPENROAD,wb_slice) flow/scripts/abstract.tcl,$(FLOW_BUILD)/wb_slice/logs/abstract_tt.log,wb_slice TT view)
-	$(call flow_run,FLOW_CORNER=FF $(call FLOW_OPENROAD,wb_slice) flow/scripts/abstract.tcl,$(FLOW_BUILD)/wb_slice/logs/abstract_ff.log,wb_slice FF view)
+# KLayout streams the DEF with the kit's cell GDS; the fakeram macros have
+# no layout of their own, so they are let through empty.
+FLOW_KLAYOUT_PYTHON ?= python3
+FLOW_GDS_wb_slice := $(wildcard $(FLOW_KIT)/gds/asap7sc7p5t_28_*_220121a.gds)
+FLOW_GDS_wb_top   := $(FLOW_GDS_wb_slice) $(FLOW_BUILD)/wb_slice/6_final.gds
+FLOW_LEF_wb_slice := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                     $(FLOW_KIT)/lef/fakeram_256x64.lef $(FLOW_KIT)/lef/fakeram7_64x256.lef
+FLOW_LEF_wb_top   := $(FLOW_KIT)/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                     $(FLOW_KIT)/lef/fakeram_256x128.lef $(FLOW_KIT)/lef/fakeregfile_128x64.lef $(FLOW_BUILD)/wb_slice/wb_slice.lef
+
+define flow_gds
+$(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.odb $(filter $(FLOW_BUILD)/%,$(FLOW_GDS_$(1)))
+	$(FLOW_KLAYOUT_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_KIT)/KLayout/asap7.lyt \
+	    --output $(FLOW_BUILD)/$(1)/klayout.lyt --lef-files $(FLOW_LEF_$(1)) --reference-dir $(FLOW_BUILD)/$(1)
+	$$(call flow_run,GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(1) -rd in_def=$(FLOW_BUILD)/$(1)/6_final.def \
+	    -rd in_files="$(FLOW_GDS_$(1))" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt \
+	    -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,$(FLOW_BUILD)/$(1)/logs/6_gds.log,$(1) GDS)
+endef
+
+$(eval $(call flow_gds,wb_slice))
+$(eval $(call flow_gds,wb_top))
+
+# ============================================================================
+# Slice views for the top
+# ============================================================================
+
+# Abstract LEF and Liberty at SS, TT and FF from the routed and extracted
+# slice, one corner per session. Top synthesis needs only the slice's pins,
+# so it reads early views of the placed slice and need not wait for routing.
+define flow_views
+$(3)/views.sum: $(FLOW_BUILD)/wb_slice/$(1).odb $(2) FORCE
+	$$(call flow_sum,$$@,flow/scripts/abstract.tcl $(FLOW_BUILD)/wb_slice/$(1).odb $(2) $(FLOW_COMMON) $(FLOW_SDC_wb_slice))
+
+$(3)/wb_slice.lef $(foreach corner,$(4),$(3)/wb_slice_$(corner).lib) &: $(3)/views.sum
+	$(foreach corner,$(4),$$(call flow_run,FLOW_SOURCE=$(1) FLOW_VIEWS=$(3) FLOW_CORNER=$(shell echo $(corner) | tr a-z A-Z) \
+	    $$(call FLOW_OPENROAD,wb_slice) flow/scripts/abstract.tcl,$(FLOW_BUILD)/wb_slice/logs/views_$(1)_$(corner).log,wb_slice $(corner) view of $(1))
+	)
+endef
+
+$(eval $(call flow_views,6_final,$(FLOW_BUILD)/wb_slice/6_final.spef,$(FLOW_BUILD)/wb_slice,ss tt ff))
+$(eval $(call flow_views,5_place,,$(FLOW_BUILD)/wb_slice/early,ss))
 
 floorplan-slice: $(FLOW_BUILD)/wb_slice/2_floorplan.odb
 pdn-slice:       $(FLOW_BUILD)/wb_slice/3_pdn.odb
 gpl-slice:       $(FLOW_BUILD)/wb_slice/4_gpl.odb
 place-slice:     $(FLOW_BUILD)/wb_slice/5_place.odb
+cts-slice:       $(FLOW_BUILD)/wb_slice/5_1_cts.odb
+grt-slice:       $(FLOW_BUILD)/wb_slice/5_2_grt.odb
+route-slice:     $(FLOW_BUILD)/wb_slice/5_3_route.odb
+final-slice:     $(FLOW_BUILD)/wb_slice/6_final.odb $(FLOW_BUILD)/wb_slice/6_final.gds
 abstract-slice:  $(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib $(FLOW_BUILD)/wb_slice/wb_slice_tt.lib $(FLOW_BUILD)/wb_slice/wb_slice_ff.lib
 floorplan-top:   $(FLOW_BUILD)/wb_top/2_floorplan.odb
 pdn-top:         $(FLOW_BUILD)/wb_top/3_pdn.odb
 gpl-top:         $(FLOW_BUILD)/wb_top/4_gpl.odb
 place-top:       $(FLOW_BUILD)/wb_top/5_place.odb
+cts-top:         $(FLOW_BUILD)/wb_top/5_1_cts.odb
+grt-top:         $(FLOW_BUILD)/wb_top/5_2_grt.odb
+route-top:       $(FLOW_BUILD)/wb_top/5_3_route.odb
+final-top:       $(FLOW_BUILD)/wb_top/6_final.odb $(FLOW_BUILD)/wb_top/6_final.gds
 
 place: place-slice place-top
+final: final-slice abstract-slice final-top
 
 # ============================================================================
 # Checks

@@ -9,19 +9,39 @@ source [file join [file dirname [info script]] checks.tcl]
 set_thread_count $::env(FLOW_THREADS)
 
 set stage_dir $build/$level
-read_db $stage_dir/5_place.odb
+set source $::env(FLOW_SOURCE)
+set view_dir [file normalize $::env(FLOW_VIEWS)]
+file mkdir $view_dir
+read_db $stage_dir/$source.odb
 
 # One corner in each session, since with several loaded the fast view would
 # get the slow clock-to-output. The clock port has no driver here, because
 # write_timing_model would add its delay to every arc.
 set ::timing_model_view 1
-read_constraints $repository/flow/sdc/wb_slice_func.sdc
 source $kit/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$source eq "6_final"} {
+    set ::clock_tree_built 1
+    read_constraints $repository/flow/sdc/wb_slice_func.sdc
+    read_spef $stage_dir/6_final.spef
+} else {
+    read_constraints $repository/flow/sdc/wb_slice_func.sdc
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 set view [string tolower $corner]
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $stage_dir/wb_slice.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/wb_slice.lef
 }
-write_timing_model -library_name wb_slice_$view -cell_name wb_slice $stage_dir/wb_slice_$view.lib
+write_timing_model -library_name wb_slice_$view -cell_name wb_slice $view_dir/wb_slice_$view.lib
+
+# Mean clock latency of the slice's registers, which the top's tree allows
+# for when it hangs the slice clock pins.
+if {$source eq "6_final"} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set latency [lindex [dict values $means] 0]
+    set file [open $view_dir/wb_slice_latency_$view.txt w]
+    puts $file [format "%.1f" [expr {$latency * 1e12}]]
+    close $file
+    puts "abstract: mean register clock latency [format %.1f [expr {$latency * 1e12}]] ps at $corner"
+}

@@ -6,6 +6,7 @@
 set level $::env(FLOW_LEVEL)
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source $repository/scripts/timing/derates.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 set stage_dir $build/$level
@@ -37,7 +38,11 @@ foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 # Every switching port gets its own buffer next to the pin.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design
+
+# The kit's M2 and M3 carry about 0.04 ohm/um, so an unbuffered wire of the
+# default 151 um reached 400 ps once global routing had put it there.
+# Wires are buffered every 60 um instead.
+repair_design -max_wire_length 60
 
 # At the top, buffers on nets that cross a slice land far from any row,
 # so legalization may move a cell up to 200 um across and 100 um up or down.
@@ -53,7 +58,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Slews move once cells are legalized and resized, so repair them again,
 # with a margin for the wire detours that routing will add.
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin 15 -cap_margin 15 -max_wire_length 60
 detailed_placement -max_displacement {200 100}
 optimize_mirroring
 check_placement -verbose
@@ -81,6 +86,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
+report_grade_derates
 utl::teeFileEnd
 
 write_db $stage_dir/5_place.odb

@@ -37,19 +37,31 @@ if {$level eq "wb_top"} {
 # Liberty of one corner
 # ============================================================================
 
-set corner SS
-if {[info exists ::env(FLOW_CORNER)]} { set corner $::env(FLOW_CORNER) }
-if {$corner ni {SS TT FF}} { error "libraries.tcl: FLOW_CORNER must be SS, TT or FF" }
+# FLOW_CORNERS lists several corners for the stages that repair hold.
+set corners SS
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+} elseif {[info exists ::env(FLOW_CORNER)]} {
+    set corners [list $::env(FLOW_CORNER)]
+}
+foreach corner $corners {
+    if {$corner ni {SS TT FF}} { error "libraries.tcl: corners must be SS, TT or FF, not $corner" }
+}
+if {[llength $corners] > 1} { define_corners {*}$corners }
 
-foreach vt $vt_names {
-    foreach group {AO INVBUF OA SIMPLE} {
-        read_liberty [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+foreach corner $corners {
+    set corner_flag [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $vt_names {
+        foreach group {AO INVBUF OA SIMPLE} {
+            read_liberty {*}$corner_flag [lindex [lsort [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+        }
+        read_liberty {*}$corner_flag $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
     }
-    read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    foreach macro [dict get $macros $level] {
+        read_liberty {*}$corner_flag $kit/lib/NLDM/$macro.lib
+    }
+    if {$level eq "wb_top"} {
+        read_liberty {*}$corner_flag $build/wb_slice/wb_slice_[string tolower $corner].lib
+    }
 }
-foreach macro [dict get $macros $level] {
-    read_liberty $kit/lib/NLDM/$macro.lib
-}
-if {$level eq "wb_top"} {
-    read_liberty $build/wb_slice/wb_slice_[string tolower $corner].lib
-}
+set corner [lindex $corners 0]

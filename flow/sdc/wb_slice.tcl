@@ -43,6 +43,14 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# Flow sessions only: scan_en is static in the functional mode and changes
+# at the 10 ns shift period, so its setup gets eight cycles while repair
+# buffers its net. Sign-off never sets flow_scan_free and never sees this.
+if {$sdc_mode eq "func" && [info exists ::flow_scan_free] && $::flow_scan_free} {
+    set_multicycle_path 8 -setup -from [get_ports scan_en]
+    set_multicycle_path 7 -hold -from [get_ports scan_en]
+}
+
 # ============================================================================
 # Drivers and loads
 # ============================================================================

@@ -10,4 +10,5 @@ set min_routing_layer M2
 set max_routing_layer M6
 set pin_edge          south
 set scan_chains       8
+set scan_plan         {{core_clk 8}}
 set unconstrained_waived {}

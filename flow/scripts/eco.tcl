@@ -1,0 +1,117 @@
+# ============================================================================
+# eco.tcl
+# Repair round on the routed database
+# ============================================================================
+
+set level $::env(FLOW_LEVEL)
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source $repository/scripts/timing/derates.tcl
+source $repository/flow/$level/settings.tcl
+source $repository/flow/$level/closure.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set stage_dir $build/$level
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+read_db $stage_dir/5_3_route.odb
+set block [ord::get_db_block]
+
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_constraints $repository/flow/sdc/${level}_func.sdc
+source $kit/setRC.tcl
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
+
+# Hold repair may use the kit's delay cells, which the kit's list bars,
+# because a chain of plain buffers took one cell for every 10 ps.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+
+# ============================================================================
+# Violations on the extracted layout
+# ============================================================================
+
+proc eco_violations {} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set slew [sta::max_slew_violation_count]
+    set capacitance [sta::max_capacitance_violation_count]
+    puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+        [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance]
+    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
+}
+
+# ============================================================================
+# Repair round
+# ============================================================================
+
+# Only new and resized cells may move, so the rest are locked around the
+# legalization and the router rebuilds just the wires whose pins changed.
+if {[eco_violations]} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    global_route -start_incremental
+    repair_design -slew_margin 5 -cap_margin 5 -max_wire_length 60
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 5
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        } else {
+            lappend changed $inst
+        }
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement -max_displacement {50 20}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+    }
+
+    set nets {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
+    global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
+
+    detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+        -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
+            -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+    }
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    eco_violations
+}
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+utl::teeFileBegin $report_dir/5_4_eco.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_grade_derates
+utl::teeFileEnd
+
+write_db $stage_dir/5_4_eco.odb

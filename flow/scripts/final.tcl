@@ -1,0 +1,72 @@
+# ============================================================================
+# final.tcl
+# Fill, extraction and the final views of a level
+# ============================================================================
+
+set level $::env(FLOW_LEVEL)
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source $repository/scripts/timing/derates.tcl
+source $repository/flow/$level/settings.tcl
+source $repository/flow/$level/closure.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set stage_dir $build/$level
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+read_db $stage_dir/$::env(FLOW_SOURCE).odb
+
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_constraints $repository/flow/sdc/${level}_func.sdc
+source $kit/setRC.tcl
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+set fillers {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_R
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $stage_dir/6_final.spef
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+utl::teeFileBegin $report_dir/6_final.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_design_area
+report_grade_derates
+utl::teeFileEnd
+
+# ============================================================================
+# Views
+# ============================================================================
+
+write_db $stage_dir/6_final.odb
+write_def $stage_dir/6_final.def
+set physical {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} { lappend physical [$master getName] }
+    }
+}
+write_verilog -remove_cells $physical $stage_dir/6_final.v
+save_image -width 2000 $stage_dir/6_final.png

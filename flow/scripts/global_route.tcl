@@ -1,0 +1,90 @@
+# ============================================================================
+# global_route.tcl
+# Global routing, antenna repair and repair on routed parasitics
+# ============================================================================
+
+set level $::env(FLOW_LEVEL)
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source $repository/scripts/timing/derates.tcl
+source $repository/flow/$level/settings.tcl
+source $repository/flow/$level/closure.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set stage_dir $build/$level
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+read_db $stage_dir/5_1_cts.odb
+
+set ::flow_scan_free 1
+set ::clock_tree_built 1
+read_constraints $repository/flow/sdc/${level}_func.sdc
+source $kit/setRC.tcl
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
+
+# Hold repair may use the kit's delay cells, which the kit's list bars,
+# because a chain of plain buffers took one cell for every 10 ps.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_2_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+
+set_placement_padding -global -left 1 -right 1
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
+global_route -start_incremental
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+global_route -start_incremental
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_timing.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+estimate_parasitics -global_routing
+utl::teeFileBegin $report_dir/5_2_grt.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_design_area
+report_grade_derates
+utl::teeFileEnd
+
+write_db $stage_dir/5_2_grt.odb
+write_guides $stage_dir/5_2_grt.guide

@@ -119,6 +119,9 @@ module wb_tb;
   int rec_run;
   bit rec_level;
 
+  // scan shift with the functional clocks
+  bit           shift_mode;
+
   // output stability
   bit           dr_wait;
   logic [514:0] dr_prev;
@@ -237,6 +240,7 @@ module wb_tb;
     rec_burst = 0;
     rec_run = 0;
     rec_level = 1;
+    shift_mode = 0;
     dr_wait = 0;
     dr_prev = '0;
     rec_wait = 0;
@@ -359,9 +363,9 @@ module wb_tb;
       st_valid = 1'b0;
       st_taken = 0;
     end
-    if (core_rst_req && !hold_in_reset)
+    if ((core_rst_req && !hold_in_reset) || shift_mode)
       st_valid = 1'b0;
-    if (!st_valid && store_available() && ($urandom % 100) < offer_pct) begin
+    if (!st_valid && !shift_mode && store_available() && ($urandom % 100) < offer_pct) begin
       if (st_q.size() != 0)
         st_addr = st_q.pop_front();
       else
@@ -401,6 +405,12 @@ module wb_tb;
       rec_run--;
       rec_ready = rec_level;
     end
+
+    if (shift_mode) begin
+      dr_ready = 1'b0;
+      rec_ready = 1'b0;
+      scan_in = {$urandom, 8'($urandom)};
+    end
   endfunction
 
   function automatic void core_sample();
@@ -426,6 +436,12 @@ module wb_tb;
         core_reset_seen = 1;
         on_core_reset(t);
       end
+      dr_wait = 0;
+      rec_wait = 0;
+      model.tick(t);
+      return;
+    end
+    if (shift_mode) begin
       dr_wait = 0;
       rec_wait = 0;
       model.tick(t);
@@ -541,7 +557,7 @@ module wb_tb;
     end
     if (was_reset && !ring_rst_req)
       ring_first_offer = ring_in_valid;
-    ring_out_ready = ring_rst_req ? 1'b0 : (($urandom % 100) < ring_out_pct);
+    ring_out_ready = (ring_rst_req || shift_mode) ? 1'b0 : (($urandom % 100) < ring_out_pct);
   endfunction
 
   function automatic void ring_sample();
@@ -561,6 +577,10 @@ module wb_tb;
       return;
     end
     ring_in_reset = 0;
+    if (shift_mode) begin
+      rout_wait = 0;
+      return;
+    end
 
     if (rout_wait && (ring_out_valid !== 1'b1 || ring_out_data !== rout_prev))
       fail("ring output dropped or changed a byte while ring_out_ready was 0");
@@ -2151,7 +2171,49 @@ module wb_tb;
         fail($sformatf("ID read after both resets returns %h", rresp[probe]));
       check_defaults();
     end
+    shift_then_resets(64);
     end_test(0);
+  endtask
+
+  // Shift mode on the functional clocks. In the RTL scan_en only opens every
+  // clock gate, so each register loads whatever its input holds and the
+  // state becomes arbitrary. Both resets must bring back the defaults and
+  // normal work. The ring must hold no frame when the shift starts,
+  // because the bench cannot account for a frame that the shift cuts.
+  task automatic shift_then_resets(int len);
+    int probe;
+    set_config(6, 10, 16'h0600);
+    core_wait(100 + $urandom % 100);
+    while (rtx_cur >= 0 || rtx_ids.size() != 0 || rin_flight.size() != 0)
+      @(ring_tick);
+    shift_mode = 1;
+    scan_en = 1'b1;
+    core_wait(len);
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_rst_req = 1;
+    ring_rst_req = 1;
+    while (core_rst_n !== 1'b0 || ring_rst_n !== 1'b0)
+      @(core_tick);
+    shift_mode = 0;
+    fork
+      begin
+        core_wait(16);
+        core_rst_req = 0;
+      end
+      begin
+        ring_wait(4);
+        probe = ring_issue(cmd_frame(0, 0, 0, 0));
+        ring_rst_req = 0;
+        check_first_frame("scan shift");
+      end
+    join
+    check_first_store("scan shift");
+    ring_await(probe);
+    if (rstate[probe] != R_ANSWERED || rresp[probe] !== {16'h5742, 8'h0, 8'b1_0_000_000})
+      fail($sformatf("ID read after scan shift and resets returns %h", rresp[probe]));
+    check_defaults();
+    note("scan shift: resets brought the block back");
   endtask
 
   // ==========================================================================
@@ -2690,12 +2752,15 @@ module wb_tb;
   // next, because the cold ways then lie in a closed quarter. Each slice
   // runs two trials alone, and their cold pairs cover all four ways. A line
   // goes hot when its heat counter was raised once before, with
-  // HEAT_THRESHOLD 1 and the sweep off.
+  // HEAT_THRESHOLD 1 and the sweep off. The earlier phases leave counters
+  // at 1 until the sweep reaches them, so every trial line takes a counter
+  // that no store has touched since reset.
   task automatic setfull_tie_trials();
     logic [45:0] lines[8][5];
     logic [11:0] heat;
     logic [5:0]  sets[8];
     bit          used[64];
+    bit          taken[4][4096];
     bit          hot_way[8][4];
     int          pair;
     int          cold_way;
@@ -2714,11 +2779,12 @@ module wb_tb;
       foreach (used[i])
         used[i] = 0;
       for (int w = 0; w < 5; w++) begin
-        do
+        do begin
           heat[11:6] = $urandom;
-        while (used[heat[11:6]]);
+          heat[5:0] = sets[k] ^ heat[11:6];
+        end while (used[heat[11:6]] || taken[x][heat] || model.cells.exists(x * 4096 + int'(heat)));
         used[heat[11:6]] = 1;
-        heat[5:0] = sets[k] ^ heat[11:6];
+        taken[x][heat] = 1;
         lines[k][w] = line_in_heat(x, heat);
       end
       cold_way = (pair + 2 * (k % 2)) % 4;

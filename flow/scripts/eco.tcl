@@ -44,21 +44,72 @@ proc eco_violations {} {
 }
 
 # ============================================================================
+# Dead buffers
+# ============================================================================
+
+# The stitch moves each scan_out port onto its chain's last flop and leaves
+# the buffer of the RTL's constant driving a net without loads, which the
+# netlist would then write under the port's name. Buffers, inverters and tie
+# cells that drive nothing are removed, cone by cone.
+proc dead_cells {block} {
+    set dead {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { set loaded 1 }
+        }
+        if {!$loaded && ![string match clkload* [$inst getName]]} { lappend dead $inst }
+    }
+    return $dead
+}
+
+proc remove_dead_cells {block} {
+    set touched {}
+    set removed 0
+    while {[llength [set dead [dead_cells $block]]]} {
+        foreach inst $dead {
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[$iterm isOutputSignal]} { lappend outputs $net } else { dict set touched [$net getName] 1 }
+            }
+            odb::dbInst_destroy $inst
+            foreach net $outputs { odb::dbNet_destroy $net }
+            incr removed
+        }
+    }
+    set nets {}
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    puts "eco: $removed cells without loads removed"
+    return $nets
+}
+
+# ============================================================================
 # Repair round
 # ============================================================================
 
 # Only new and resized cells may move, so the rest are locked around the
 # legalization and the router rebuilds just the wires whose pins changed.
-if {[eco_violations]} {
+set violations [eco_violations]
+if {$violations || [llength [dead_cells $block]]} {
+    global_route -start_incremental
+    set dead_nets [remove_dead_cells $block]
+
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
-    global_route -start_incremental
     repair_design -slew_margin 5 -cap_margin 5 -max_wire_length 60
     repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 5
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
     set changed {}
     foreach inst [$block getInsts] {
@@ -76,6 +127,9 @@ if {[eco_violations]} {
     }
 
     set nets {}
+    foreach net $dead_nets {
+        dict set nets [$net getName] $net
+    }
     foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

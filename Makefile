@@ -8,7 +8,7 @@ SHELL      := /bin/bash
 THREADS    ?= 8
 SIGNOFF    ?= signoff
 
-.PHONY: all ci ci-function ci-layout ci-early model signoff clean
+.PHONY: all ci ci-function ci-layout ci-early ci-checks model signoff clean
 
 all: final
 
@@ -22,13 +22,18 @@ include flow/flow.mk
 
 # The bench and mutant checks run beside the flow, each on its own cores
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j3 ci-function ci-layout ci-checks
 
 ci-layout: ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/wb_slice.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_wb_slice
-	$(SIGNOFF) run signoff/wb_top.toml -j 6 --only lock,design,bench,mutants --out build/signoff/ci_wb_top
+	$(SIGNOFF) run signoff/wb_slice.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_wb_slice
+	$(SIGNOFF) run signoff/wb_top.toml -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/ci_wb_top
+
+# The own checks must fail on their planted inputs; the four-state run is
+# short enough to run on every landing.
+ci-checks:
+	$(MAKE) --no-print-directory cases-timing cases-layout cases-power cases-scan cases-xstate check-xstate
 
 ci-early: ci-flow synth-top check-gating
 	$(SIGNOFF) run signoff/wb_slice.toml -j 4 --early build/wb_slice/4_gpl.odb --out build/signoff/early_wb_slice

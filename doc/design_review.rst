@@ -57,9 +57,10 @@ R9   Two stores on one heat row lose   medium   Forwarding on the heat row, swee
      an increment; a sweep between a            through the same stages, one
      read and a write undoes one; the           reserved slot in N
      sweep starves on one slice
-R10  Hold and scan buffers added       medium   Cells counted at synthesis and at   run records of the first
-     after synthesis outweigh the               placement, ``SKID_DEPTH`` set from  synthesis and placement
-     parameter's whole range                    the placed count
+R10  Hold and scan buffers added       medium   Cells counted at synthesis, at      run records of the first
+     after synthesis outweigh the               placement and after the tree and    synthesis, placement and
+     parameter's whole range                    hold repair; ``SKID_DEPTH`` set     clock tree (R06)
+                                                from the placed count
 L1   Rule 3 did not name the stream    low      The stream with most of the set's   full_set; close; message model
      to close                                   ways in filling quarters, cold on
                                                 a tie

@@ -115,12 +115,21 @@ $(eval $(call flow_stage,wb_slice,5_3_route,flow/scripts/detail_route.tcl,flow/w
 $(eval $(call flow_stage,wb_slice,5_4_eco,flow/scripts/eco.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_4_eco.odb $(FLOW_GRADE),FLOW_SOURCE=5_4_eco))
 
+# The stitch writes the chain list beside the slice's placed database.
+$(FLOW_BUILD)/wb_slice/scan_chains.txt: $(FLOW_BUILD)/wb_slice/4_gpl.odb ;
+
 FLOW_SLICE_VIEWS := $(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib $(FLOW_BUILD)/wb_slice/wb_slice_ff.lib
 
-$(eval $(call flow_stage,wb_top,2_floorplan,flow/scripts/wb_top_floorplan.tcl,$(FLOW_BUILD)/wb_top/1_synth.v $(FLOW_GRADE) $(FLOW_BUILD)/wb_slice/wb_slice.lef))
-$(eval $(call flow_stage,wb_top,3_pdn,flow/scripts/wb_top_pdn.tcl,$(FLOW_BUILD)/wb_top/2_floorplan.odb))
-$(eval $(call flow_stage,wb_top,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_top/3_pdn.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS) $(FLOW_BUILD)/wb_slice/scan_chains.txt))
-$(eval $(call flow_stage,wb_top,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUILD)/wb_top/4_gpl.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
+# The top is placed on the early views of the placed slice, whose abstract
+# blocks M1 to M6 over the whole slice as the routed one does, and builds its
+# tree on the routed slice's views.
+FLOW_EARLY_VIEWS := $(FLOW_BUILD)/wb_slice/early/wb_slice.lef $(FLOW_BUILD)/wb_slice/early/wb_slice_ss.lib
+FLOW_EARLY_SLICE := FLOW_SLICE_VIEWS=$(FLOW_BUILD)/wb_slice/early
+
+$(eval $(call flow_stage,wb_top,2_floorplan,flow/scripts/wb_top_floorplan.tcl,$(FLOW_BUILD)/wb_top/1_synth.v $(FLOW_GRADE) $(FLOW_EARLY_VIEWS),$(FLOW_EARLY_SLICE)))
+$(eval $(call flow_stage,wb_top,3_pdn,flow/scripts/wb_top_pdn.tcl,$(FLOW_BUILD)/wb_top/2_floorplan.odb,$(FLOW_EARLY_SLICE)))
+$(eval $(call flow_stage,wb_top,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_top/3_pdn.odb $(FLOW_GRADE) $(FLOW_EARLY_VIEWS) $(FLOW_BUILD)/wb_slice/scan_chains.txt,$(FLOW_EARLY_SLICE)))
+$(eval $(call flow_stage,wb_top,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUILD)/wb_top/4_gpl.odb $(FLOW_GRADE) $(FLOW_EARLY_VIEWS),$(FLOW_EARLY_SLICE)))
 $(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_place.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_1_cts.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_3_route,flow/scripts/detail_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_2_grt.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))

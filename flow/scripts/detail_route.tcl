@@ -26,8 +26,8 @@ source $kit/setRC.tcl
 # Route
 # ============================================================================
 
-set route_options [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -droute_end_iter 64 -verbose 1 -drc_report_iter_step 10]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+set route_options [list -droute_end_iter 64 -verbose 1 -drc_report_iter_step 10]
 detailed_route -output_drc $report_dir/5_3_route_drc.rpt {*}$route_options
 
 # ============================================================================
@@ -39,6 +39,9 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     detailed_route -output_drc $report_dir/5_3_route_drc.rpt {*}$route_options
 }
 check_antennas -report_file $report_dir/5_3_antennas.rpt
+
+# Extraction drops the router's patches, so the database is written first.
+write_db $stage_dir/5_3_route.odb
 
 # ============================================================================
 # Reports
@@ -56,5 +59,3 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 report_design_area
 report_grade_derates
 utl::teeFileEnd
-
-write_db $stage_dir/5_3_route.odb

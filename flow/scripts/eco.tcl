@@ -27,6 +27,9 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx
 # because a chain of plain buffers took one cell for every 10 ps.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
+# Extraction drops the router's patches, so the database is written before
+# each extraction: here unchanged, and again after a repair round.
+write_db $stage_dir/5_4_eco.odb
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 
 # ============================================================================
@@ -99,6 +102,7 @@ proc remove_dead_cells {block} {
 # legalization and the router rebuilds just the wires whose pins changed.
 set violations [eco_violations]
 if {$violations || [llength [dead_cells $block]]} {
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
     global_route -start_incremental
     set dead_nets [remove_dead_cells $block]
 
@@ -107,7 +111,7 @@ if {$violations || [llength [dead_cells $block]]} {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
 
-    repair_design -slew_margin 5 -cap_margin 5 -max_wire_length 60
+    repair_design -slew_margin 5 -cap_margin 5 -max_wire_length $max_wire_length
     repair_timing -setup -setup_margin 0 -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 
@@ -143,13 +147,12 @@ if {$violations || [llength [dead_cells $block]]} {
     puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
     global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
 
-    detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-        -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
     if {[check_antennas]} {
         repair_antennas
-        detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-            -top_routing_layer $max_routing_layer -droute_end_iter 64 -verbose 1
+        detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
     }
+    write_db $stage_dir/5_4_eco.odb
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
     eco_violations
 }
@@ -167,5 +170,3 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 report_grade_derates
 utl::teeFileEnd
-
-write_db $stage_dir/5_4_eco.odb

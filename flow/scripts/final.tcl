@@ -25,13 +25,17 @@ source $kit/setRC.tcl
 # Fill
 # ============================================================================
 
-set fillers {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${name}_ASAP7_75t_R
-}
+# Fillers only: decap cells added after routing can break spacing to the
+# wires already on M1 and M2.
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 filler_placement $fillers
 check_placement -verbose
 global_connect
+
+# Extraction drops the router's patches, so the database and the DEF are
+# written first.
+write_db $stage_dir/6_final.odb
+write_def $stage_dir/6_final.def
 
 # ============================================================================
 # Extraction
@@ -44,7 +48,16 @@ write_spef $stage_dir/6_final.spef
 # Reports
 # ============================================================================
 
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|DECAP|FILLER)} $name]} continue
+    incr cells
+    if {[string match *_SL $name]} { incr slvt }
+}
 utl::teeFileBegin $report_dir/6_final.rpt
+puts [format "final: cells %d (taps, fillers and macros left out), SLVT %.1f%%" $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -60,8 +73,6 @@ utl::teeFileEnd
 # Views
 # ============================================================================
 
-write_db $stage_dir/6_final.odb
-write_def $stage_dir/6_final.def
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {

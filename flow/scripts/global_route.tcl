@@ -50,7 +50,7 @@ report_worst_slack -min
 # ============================================================================
 
 set_placement_padding -global -left 1 -right 1
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement -max_displacement {200 100}
 global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_design.rpt

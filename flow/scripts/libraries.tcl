@@ -29,8 +29,12 @@ foreach flavour $flavours {
 foreach macro [dict get $macros $level] {
     read_lef $kit/lef/$macro.lef
 }
+# The top places on early views of the placed slice and builds its tree on
+# the routed slice's views; FLOW_SLICE_VIEWS names the folder.
+set slice_views $build/wb_slice
+if {[info exists ::env(FLOW_SLICE_VIEWS)]} { set slice_views [file normalize $::env(FLOW_SLICE_VIEWS)] }
 if {$level eq "wb_top"} {
-    read_lef $build/wb_slice/wb_slice.lef
+    read_lef $slice_views/wb_slice.lef
 }
 
 # ============================================================================
@@ -61,7 +65,7 @@ foreach corner $corners {
         read_liberty {*}$corner_flag $kit/lib/NLDM/$macro.lib
     }
     if {$level eq "wb_top"} {
-        read_liberty {*}$corner_flag $build/wb_slice/wb_slice_[string tolower $corner].lib
+        read_liberty {*}$corner_flag $slice_views/wb_slice_[string tolower $corner].lib
     }
 }
 set corner [lindex $corners 0]

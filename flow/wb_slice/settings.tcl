@@ -12,3 +12,6 @@ set pin_edge          south
 set scan_chains       8
 set scan_plan         {{core_clk 8}}
 set unconstrained_waived {}
+
+# Repair (um)
+set max_wire_length   60

@@ -11,3 +11,6 @@ set scan_chains       8
 # The ring domain gets one chain of its own, so no chain mixes clocks.
 set scan_plan         {{core_clk 7} {ring_clk 1}}
 set unconstrained_waived {}
+
+# Repair (um)
+set max_wire_length   150

@@ -32,7 +32,7 @@ ci-function:
 
 # The own checks must fail on their planted inputs; the four-state run is
 # short enough to run on every landing.
-ci-checks:
+ci-checks: $(FLOW_BUILD)/wb_slice/5_place.odb
 	$(MAKE) --no-print-directory cases-timing cases-layout cases-power cases-scan cases-xstate check-xstate
 
 ci-early: ci-flow synth-top check-gating

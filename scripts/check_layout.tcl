@@ -90,8 +90,13 @@ if {[catch {
 
     if {[catch {
         if {[file extension $design] eq ".def"} {
+            # A hand-written DEF holds kit cells only, so the kit is read
+            # as for the slice, which needs no view of another level.
             array unset ::env FLOW_CORNERS
+            set checked_level $level
+            set level wb_slice
             source [file join [file dirname [info script]] ../flow/scripts/libraries.tcl]
+            set level $checked_level
             read_def $design
         } else {
             read_db $design

@@ -7,6 +7,7 @@ set level $::env(FLOW_LEVEL)
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source $repository/scripts/timing/derates.tcl
+source [file join [file dirname [info script]] placement.tcl]
 source $repository/flow/$level/settings.tcl
 source $repository/flow/$level/closure.tcl
 set_thread_count $::env(FLOW_THREADS)
@@ -174,6 +175,7 @@ repair_clock_nets
 # ============================================================================
 
 set_placement_padding -global -left 1 -right 1
+move_off_macros
 detailed_placement -max_displacement {200 100}
 estimate_parasitics -placement
 
@@ -190,6 +192,7 @@ report_clock_arrivals core_clk
 
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+move_off_macros
 detailed_placement -max_displacement {200 100}
 optimize_mirroring
 check_placement -verbose

@@ -7,6 +7,7 @@ set level $::env(FLOW_LEVEL)
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source $repository/scripts/timing/derates.tcl
+source [file join [file dirname [info script]] placement.tcl]
 source $repository/flow/$level/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 
@@ -42,13 +43,13 @@ estimate_parasitics -placement
 
 # The kit's M2 and M3 carry about 0.04 ohm/um, so an unbuffered wire of the
 # default 151 um reached 400 ps once global routing had put it there. The
-# slice buffers wires every 60 um; the spine has no room for that many
-# buffers and leaves the long ones to repair on the global route.
+# slice buffers wires every 60 um; the top leaves wires up to 150 um to
+# repair on the global route, since its 12,500 buffers at 60 um did not
+# legalize within the hour.
 repair_design -max_wire_length $max_wire_length
 
-# At the top, buffers on nets that cross a slice land far from any row,
-# so legalization may move a cell up to 200 um across and 100 um up or down.
 set_placement_padding -global -left 1 -right 1
+move_off_macros
 detailed_placement -max_displacement {200 100}
 estimate_parasitics -placement
 
@@ -61,6 +62,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # Slews move once cells are legalized and resized, so repair them again,
 # with a margin for the wire detours that routing will add.
 repair_design -slew_margin 15 -cap_margin 15 -max_wire_length $max_wire_length
+move_off_macros
 detailed_placement -max_displacement {200 100}
 optimize_mirroring
 check_placement -verbose

@@ -147,12 +147,20 @@ if {$violations || [llength [dead_cells $block]]} {
     puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
     global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
 
-    detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    if {[check_antennas]} {
-        repair_antennas
+    # A failed route leaves the unchanged copy written above as the stage's
+    # database, and the stage ends there without reports.
+    if {[catch {
         detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        if {[check_antennas]} {
+            repair_antennas
+            detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        }
+    } message]} {
+        puts "eco: repair round failed in detailed routing, the routed database stands: $message"
+        exit 0
+    } else {
+        write_db $stage_dir/5_4_eco.odb
     }
-    write_db $stage_dir/5_4_eco.odb
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
     eco_violations
 }

@@ -27,7 +27,10 @@ source $kit/setRC.tcl
 
 # Fillers only: decap cells added after routing can break spacing to the
 # wires already on M1 and M2.
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fillers {}
+foreach flavour {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect

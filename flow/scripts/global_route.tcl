@@ -7,6 +7,7 @@ set level $::env(FLOW_LEVEL)
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source $repository/scripts/timing/derates.tcl
+source [file join [file dirname [info script]] placement.tcl]
 source $repository/flow/$level/settings.tcl
 source $repository/flow/$level/closure.tcl
 set_thread_count $::env(FLOW_THREADS)
@@ -52,6 +53,7 @@ report_worst_slack -min
 set_placement_padding -global -left 1 -right 1
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 global_route -start_incremental
+move_off_macros
 detailed_placement -max_displacement {200 100}
 global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_design.rpt
 
@@ -59,6 +61,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
 global_route -start_incremental
+move_off_macros
 detailed_placement -max_displacement {200 100}
 global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_timing.rpt
 

@@ -380,6 +380,12 @@ utilization needs 21,360 um2. At 1.4:1 that is 172.9 x 123.5 um, which the
 floorplan rounds to whole rows and sites and widens for the macro halos to
 174.5 x 124.2 um (1.405:1).
 
+Scan, the clock tree and hold repair grow the slice well past its first
+count. Each slice holds 30,594 cells when placed with its scan chains and
+37,562 after the tree and hold repair (run R07), so its utilization rises
+to about 61%, and the whole design holds at least 197,500 cells with the
+top's own, against the first estimate of 111,000.
+
 The top's outline follows from the slice and the staging row. Two slices and
 a channel of 10.8 um give a core 360 um wide. The spine holds the 84 um high
 staging macros with their halos and two rows of routing room above and below,

@@ -9,8 +9,8 @@ Run Log
 
 Every run that decided something is listed in the table below, newest last.
 Timing is at SS under the grade set-up with 38 ps of setup uncertainty.
-Clocks are ideal up to placement. Overflow and DRC count are those of global
-and detailed routing, which no run has reached yet.
+Clocks are ideal up to placement and propagated from the clock tree on.
+Overflow and DRC count are those of global and detailed routing.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC   Area um2  Cells    Record
@@ -21,6 +21,10 @@ R03   442af14  wb_top   placement  -78.7     -395      +13.2    n/a      n/a   1
 R04   2d9fada  both     mutants    n/a       n/a       n/a      n/a      n/a   n/a       n/a      r04_mutant_baseline
 R05   bc97586  wb_slice placement  +164      0         +23.1    n/a      n/a   11,702    28,054   r05_top_place
 R05   bc97586  wb_top   placement  -19.7     -19.7     +13.1    n/a      n/a   106,951   47,284   r05_top_place
+R06   81db212  wb_slice clock tree -110.3    n/a       +3.4     n/a      n/a   12,992    35,497   r06_slice_clock_tree
+R06   81db212  wb_slice global rt. -203.6    n/a       -1.6     0        n/a   13,202    37,562   r06_slice_clock_tree
+R07   26c6a4e  wb_slice route      -87.7     -595      -75.0    0        0     13,202    37,562   r07_slice_route
+R07   26c6a4e  wb_slice sign-off   -210      -10,620   -12.7    0        0     13,202    37,562   r07_slice_route
 ===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

@@ -31,3 +31,7 @@ Area is the design area that the placer reports: standard cells for the
 slice, and standard cells with the slices and macros for the top. Cells are
 placed standard cells without taps and macros, except in R02, which gives the
 synthesized count of the whole design.
+
+runs/signoff.csv holds the main figures of the last recorded full run of
+each level. It is written by ``signoff run CONFIG --record`` and is not
+edited by hand; the slice's row comes from the database of run R07.

@@ -25,6 +25,7 @@ R06   81db212  wb_slice clock tree -110.3    n/a       +3.4     n/a      n/a   1
 R06   81db212  wb_slice global rt. -203.6    n/a       -1.6     0        n/a   13,202    37,562   r06_slice_clock_tree
 R07   26c6a4e  wb_slice route      -87.7     -595      -75.0    0        0     13,202    37,562   r07_slice_route
 R07   26c6a4e  wb_slice sign-off   -210      -10,620   -12.7    0        0     13,202    37,562   r07_slice_route
+R08   26c6a4e  wb_top   global pl. -309.9    n/a       n/a      n/a      n/a   n/a       43,488   r08_top_place_scan
 ===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

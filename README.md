@@ -15,8 +15,9 @@ ring. The design has 49 SRAM macros.
 its clock tree, global and detailed routing, fill, extraction, GDS and views
 (run R07), and a full `signoff run` has been made on it; it misses setup,
 hold and transition limits, and its scan_out ports have two drivers (see
-Open items). The top has been placed on the slice's early views and its
-clock tree, routing and full sign-off run have not finished.
+Open items). The top has been globally placed on the slice's early views,
+and its legalization, clock tree, routing and full sign-off run have not
+been completed (run R08).
 
 **RTL freeze.** The RTL is frozen at commit bc97586, the last commit that
 changed `rtl/`. The first full pass (runs R06 and R07) has called for no
@@ -100,8 +101,10 @@ exceed the 110 ps transition limit, the bank SRAM clock pins among them at
 delay chain, and the repair round on the routed database stopped in
 detailed routing, which leaves the scan_out ports with a second driver. The
 slice's utilization is 60.7% against the plan's 52%. The top has not been
-taken past placement: legalization after repair had not ended when this was
-written, and its clock tree, routes, GDS and full run, the flat timing run,
+taken past global placement: legalization after repair did not end in
+three attempts, because the east half of the spine leaves 10.4 um of rows
+above and below the staging macros for the drain logic and its buffers
+(run R08), and its clock tree, routes, GDS and full run, the flat timing run,
 the IR shares at the planned feed points and the idle power of the whole
 design wait on it.
 

@@ -174,7 +174,7 @@ repair_clock_nets
 # Legal placement of the tree
 # ============================================================================
 
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $placement_padding -right $placement_padding
 move_off_macros
 detailed_placement -max_displacement {200 100}
 estimate_parasitics -placement

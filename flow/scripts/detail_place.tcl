@@ -48,7 +48,7 @@ estimate_parasitics -placement
 # legalize within the hour.
 repair_design -max_wire_length $max_wire_length
 
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $placement_padding -right $placement_padding
 move_off_macros
 detailed_placement -max_displacement {200 100}
 estimate_parasitics -placement

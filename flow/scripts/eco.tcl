@@ -124,7 +124,7 @@ if {$violations || [llength [dead_cells $block]]} {
             lappend changed $inst
         }
     }
-    set_placement_padding -global -left 1 -right 1
+    set_placement_padding -global -left $placement_padding -right $placement_padding
     detailed_placement -max_displacement {50 20}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }

@@ -50,7 +50,7 @@ report_worst_slack -min
 # Repair on global-route parasitics
 # ============================================================================
 
-set_placement_padding -global -left 1 -right 1
+set_placement_padding -global -left $placement_padding -right $placement_padding
 repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
 global_route -start_incremental
 move_off_macros

@@ -13,5 +13,6 @@ set scan_chains       8
 set scan_plan         {{core_clk 8}}
 set unconstrained_waived {}
 
-# Repair (um)
+# Repair (um) and legalization padding (sites)
 set max_wire_length   60
+set placement_padding 1

@@ -12,5 +12,8 @@ set scan_chains       8
 set scan_plan         {{core_clk 7} {ring_clk 1}}
 set unconstrained_waived {}
 
-# Repair (um)
+# Repair (um) and legalization padding (sites)
+# The spine's rows beside the staging macros are too few for padded
+# cells: with one site each side legalization did not end (run R08).
 set max_wire_length   150
+set placement_padding 0

@@ -92,6 +92,33 @@ proc scan_clock_root {iterm} {
 # Stitch
 # ============================================================================
 
+# Removes a net without loads and, cone by cone, the buffers, inverters and
+# tie cells that then drive nothing.
+proc scan_drop_cone {net} {
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+        }
+        if {$loads} continue
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            if {![regexp {^(BUF|INV|TIE)} [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                set input [$iterm getNet]
+                if {![$iterm isOutputSignal] && $input ne "NULL" && ![$input isSpecial]} { lappend queue $input }
+            }
+            odb::dbInst_destroy $inst
+        }
+        odb::dbNet_destroy $net
+    }
+}
+
 # chains is a list of {clock_port count}. The flops of one clock are kept
 # together by clock gate, since neighbours on one gated branch see little
 # skew and their shift path then needs no hold buffer: the gates' groups
@@ -168,20 +195,11 @@ proc scan_stitch {chains report} {
                 }
             }
 
-            # The RTL ties scan_out low: drop the tie cell and its net.
+            # The RTL ties scan_out low through a buffer and a tie cell, which
+            # would keep driving a net of the port's name: the cone is dropped.
             set tied [$scan_out getNet]
             $scan_out disconnect
-            if {$tied ne "NULL"} {
-                foreach iterm [$tied getITerms] {
-                    set inst [$iterm getInst]
-                    if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tied getITerms]] == 1} {
-                        odb::dbInst_destroy $inst
-                    }
-                }
-                if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-                    odb::dbNet_destroy $tied
-                }
-            }
+            scan_drop_cone $tied
             $scan_out connect $previous
 
             set length [llength $ordered]

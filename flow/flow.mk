@@ -10,6 +10,7 @@
 # so that they are built before their checksum is taken.
 
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 # At most 8 threads for any run, whatever THREADS asks for.
 FLOW_THREADS := $(if $(filter 1 2 3 4 5 6 7 8,$(THREADS)),$(THREADS),8)
 FLOW_PYTHON  ?= python3

@@ -155,7 +155,7 @@ if {$level eq "wb_slice"} {
     verdict [expr {[llength $banks] == 8}] "[llength $banks] data banks (8)"
     set count 0
     foreach inst $banks {
-        set want [expr {$count % 2 ? "R0" : "MY"}]
+        set want [expr {$count % 2 ? "MX" : "R180"}]
         verdict [expr {[$inst getOrient] eq $want}] "bank $count [$inst getName] orientation [$inst getOrient] (planned $want)"
         incr count
     }

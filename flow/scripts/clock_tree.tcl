@@ -48,6 +48,30 @@ proc report_clock_arrivals {clock} {
     }
 }
 
+# Each macro's clock pin: its net's driver, fanout and bounding box, and the
+# pin's arrival and transition at the first corner.
+proc report_macro_clocks {clock} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+            set driver "none"
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver "[[$other getInst] getName] ([[[$other getInst] getMaster] getName])" }
+            }
+            set box [$net getTermBBox]
+            set name [$inst getName]/[[$iterm getMTerm] getName]
+            set pin [get_pins $name]
+            puts [format "macro clock %s: net %s, %d pins over %.0f x %.0f um, driver %s, arrival %.1f ps, transition %.1f ps" \
+                $name [$net getName] [llength [$net getITerms]] \
+                [expr {[$box dx] / 1000.0}] [expr {[$box dy] / 1000.0}] $driver \
+                [get_property $pin arrival_max_rise] [get_property $pin slew_max]]
+        }
+    }
+}
+
 # ============================================================================
 # Slice clock pins off the tree
 # ============================================================================
@@ -72,6 +96,196 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
     -root_buf BUFx12f_ASAP7_75t_SL -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_db $stage_dir/5_1_cts_tree.odb
+
+# ============================================================================
+# Delay chains
+# ============================================================================
+
+# The tree builder balances the branch of registers without a clock gate
+# against its own estimate of the gated branches with a chain of delay
+# buffers (delaybuf_*). On the slice that estimate ran long: 18 buffers put
+# the ungated registers 170 ps after the gated ones that feed them. Each
+# chain is cut back, from its far end, by the whole buffers by which the
+# registers below it lag the mean of the registers elsewhere. Rounding to
+# the nearest buffer instead moved 2,816 registers 22 ps ahead of the rest.
+
+# The arrival at a pin at the first corner, in seconds, or "" off the clock.
+proc pin_arrival {name clock} {
+    set pin [get_pins $name]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock]} { return "" }
+    return [lindex [dict values [dict get $times $clock]] 0]
+}
+
+# The clock input of a tree cell, or "" for any other cell.
+proc tree_input {inst} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master]} { return [$inst findITerm A] }
+    if {[string match ICG* $master]} { return [$inst findITerm CLK] }
+    return ""
+}
+
+# The topmost delay buffer above a net, or "", remembered per net.
+proc chain_above {net} {
+    set name [$net getName]
+    if {[info exists ::chain_above($name)]} { return $::chain_above($name) }
+    set head ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set input [tree_input $inst]
+        if {$input ne "" && [$input getNet] ne "NULL"} { set head [chain_above [$input getNet]] }
+        if {$head eq "" && [string match delaybuf_* [$inst getName]]} { set head [$inst getName] }
+    }
+    set ::chain_above($name) $head
+    return $head
+}
+
+# The chain that starts at a delay buffer: each next buffer is the only load.
+proc chain_from {block head} {
+    set chain [list $head]
+    while 1 {
+        set net [[[$block findInst [lindex $chain end]] findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] != 1 || ![string match delaybuf_* [[lindex $loads 0] getName]]} break
+        lappend chain [[lindex $loads 0] getName]
+    }
+    return $chain
+}
+
+# Register clock pins by the chain above them, with their arrivals.
+proc registers_by_chain {block clock} {
+    array unset ::chain_above
+    sta::worst_slack_cmd max
+    set groups [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        if {[regexp {^(fake|wb_slice)} [[[$pin instance] cell] name]]} continue
+        set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {![dict exists $times $clock]} continue
+        set arrival [lindex [dict values [dict get $times $clock]] 0]
+        set iterm [sta::sta_to_db_pin $pin]
+        set head [chain_above [$iterm getNet]]
+        dict lappend groups $head $arrival
+    }
+    return $groups
+}
+
+proc mean {values} {
+    set sum 0.0
+    foreach value $values { set sum [expr {$sum + $value}] }
+    return [expr {$sum / max(1, [llength $values])}]
+}
+
+# Takes one buffer out of a chain: its loads move to its input net.
+proc remove_chain_buffer {block name} {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+proc trim_delay_chains {block clock} {
+    set groups [registers_by_chain $block $clock]
+    foreach head [dict keys $groups] {
+        if {$head eq ""} continue
+        set groups [registers_by_chain $block $clock]
+        set below [dict get $groups $head]
+        set elsewhere {}
+        dict for {other arrivals} $groups {
+            if {$other ne $head} { lappend elsewhere {*}$arrivals }
+        }
+        set chain [chain_from $block $head]
+        set start [pin_arrival $head/A $clock]
+        set end [pin_arrival [lindex $chain end]/Y $clock]
+        set step [expr {($end - $start) / [llength $chain]}]
+        set excess [expr {[mean $below] - [mean $elsewhere]}]
+        set cut [expr {min([llength $chain], max(0, int(floor($excess / $step))))}]
+        puts [format "clock_tree: chain %s of %d buffers (%.1f ps each) above %d registers at %.1f ps, %d others at %.1f ps: %d cut" \
+            $head [llength $chain] [expr {$step * 1e12}] [llength $below] [expr {[mean $below] * 1e12}] \
+            [llength $elsewhere] [expr {[mean $elsewhere] * 1e12}] $cut]
+        foreach name [lrange [lreverse $chain] 0 [expr {$cut - 1}]] {
+            remove_chain_buffer $block $name
+        }
+        estimate_parasitics -placement
+    }
+    set groups [registers_by_chain $block $clock]
+    dict for {head arrivals} $groups {
+        puts [format "clock_tree: %d registers below %s at %.1f ps" [llength $arrivals] \
+            [expr {$head eq "" ? "no chain" : $head}] [expr {[mean $arrivals] * 1e12}]]
+    }
+}
+
+trim_delay_chains $block core_clk
+
+# ============================================================================
+# Macro clock pins
+# ============================================================================
+
+# An SRAM's clock pin loads as much as fifty flops (25 fF), and the tree
+# builder puts four or five of them on one leaf buffer: 150 to 175 ps of
+# transition at SS on placement estimates, and 316 ps once routed, against
+# the 70 ps limit on clock nets. Each macro clock pin gets a buffer of its
+# own, fed from the net that fed its leaf buffer and placed at the pin, so
+# that its arrival stays within one buffer of the leaf's.
+proc split_macro_clocks {block clock} {
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} continue
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver [$other getInst] }
+            }
+            # Only a plain buffer's input carries the same clock, uninverted
+            # and ungated.
+            if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
+            set feed [[tree_input $driver] getNet]
+            set name [$inst getName]
+            regsub -all {[^A-Za-z0-9_]} $name _ label
+            set buffer [odb::dbInst_create $block $master clkbuf_macro_$label]
+            set own [odb::dbNet_create $block clknet_macro_$label]
+            $own setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $own
+            $iterm disconnect
+            $iterm connect $own
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [$inst getLocation] x y }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            incr split
+            # A leaf buffer left with no loads is taken out.
+            set loads 0
+            foreach other [$net getITerms] {
+                if {![$other isOutputSignal]} { incr loads }
+            }
+            if {!$loads} {
+                odb::dbInst_destroy $driver
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    puts "clock_tree: $split macro clock pins on buffers of their own"
+}
+
+split_macro_clocks $block core_clk
 estimate_parasitics -placement
 
 # ============================================================================
@@ -191,7 +405,10 @@ estimate_parasitics -placement
 report_clock_arrivals core_clk
 
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+# Hold repair may not take setup slack: allowed to, it put 134 ps delay
+# cells on store-port inputs ahead of their fan-out into the set hash, and
+# setup fell from -1.8 ps to -113 ps after the tree for the same hold result.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 move_off_macros
 detailed_placement -max_displacement {200 100}
 optimize_mirroring
@@ -204,6 +421,7 @@ estimate_parasitics -placement
 
 utl::teeFileBegin $report_dir/5_1_cts.rpt
 report_clock_arrivals core_clk
+report_macro_clocks core_clk
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

@@ -59,7 +59,10 @@ global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+# Hold repair may not take setup slack: allowed to, it put 134 ps delay
+# cells on store-port inputs ahead of their fan-out into the set hash, and
+# setup fell from -1.8 ps to -113 ps after the tree for the same hold result.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
 move_off_macros
 detailed_placement -max_displacement {200 100}

@@ -117,6 +117,11 @@ set halo $macro_halo
 # The banks stand in mirrored pairs whose pins (left edge, M4) face a shared
 # channel. Pairs 0-1 fill the west half and 2-3 the east half back to back,
 # which leaves the widest gap at the middle for the control pins below.
+# Each bank is turned upside down (R180 and MX), because the clock pin sits
+# at the top of the pin edge: upright, it lay against the core's north edge,
+# 44 um from the nearest row, and its own clock buffer then drove it at
+# 84 ps of transition against the 70 ps limit. Turned, it faces the rows
+# under the bank row.
 set pin_channel 5.40
 set pair_width  [expr {2 * $bank_width + $pin_channel}]
 set pair_gap    $halo
@@ -137,8 +142,8 @@ foreach pair {0 1 2 3} {
     set x [lindex $pair_x $pair]
     set west [lindex $banks [expr {2 * $pair}]]
     set east [lindex $banks [expr {2 * $pair + 1}]]
-    place_macro -macro_name [$west getName] -location [list $x $bank_y] -orientation MY
-    place_macro -macro_name [$east getName] -location [list [expr {$x + $bank_width + $pin_channel}] $bank_y] -orientation R0
+    place_macro -macro_name [$west getName] -location [list $x $bank_y] -orientation R180
+    place_macro -macro_name [$east getName] -location [list [expr {$x + $bank_width + $pin_channel}] $bank_y] -orientation MX
     lappend bank_centres [expr {$x + $bank_width / 2.0}] [expr {$x + 1.5 * $bank_width + $pin_channel}]
 }
 

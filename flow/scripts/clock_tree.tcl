@@ -257,7 +257,7 @@ proc split_macro_clocks {block clock} {
             # and ungated.
             if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
             set feed [[tree_input $driver] getNet]
-            set name [$inst getName]
+            set name [$inst getName]_[[$iterm getMTerm] getName]
             regsub -all {[^A-Za-z0-9_]} $name _ label
             set buffer [odb::dbInst_create $block $master clkbuf_macro_$label]
             set own [odb::dbNet_create $block clknet_macro_$label]
@@ -330,20 +330,30 @@ proc free_tree_nets {block port} {
     return $found
 }
 
-# Hangs a slice clock pin on the free net whose arrival best meets the
-# target, through a buffer of its own at that net's driver, which then
-# drives the long wire to the pin. Each net takes one slice.
+# Hangs a slice clock pin on a free net whose arrival meets the target
+# within 20 ps, the one whose driver lies nearest the pin, through a buffer
+# of its own at that driver. Each net takes one slice. Taken by arrival
+# alone, a net 130 ps of wire away at FF was chosen.
 proc hang_slice_clock {pin nets target} {
     set block [ord::get_db_block]
     set inst [$pin getInst]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    if {!$found} { lassign [$inst getLocation] pin_x pin_y }
     set best ""
     foreach entry $nets {
         lassign $entry net arrival gates driver_x driver_y
         if {[info exists ::clock_nets_taken([$net getName])]} continue
-        if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+        set miss [expr {abs($arrival - $target)}]
+        set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+        set near [expr {$miss <= 20e-12}]
+        if {$best eq "" || ($near && !$best_near) || ($near == $best_near && \
+                ($near ? $distance < $best_distance : $miss < $best_miss))} {
             set best $net
             set best_arrival $arrival
             set best_driver [list $driver_x $driver_y]
+            set best_near $near
+            set best_miss $miss
+            set best_distance $distance
         }
     }
     if {$best eq ""} { error "clock_tree: no tree net for [$inst getName]" }
@@ -357,8 +367,9 @@ proc hang_slice_clock {pin nets target} {
     $pin connect $net
     $buffer setLocation {*}$best_driver
     $buffer setPlacementStatus PLACED
-    puts [format "clock_tree: %s on %s, arrival %.1f ps for a target of %.1f ps" \
-        [$inst getName] [$best getName] [expr {$best_arrival * 1e12}] [expr {$target * 1e12}]]
+    puts [format "clock_tree: %s on %s, arrival %.1f ps for a target of %.1f ps, driver %.0f um from the pin" \
+        [$inst getName] [$best getName] [expr {$best_arrival * 1e12}] [expr {$target * 1e12}] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 sta::worst_slack_cmd max
@@ -383,6 +394,70 @@ if {[llength $slice_clocks]} {
 }
 estimate_parasitics -placement
 repair_clock_nets
+
+# ============================================================================
+# Clock-net transition
+# ============================================================================
+
+# The tree builder repairs wire length only, and some of its nets miss the
+# 70 ps clock limit once routed: one of the response tree ran 212 um of M5
+# and M6 from one BUFx12f to eight leaf buffers 100 um away, 118 ps on
+# placement estimates and 203 ps on the guides. Each clock net over 45 ps
+# here gets a buffer at the centre of its loads (halfway along the wire for
+# a single load), which then drives them all.
+proc repair_clock_transition {block target} {
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+    set repaired 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || ![llength $loads]} continue
+        set worst 0.0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            lassign [$load getAvgXY] found x y
+            if {!$found} { lassign [[$load getInst] getLocation] x y }
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        if {$worst <= $target} continue
+
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        if {[llength $loads] == 1} {
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {!$found} { lassign [[$driver getInst] getLocation] driver_x driver_y }
+            set x [expr {($x + $driver_x) / 2.0}]
+            set y [expr {($y + $driver_y) / 2.0}]
+        }
+        set name [$net getName]
+        regsub -all {[^A-Za-z0-9_]} $name _ label
+        set buffer [odb::dbInst_create $block $master clkrepair_$label]
+        set own [odb::dbNet_create $block clkrepair_net_$label]
+        $own setSigType CLOCK
+        foreach load $loads {
+            $load disconnect
+            $load connect $own
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $own
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
+        puts [format "clock_tree: clock net %s at %.1f ps, %d loads on a buffer of its own" $name $worst [llength $loads]]
+        incr repaired
+    }
+    puts "clock_tree: $repaired clock nets over $target ps repaired"
+}
+
+repair_clock_transition $block 45
+estimate_parasitics -placement
 
 # ============================================================================
 # Legal placement of the tree

@@ -37,6 +37,23 @@ foreach {layers adjustment} $layer_adjustments {
 }
 
 # ============================================================================
+# Transition
+# ============================================================================
+
+# Data-net transition on the guides, with the legalization and incremental
+# route that follow. The resizer routes its own changes, so it stays outside
+# the incremental window.
+proc repair_transition {max_wire_length} {
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+    global_route -start_incremental
+    move_off_macros
+    detailed_placement -max_displacement {200 100}
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+
+# ============================================================================
 # Global route
 # ============================================================================
 
@@ -51,13 +68,8 @@ report_worst_slack -min
 # ============================================================================
 
 set_placement_padding -global -left $placement_padding -right $placement_padding
-repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
-global_route -start_incremental
-move_off_macros
-detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_design.rpt
+repair_transition $max_wire_length
 
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # Hold repair may not take setup slack: allowed to, it put 134 ps delay
 # cells on store-port inputs ahead of their fan-out into the set hash, and
@@ -67,6 +79,17 @@ global_route -start_incremental
 move_off_macros
 detailed_placement -max_displacement {200 100}
 global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_timing.rpt
+
+# The incremental routes move nets to other layers, and a net of 57 um then
+# ran a 229 um detour on M2 and M3 at 488 ps. Transition is repaired once
+# more on the final guides, and timing after it.
+repair_transition $max_wire_length
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+global_route -start_incremental
+move_off_macros
+detailed_placement -max_displacement {200 100}
+global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_final.rpt
 
 # ============================================================================
 # Antennas

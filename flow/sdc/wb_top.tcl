@@ -190,3 +190,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # core_clk to ring_clk: the receiving flops are synchronizers or held words, so hold is moot
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Flow sessions only: scan_en reaches the ring_clk flops and clock gates of
+# chain 7 as a core_clk input, where the crossing bound above would count
+# the input delay and the reference register's latency (1418 ps after the
+# tree) against one period. It gets the eight periods of its core_clk paths.
+if {$sdc_mode eq "func" && [info exists ::flow_scan_free] && $::flow_scan_free} {
+    set_max_delay [expr {8 * $core_period}] -from [get_ports scan_en] -to [get_clocks ring_clk]
+}

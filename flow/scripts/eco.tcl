@@ -98,6 +98,21 @@ proc remove_dead_cells {block} {
 # Repair round
 # ============================================================================
 
+# The pins of each routed signal net, by instance and pin name.
+proc net_connections {block} {
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
 # Only new and resized cells may move, so the rest are locked around the
 # legalization and the router rebuilds just the wires whose pins changed.
 set violations [eco_violations]
@@ -110,6 +125,7 @@ if {$violations || [llength [dead_cells $block]]} {
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
+    set connections_before [net_connections $block]
 
     repair_design -slew_margin 5 -cap_margin 5 -max_wire_length $max_wire_length
     repair_timing -setup -setup_margin 0 -repair_tns 100
@@ -140,6 +156,15 @@ if {$violations || [llength [dead_cells $block]]} {
             if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
         }
     }
+    # A buffer that repair takes out merges two nets into one that keeps a
+    # wire to the removed cell's pins, so every net whose pins differ from
+    # before the round is rerouted as well.
+    set connections_after [net_connections $block]
+    dict for {name pins} $connections_after {
+        if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
+            dict set nets $name [$block findNet $name]
+        }
+    }
     foreach net [dict values $nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -147,20 +172,37 @@ if {$violations || [llength [dead_cells $block]]} {
     puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
     global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
 
-    # A failed route leaves the unchanged copy written above as the stage's
-    # database, and the stage ends there without reports.
-    if {[catch {
-        detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
-        if {[check_antennas]} {
-            repair_antennas
+    # A net that the router finds broken has its wire taken off and is
+    # routed again from a new guide, up to three times. If it still fails,
+    # the unchanged copy written above stands as the stage's database, and
+    # the stage ends there without reports.
+    set routed 0
+    for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+        if {[catch {
             detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+            if {[check_antennas]} {
+                repair_antennas
+                detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+            }
+        } message]} {
+            set broken [regexp -all -inline {net ([^ \n,]+)} $message]
+            puts "eco: detailed routing attempt $attempt failed: $message"
+            if {![llength $broken]} break
+            global_route -start_incremental
+            foreach {match name} $broken {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            }
+            global_route -end_incremental
+        } else {
+            set routed 1
         }
-    } message]} {
-        puts "eco: repair round failed in detailed routing, the routed database stands: $message"
-        exit 0
-    } else {
-        write_db $stage_dir/5_4_eco.odb
     }
+    if {!$routed} {
+        puts "eco: repair round failed in detailed routing, the routed database stands"
+        exit 0
+    }
+    write_db $stage_dir/5_4_eco.odb
     extract_parasitics -ext_model_file $kit/rcx_patterns.rules
     eco_violations
 }

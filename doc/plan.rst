@@ -366,7 +366,9 @@ The slices sit 2 x 2 around a horizontal spine. The north slices are placed
 R0 and the south slices MX, so every slice has its pins on the edge facing
 the spine. The channel between the two slices of a row is at most 12 um. In
 a slice the eight banks stand in one row along the outer edge and the index
-and heat macros sit near the centre. In the spine the store registers sit at
+and heat macros sit near the centre. The banks are turned upside down (R180
+and MX in their mirrored pairs), so that each clock pin, at the top of the
+macro's pin edge, faces the rows below the bank row. In the spine the store registers sit at
 the west edge, the ingress, record merge and ring at the centre, and the
 eight staging macros in a row in the east half, next to the drain registers
 at the east edge.
@@ -381,9 +383,9 @@ floorplan rounds to whole rows and sites and widens for the macro halos to
 174.5 x 124.2 um (1.405:1).
 
 Scan, the clock tree and hold repair grow the slice well past its first
-count. Each slice holds 30,594 cells when placed with its scan chains and
-37,562 after the tree and hold repair (run R07), so its utilization rises
-to about 61%, and the whole design holds at least 197,500 cells with the
+count. Each slice holds 30,425 cells when placed with its scan chains and
+34,771 after the tree and global route (run R09), so its utilization rises
+to about 60%, and the whole design holds at least 191,100 cells with the
 top's own, against the first estimate of 111,000.
 
 The top's outline follows from the slice and the staging row. Two slices and

@@ -26,6 +26,10 @@ R06   81db212  wb_slice global rt. -203.6    n/a       -1.6     0        n/a   1
 R07   26c6a4e  wb_slice route      -87.7     -595      -75.0    0        0     13,202    37,562   r07_slice_route
 R07   26c6a4e  wb_slice sign-off   -210      -10,620   -12.7    0        0     13,202    37,562   r07_slice_route
 R08   26c6a4e  wb_top   global pl. -309.9    n/a       n/a      n/a      n/a   n/a       43,488   r08_top_place_scan
+R09   cb61546  wb_slice placement  +107.5    0         n/a      n/a      n/a   12,348    30,425   r09_slice_tree_repair
+R09   cb61546  wb_slice clock tree -5.1      -6.3      +3.5     n/a      n/a   12,796    33,414   r09_slice_tree_repair
+R09   cb61546  wb_slice global rt. +0.5      0         +4.4     0        n/a   12,935    34,771   r09_slice_tree_repair
+R09   cb61546  wb_top   trial tree -320.1    -6,460    +1.6     n/a      n/a   n/a       n/a      r09_slice_tree_repair
 ===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

@@ -9,15 +9,18 @@ levels: `wb_slice`, hardened once and placed four times, and `wb_top`, which
 holds the spine, the staging buffer, the record FIFO and the configuration
 ring. The design has 49 SRAM macros.
 
-![wb_slice routed (run R07)](runs/images/wb_slice_route.png) ![wb_top after placement (run R05)](runs/images/wb_top_place.png)
+![wb_slice routed (run R07)](runs/images/wb_slice_route.png) ![wb_top after placement (run R09)](runs/images/wb_top_place.png)
 
 **Status: not signed off.** The slice has been taken through scan insertion,
 its clock tree, global and detailed routing, fill, extraction, GDS and views
-(run R07), and a full `signoff run` has been made on it; it misses setup,
-hold and transition limits, and its scan_out ports have two drivers (see
-Open items). The top has been globally placed on the slice's early views,
-and its legalization, clock tree, routing and full sign-off run have not
-been completed (run R08).
+(run R07), and a full `signoff run` has been made on it; it missed setup,
+hold and transition limits, and its scan_out ports had two drivers. Run R09
+reworked the slice's tree, macro clocks and repair and reached global route
+with setup +0.5 ps, hold +4.4 ps and 4 transition misses; its detailed
+route, final stage and sign-off run are not yet recorded. The top has been
+placed on the slice's early views, and a trial of its tree showed a 320 ps
+setup miss at `dr_ready` and an insertion delay above the cap (run R09); its
+routing and full sign-off run have not been made.
 
 **RTL freeze.** The RTL is frozen at commit bc97586, the last commit that
 changed `rtl/`. The first full pass (runs R06 and R07) has called for no
@@ -36,19 +39,19 @@ same database.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | -210 ps (signoff), 182 endpoints; -87.7 ps (flow) | -19.7 ps (placed, ideal clocks) | R07, R05 |
-| hold, SS / FF | >= 0 | -11.5 / -12.7 ps (signoff), 35 / 87 endpoints | +13.1 ps at SS (placed) | R07, R05 |
-| max transition, data / clock | 110 / 70 ps | 172 pins over at SS; SRAM clock pins 316 ps | about 700 pins over (placed) | R07, R05 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | -210 ps (signoff), 182 endpoints; +0.5 ps (flow, global route, R09) | -320 ps (trial tree, estimate) | R07, R09 |
+| hold, SS / FF | >= 0 | -11.5 / -12.7 ps (signoff), 35 / 87 endpoints; +4.4 ps (flow, global route, R09) | +1.6 ps (trial tree, estimate) | R07, R09 |
+| max transition, data / clock | 110 / 70 ps | 172 pins over at SS, SRAM clock pins 316 ps (signoff, R07); 4 pins over at global route, SRAM clock pins 23-25 ps on placement estimates (R09) | 419 pins over (placed) | R07, R09 |
 | clock nets above the last gate on M5-M6 / M6-M7 | yes | trunk guides on M5-M6 apart from pin stubs (global route) | not routed | R06 |
-| insertion delay / skew (flat) | 595 / 100 ps | registers 302-371 ps at SS after the tree; flat run not made | not built | R06 |
+| insertion delay / skew (flat) | 595 / 100 ps | registers 286-408 ps at SS after the tree; flat run not made | top registers 544-821 ps (trial tree, estimate) | R09 |
 | idle power / full load | <= 15% | 17.6% of the slice alone with its tree (estimate, scripts/check_idle_power.tcl on 5_1_cts) | not measured | R06 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
 | SLVT share | <= 35% | 11.2% | 7.6% (placed) | R07, R05 |
-| slice utilization | 52% | 61% after the tree and hold repair | n/a | R07 |
-| static IR drop | 0.5% slice, 2.0% top | 2.21% VDD, 0.48% VSS (placed, vectorless, scripts/check_ir.tcl) | 3.43% VDD, 19.2% VSS (placed) | R06 |
+| slice utilization | 52% | 60% after global route (57% placed) | n/a | R09 |
+| static IR drop | 0.5% slice, 2.0% top | 1.11% VDD placed, 2.27% global-routed (scripts/check_ir.tcl) | 3.43% VDD, 19.2% VSS (placed, R06) | R09 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 30,594 placed, 37,562 routed | 47,284 own (R05) | R06, R07 |
+| placed cells | about 111,000 | 30,425 placed, 34,771 after global route | 52,021 own placed | R09 |
 
 ## Building
 
@@ -92,23 +95,31 @@ Results go to `build/`, which is not committed.
 ## Open items
 
 signoff/pending lists every miss of the slice's full sign-off run and of the
-own checks with its figure, and the work not yet run. The slice is routed
-and streamed with no DRC or LVS error, its IR drop is 0.38% and gate
-simulation, equivalence and mutants pass, but it misses setup by 210 ps on
-the bank SRAM write path and hold by 12.7 ps at the store port, and 172 pins
-exceed the 110 ps transition limit, the bank SRAM clock pins among them at
-316 ps (run R07). The tree's branch of ungated registers carries an 18-buffer
-delay chain, and the repair round on the routed database stopped in
-detailed routing, which leaves the scan_out ports with a second driver. The
-slice's utilization is 60.7% against the plan's 52%. The top has not been
-taken past global placement: legalization after repair did not end in
-three attempts, because the east half of the spine leaves 10.4 um of rows
-above and below the staging macros for the drain logic and its buffers
-(run R08), and its clock tree, routes, GDS and full run, the flat timing run,
-the IR shares at the planned feed points and the idle power of the whole
-design wait on it.
+own checks with its figure, and the work not yet run. The slice of run R07
+is routed and streamed with no DRC or LVS error, its IR drop in sign-off is
+0.38% and gate simulation, equivalence and mutants pass, but it missed setup
+by 210 ps, hold by 12.7 ps and the transition limit on 172 pins. Run R09
+gave each macro clock pin its own buffer, cut the tree builder's delay
+chains back, repaired clock-net transition after the tree and stopped hold
+repair from taking setup slack; the slice then met setup and hold at global
+route with 1,376 hold buffers against 4,443. Its routed figures wait on the
+run's detailed route. The repair round on the routed database now reroutes
+every net whose pins changed, which the round of run R07 did not.
 
-The placed cell count is above the plan's 111,000: each slice has 30,594
-cells placed and 37,562 after the tree and hold repair, so the four slices
-alone hold 150,248, and with the top's 47,284 placed cells before its tree
-the design holds at least 197,500 (runs R05 to R07, `SKID_DEPTH` = 4).
+The slice's own IR check reads 1.11% on VDD placed, against 0.5%, because
+the first VDD rail above the index macro meets no M5 strap for 41 um; a
+smaller SRAM-grid halo above and below the macros cured it on the placed
+cells and is not yet in the flow (run R09). The slice's utilization is 60%
+after global route against the plan's 52%.
+
+The top has been placed on the slice's early views (52,021 cells). A trial
+of its tree missed setup by 320 ps at `dr_ready` into the drain entries'
+clock gates, and put the top's own registers at 544 to 821 ps against the
+595 ps insertion cap (run R09, an estimate). Its routes, GDS and full run,
+the flat timing run, the IR shares at the planned feed points and the idle
+power of the whole design wait on the routed slice.
+
+The placed cell count is above the plan's 111,000: each slice has 30,425
+cells placed and 34,771 after the tree and global route, so the four slices
+alone hold 139,084, and with the top's 52,021 placed cells before its tree
+the design holds at least 191,100 (runs R05 and R09, `SKID_DEPTH` = 4).

@@ -124,9 +124,22 @@ register, and misses setup by 320 ps::
 The tree builder put 253 delay buffers into the top's tree (one chain of
 38), and the top's registers arrive at 544 to 821 ps at SS (mean 639 ps),
 above the 595 ps insertion cap before the slices' own trees are counted.
-Hold repair left +1.6 ps with 383 buffers.
+Hold repair left +1.6 ps with 383 buffers. The trial's global route of
+the top, at a layer adjustment of 0.20, found overflow on its first pass and ran
+six of its extra iterations in about 20 minutes without removing it; it was
+stopped there, and the congestion map was not read.
 
-6 Not run
+6 Floorplan fault
+=================
+
+The floorplan check in CI failed on the turned banks: place_macro snaps a
+bank's pins to the M4 tracks, which put every bank 24 nm above the core's
+top edge (y 83.304 to 125.304 um against 125.280), still 1.06 um inside the
+die. The floorplan script now moves such a bank down by whole M4 pitches
+(to 125.256 um). This run's databases were made before that fix and keep
+the banks 24 nm over the core edge.
+
+7 Not run
 =========
 
 Detailed routing of the slice started at the end of this record. The repair

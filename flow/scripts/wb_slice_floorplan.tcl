@@ -137,13 +137,27 @@ set pair_x [list \
     [expr {$core_right - 2 * $pair_width - $pair_gap}] \
     [expr {$core_right - $pair_width}]]
 
+# place_macro snaps a turned bank's pins to the M4 tracks, which put it
+# 24 nm above the core, so such a bank is moved down by whole M4 pitches.
+proc place_bank {inst x y orientation core_top} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set pitch [expr {round(0.048 * $::dbu)}]
+    set status [$inst getPlacementStatus]
+    while {[microns [[$inst getBBox] yMax]] > $core_top + 1e-6} {
+        lassign [$inst getLocation] left bottom
+        $inst setPlacementStatus PLACED
+        $inst setLocation $left [expr {$bottom - $pitch}]
+        $inst setPlacementStatus $status
+    }
+}
+
 set bank_centres {}
 foreach pair {0 1 2 3} {
     set x [lindex $pair_x $pair]
     set west [lindex $banks [expr {2 * $pair}]]
     set east [lindex $banks [expr {2 * $pair + 1}]]
-    place_macro -macro_name [$west getName] -location [list $x $bank_y] -orientation R180
-    place_macro -macro_name [$east getName] -location [list [expr {$x + $bank_width + $pin_channel}] $bank_y] -orientation MX
+    place_bank $west $x $bank_y R180 $core_top
+    place_bank $east [expr {$x + $bank_width + $pin_channel}] $bank_y MX $core_top
     lappend bank_centres [expr {$x + $bank_width / 2.0}] [expr {$x + 1.5 * $bank_width + $pin_channel}]
 }
 

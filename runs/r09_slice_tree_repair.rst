@@ -121,6 +121,13 @@ register, and misses setup by 320 ps::
      64.4 1766.2 ^ u_drain.u_port.g_entry[1].u_gate_held.u_icg/ENA (ICGx1_ASAP7_75t_R)
            -320.1   slack (VIOLATED)
 
+In the drain port queue (``wb_port_queue``) the ready input reaches each
+held entry's clock-gate enable through ``pop``, ``out_free``, ``from_push``
+and ``to_held``. An enable that does not depend on ``out_ready``, such as
+writing the tail entry on every push while its valid bit still follows
+``to_held``, would take the port off the gate; that is an RTL change after
+freeze and was only read, not made or simulated.
+
 The tree builder put 253 delay buffers into the top's tree (one chain of
 38), and the top's registers arrive at 544 to 821 ps at SS (mean 639 ps),
 above the 595 ps insertion cap before the slices' own trees are counted.

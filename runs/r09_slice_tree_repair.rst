@@ -146,10 +146,28 @@ die. The floorplan script now moves such a bank down by whole M4 pitches
 (to 125.256 um). This run's databases were made before that fix and keep
 the banks 24 nm over the core edge.
 
-7 Not run
+7 Detailed route
+================
+
+Detailed routing started on the global route above with the router's limit
+of 64 iterations. After pin access and the first pass it held 15,561
+markers, mostly end-of-line keep-out on M2 to M4, spacing on M3 and shorts.
+The next iterations left 3,397, 2,360, 165, 28, 13, 6, 6 and then one M6
+metal spacing marker, which four further iterations did not clear::
+
+    [INFO DRT-0199]   Number of violations = 1.
+    Viol/Layer          M6
+    Metal Spacing        1
+
+The first three iterations took about 18 minutes each, and the route had run
+for two hours when this record was written. Run R07 reached no marker after
+five iterations in 89 minutes.
+
+8 Not run
 =========
 
-Detailed routing of the slice started at the end of this record. The repair
-round on the routed database, the final stage, the views, the sign-off run
-and the own checks on this run's layout were not run when it was written.
-The top's routed run waits on the routed slice's views.
+The route of this run had not ended when this record was written, so its
+routed timing, the repair round on the routed database (whose rework has not
+yet run), the final stage, the GDS, the views, the sign-off run and the own
+checks on this run's layout are not recorded. The top's routed run waits on
+the routed slice's views.

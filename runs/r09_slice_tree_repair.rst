@@ -163,11 +163,21 @@ The first three iterations took about 18 minutes each, and the route had run
 for two hours when this record was written. Run R07 reached no marker after
 five iterations in 89 minutes.
 
-8 Not run
-=========
+8 Sign-off
+==========
 
-The route of this run had not ended when this record was written, so its
-routed timing, the repair round on the routed database (whose rework has not
-yet run), the final stage, the GDS, the views, the sign-off run and the own
-checks on this run's layout are not recorded. The top's routed run waits on
-the routed slice's views.
+The route ended with no marker after 7,462 s. Because the session was
+ending, the final stage, the GDS and the full ``signoff run`` were run on the
+routed database itself (``FLOW_SOURCE=5_3_route``), without the repair round.
+23 checks passed; it failed on these items::
+
+    fail setup/func/SS: -0.002208 ns, u_index.row[12]$_DFF_P_/QN to u_index.update_row[209]$_DFFE_PP_/D; 3 of 11916 endpoints miss
+    fail hold/func/FF: -0.007773 ns, st_addr[12] to u_skid.g_entry[2].heat[10]$_DFF_P_/D; 88 of 11916 endpoints miss
+    fail slew/func/SS: 42 pins over; worst clkrepair_u_index_clk_update/A 0.1319 ns
+    fail port_skew/func/SS/core_clk: 0.090996 ns (at most 0.0625); 2 of 2976 port registers over
+    fail pending/drivers: nothing fails under the pending row wb_slice:structure:drivers
+
+The scan_out ports now have one driver each, and the row is removed. The
+record check fails because runs/signoff.csv still holds run R07's figures;
+it was not rewritten. The repair round, the views and the own checks on
+this database were not run.

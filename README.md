@@ -17,8 +17,9 @@ its clock tree, global and detailed routing, fill, extraction, GDS and views
 hold and transition limits, and its scan_out ports had two drivers. Run R09
 reworked the slice's tree, macro clocks and repair and reached global route
 with setup +0.5 ps, hold +4.4 ps and 4 transition misses; its detailed
-route was down to one M6 spacing marker after nine iterations when last
-recorded, and its final stage and sign-off run are not yet recorded. The top has been
+route ended clean, and a full `signoff run` on it without the repair round
+missed setup by 2.2 ps, hold by 7.8 ps, 42 transition pins and port skew on
+2 registers (run R09). The top has been
 placed on the slice's early views, and a trial of its tree showed a 320 ps
 setup miss at `dr_ready` and an insertion delay above the cap (run R09); its
 routing and full sign-off run have not been made.

@@ -43,3 +43,18 @@ proc check_constraints {{waived {}}} {
     }
     puts "check_setup: clean ([llength $waived] endpoints waived by the settings)"
 }
+
+# Extracts the routed level, writes the SPEF and reads it back for every
+# corner. In this OpenROAD, extract_parasitics alone leaves the timer on
+# its earlier estimates: on run R09's routed slice the session then read
+# setup +87 ps and no transition miss, where the same SPEF read back gave
+# -2.2 ps and 42 pins over the limit, as the sign-off run did.
+proc annotate_parasitics {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    if {[llength $::corners] > 1} {
+        foreach corner $::corners { read_spef -corner $corner $spef }
+    } else {
+        read_spef $spef
+    }
+}

@@ -30,7 +30,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 # Extraction drops the router's patches, so the database is written before
 # each extraction: here unchanged, and again after a repair round.
 write_db $stage_dir/5_4_eco.odb
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_4_eco.spef
 
 # ============================================================================
 # Violations on the extracted layout
@@ -41,9 +41,46 @@ proc eco_violations {} {
     set hold [sta::worst_slack_cmd min]
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
-    puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
-        [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance]
-    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
+    set gates [llength [slow_clock_gates]]
+    puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d clock gates over %.0f ps" \
+        [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance $gates $::clock_gate_slew]
+    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || $gates > 0}]
+}
+
+# ============================================================================
+# Clock gates
+# ============================================================================
+
+# A clock gate's output is a clock net with the clock-path transition limit
+# of 70 ps, which repair_design leaves alone. On run R09's routed slice the
+# index update gate (ICGx1) drove 7.9 fF at 131 ps; ICGx3 in its place read
+# 51 ps. A gate over 90% of the limit steps up one size at a time.
+set clock_gate_slew 63
+set clock_gate_sizes {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+
+proc slow_clock_gates {} {
+    set slow {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ ICGx*"] {
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
+        if {[get_property $pin slew_max] > $::clock_gate_slew} { lappend slow $cell }
+    }
+    return $slow
+}
+
+proc upsize_clock_gates {} {
+    set swapped 0
+    foreach cell [slow_clock_gates] {
+        set pin [get_pins -of_objects $cell -filter "direction == output"]
+        while {[get_property $pin slew_max] > $::clock_gate_slew} {
+            if {![regexp {^(ICGx[0-9]+)(_.*)$} [get_property $cell ref_name] -> size suffix]} break
+            set next [lsearch $::clock_gate_sizes $size]
+            if {$next < 0 || $next + 1 >= [llength $::clock_gate_sizes]} break
+            replace_cell $cell [lindex $::clock_gate_sizes [expr {$next + 1}]]$suffix
+            incr swapped
+        }
+        puts [format "eco: %s is %s at %.1f ps" [get_full_name $cell] [get_property $cell ref_name] [get_property $pin slew_max]]
+    }
+    puts "eco: $swapped clock gate size steps"
 }
 
 # ============================================================================
@@ -127,6 +164,7 @@ if {$violations || [llength [dead_cells $block]]} {
     }
     set connections_before [net_connections $block]
 
+    upsize_clock_gates
     repair_design -slew_margin 5 -cap_margin 5 -max_wire_length $max_wire_length
     repair_timing -setup -setup_margin 0 -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
@@ -203,7 +241,7 @@ if {$violations || [llength [dead_cells $block]]} {
         exit 0
     }
     write_db $stage_dir/5_4_eco.odb
-    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_4_eco.spef
     eco_violations
 }
 

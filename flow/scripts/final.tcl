@@ -44,8 +44,7 @@ write_def $stage_dir/6_final.def
 # Extraction
 # ============================================================================
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $stage_dir/6_final.spef
+annotate_parasitics $kit/rcx_patterns.rules $stage_dir/6_final.spef
 
 # ============================================================================
 # Reports

@@ -39,13 +39,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ============================================================================
 
 # The SRAMs' supply pins are M4 bars across the macro. M5 straps over each
-# macro tie them to the M6 straps; the halo matches the rows' keep-out.
+# macro tie them to the M6 straps.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend sram_masters [[$inst getMaster] getName] }
 }
+
+# One row of halo above and below the macros rather than the rows' keep-out.
+# pdngen keeps the core straps 72 nm off the halo, and at full size they
+# missed the first VDD rail over the index and the VDD M6 strap under the heat.
+set sram_halo_y 0.27
 define_pdn_grid -macro -name sram -cells [lsort -unique $sram_masters] \
-    -halo [lrepeat 4 $macro_halo] -voltage_domains CORE -grid_over_boundary
+    -halo [list $macro_halo $sram_halo_y] -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -66,7 +66,10 @@ module wb_port_queue #(
     // Control
     logic control_clk;
 
-    assign control_enable = issue | push | pop;
+    // pop needs valid_q, so valid_q stands in for it here and out_ready
+    // reaches no clock-gate enable: an enable's setup is judged at the
+    // gate's clock pin, which the tree puts well ahead of the registers.
+    assign control_enable = issue | push | valid_q;
 
     wb_clock_gate u_gate_control (
         .clk         (clk),
@@ -100,7 +103,9 @@ module wb_port_queue #(
     // Port data
     logic out_clk;
 
-    assign out_enable = from_held | from_push;
+    // The gate opens whenever a line could move to the port; out_free then
+    // selects the load at the registers, so out_ready stays off the enable.
+    assign out_enable = held_valid[head] | push;
 
     wb_clock_gate u_gate_out (
         .clk         (clk),
@@ -110,17 +115,22 @@ module wb_port_queue #(
         .gated_clk   (out_clk)
     );
 
-    // The source is chosen without out_ready, which then reaches only the
-    // gate enable and not the select of every data bit.
+    // The source is chosen without out_ready, which reaches only the load
+    // select (out_free) of the data bits.
     always_ff @(posedge out_clk) begin
-        out_data <= held_valid[head] ? held_data[head] : push_data;
+        if (out_free) begin
+            out_data <= held_valid[head] ? held_data[head] : push_data;
+        end
     end
 
     // Entries
     for (genvar entry = 0; entry < 3; entry++) begin : g_entry
         logic held_clk;
 
-        assign held_enable[entry] = to_held & (tail == 2'(entry));
+        // The tail entry takes every push. When the push goes straight to
+        // the port, no entry is held and the tail entry is free, so the
+        // extra write is never read; the enable then needs no out_ready.
+        assign held_enable[entry] = push & (tail == 2'(entry));
 
         wb_clock_gate u_gate_held (
             .clk         (clk),

@@ -44,7 +44,7 @@ endef
         cts-slice grt-slice route-slice final-slice cts-top grt-top route-top final-top final \
         abstract-slice floorplan-top pdn-top gpl-top place-top place ci-flow check-floorplan check-cases check-gating FORCE
 
-FLOW_COMMON := flow/scripts/libraries.tcl flow/scripts/checks.tcl flow/scripts/scan.tcl flow/scripts/placement.tcl scripts/timing/derates.tcl
+FLOW_COMMON := flow/scripts/libraries.tcl flow/scripts/checks.tcl flow/scripts/extract.tcl flow/scripts/scan.tcl flow/scripts/placement.tcl scripts/timing/derates.tcl
 FLOW_SDC_wb_slice := flow/sdc/wb_slice.tcl flow/sdc/wb_slice_func.sdc flow/sdc/wb_slice_shift.sdc
 FLOW_SDC_wb_top   := flow/sdc/wb_top.tcl flow/sdc/wb_top_func.sdc flow/sdc/wb_top_shift.sdc
 

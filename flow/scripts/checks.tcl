@@ -44,17 +44,32 @@ proc check_constraints {{waived {}}} {
     puts "check_setup: clean ([llength $waived] endpoints waived by the settings)"
 }
 
-# Extracts the routed level, writes the SPEF and reads it back for every
-# corner. In this OpenROAD, extract_parasitics alone leaves the timer on
-# its earlier estimates: on run R09's routed slice the session then read
-# setup +87 ps and no transition miss, where the same SPEF read back gave
-# -2.2 ps and 42 pins over the limit, as the sign-off run did.
-proc annotate_parasitics {rules spef} {
-    extract_parasitics -ext_model_file $rules
-    write_spef $spef
+# Reads a SPEF for every corner that the session loaded.
+proc read_parasitics {spef} {
     if {[llength $::corners] > 1} {
         foreach corner $::corners { read_spef -corner $corner $spef }
     } else {
         read_spef $spef
     }
+}
+
+# Extracts the routed level, writes the SPEF and reads it back. In this
+# OpenROAD, extract_parasitics alone leaves the timer on its earlier
+# estimates: on run R09's routed slice the session then read setup +87 ps
+# and no transition miss, where the same SPEF read back gave -2.2 ps and 42
+# pins over the limit, as the sign-off run did. Extraction also rewrites the
+# wires, so nothing may be routed or written after it.
+proc annotate_parasitics {rules spef} {
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef
+    read_parasitics $spef
+}
+
+# Extracts a database file in a child session and reads its SPEF, leaving
+# this session's wires as they are for routing.
+proc read_extracted {odb spef} {
+    exec -ignorestderr env FLOW_EXTRACT_DB=$odb FLOW_EXTRACT_SPEF=$spef FLOW_CORNER=SS FLOW_LEVEL=$::level \
+        openroad -no_init -threads $::env(FLOW_THREADS) -exit $::repository/flow/scripts/extract.tcl >@ stdout
+    if {![file exists $spef]} { error "read_extracted: no SPEF from $odb" }
+    read_parasitics $spef
 }

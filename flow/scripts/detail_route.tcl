@@ -47,7 +47,7 @@ write_db $stage_dir/5_3_route.odb
 # Reports
 # ============================================================================
 
-extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_3_route.spef
 utl::teeFileBegin $report_dir/5_3_route.rpt
 report_worst_slack -max
 report_worst_slack -min

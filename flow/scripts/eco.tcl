@@ -27,10 +27,10 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx
 # because a chain of plain buffers took one cell for every 10 ps.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 
-# Extraction drops the router's patches, so the database is written before
-# each extraction: here unchanged, and again after a repair round.
+# The routed database stands as the stage's result until a round routes.
 write_db $stage_dir/5_4_eco.odb
-annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_4_eco.spef
+file delete $stage_dir/5_4_eco_before.spef
+read_extracted $stage_dir/5_3_route.odb $stage_dir/5_4_eco_before.spef
 
 # ============================================================================
 # Violations on the extracted layout
@@ -209,6 +209,20 @@ if {$violations || [llength [dead_cells $block]]} {
     }
     puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
     global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
+
+    # The routed database keeps every net's guides, and the router reroutes
+    # each net that has one: on run R09's slice it rerouted all 35,786 nets
+    # over their old wires (678,526 markers at 30% of the first pass). Only
+    # the nets of this round keep their guides.
+    set kept 0
+    foreach net [$block getNets] {
+        if {![dict exists $nets [$net getName]] && [llength [$net getGuides]]} {
+            $net clearGuides
+            incr kept
+        }
+    }
+    puts "eco: $kept nets keep their wires"
+    write_db $stage_dir/5_4_eco_placed.odb
 
     # A net that the router finds broken has its wire taken off and is
     # routed again from a new guide, up to three times. If it still fails,

@@ -88,7 +88,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set outside [expr {0.6 * $core_period}]
 
+# Flow sessions only: with SS and FF loaded together at_mean_arrival picks
+# another reference register than sign-off's FF run, 17.5 ps later at FF on
+# run R09 (st_addr[12] read +9.7 ps in the flow and -7.8 ps in sign-off), so
+# repair sees the port hold budgets 20 ps tighter.
+set port_hold_margin 0
+if {[info exists ::flow_scan_free] && $::flow_scan_free} { set port_hold_margin 20 }
 set_input_delay  {*}$core -max $outside $data_inputs
-set_input_delay  {*}$core -min 0        $data_inputs
+set_input_delay  {*}$core -min [expr {-$port_hold_margin}] $data_inputs
 set_output_delay {*}$core -max $outside [all_outputs]
-set_output_delay {*}$core -min 0        [all_outputs]
+set_output_delay {*}$core -min [expr {-$port_hold_margin}] [all_outputs]

@@ -150,6 +150,38 @@ proc net_connections {block} {
     return $found
 }
 
+# Clears the guides of every net outside the round, so that the router
+# keeps its wires.
+proc keep_wires {block nets} {
+    set kept 0
+    foreach net [$block getNets] {
+        if {![dict exists $nets [$net getName]] && [llength [$net getGuides]]} {
+            $net clearGuides
+            incr kept
+        }
+    }
+    puts "eco: $kept nets keep their wires"
+}
+
+# The nets that a failed detailed route names, by net or by a pin without
+# an access point (DRT-1231), whose name the router prints escaped.
+proc broken_nets {block text} {
+    set text [join [lsearch -all -inline [split $text \n] *ERROR*] \n]
+    set names {}
+    foreach {match name} [regexp -all -inline {[Nn]et ([^ \n,]+)} $text] { lappend names $name }
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin]
+        foreach form [list [string range $pin 0 [expr {$slash - 1}]] [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]] {
+            set inst [$block findInst $form]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+            break
+        }
+    }
+    return [lsort -unique $names]
+}
+
 # Only new and resized cells may move, so the rest are locked around the
 # legalization and the router rebuilds just the wires whose pins changed.
 set violations [eco_violations]
@@ -212,43 +244,44 @@ if {$violations || [llength [dead_cells $block]]} {
 
     # The routed database keeps every net's guides, and the router reroutes
     # each net that has one: on run R09's slice it rerouted all 35,786 nets
-    # over their old wires (678,526 markers at 30% of the first pass). Only
-    # the nets of this round keep their guides.
-    set kept 0
-    foreach net [$block getNets] {
-        if {![dict exists $nets [$net getName]] && [llength [$net getGuides]]} {
-            $net clearGuides
-            incr kept
-        }
-    }
-    puts "eco: $kept nets keep their wires"
+    # over their old wires. Only the nets of this round keep their guides.
+    keep_wires $block $nets
     write_db $stage_dir/5_4_eco_placed.odb
 
     # A net that the router finds broken has its wire taken off and is
     # routed again from a new guide, up to three times. If it still fails,
     # the unchanged copy written above stands as the stage's database, and
     # the stage ends there without reports.
+    # A net that the router finds broken (DRT-1231 on a pin that the round
+    # left alone, seen on run R09) loses its wire and is routed again from a
+    # new guide, up to three times. If it still fails, the unchanged copy
+    # written above stands as the stage's database.
     set routed 0
     for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
-        if {[catch {
+        utl::teeStringBegin
+        set failed [catch {
             detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
             if {[check_antennas]} {
                 repair_antennas
                 detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
             }
-        } message]} {
-            set broken [regexp -all -inline {net ([^ \n,]+)} $message]
-            puts "eco: detailed routing attempt $attempt failed: $message"
-            if {![llength $broken]} break
-            global_route -start_incremental
-            foreach {match name} $broken {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            }
-            global_route -end_incremental
-        } else {
+        } message]
+        set text [utl::teeStringEnd]
+        if {!$failed} {
             set routed 1
+            break
         }
+        set broken [broken_nets $block "$text\n$message"]
+        puts "eco: detailed routing attempt $attempt failed ($message) on [llength $broken] nets: [lrange $broken 0 9]"
+        if {![llength $broken]} break
+        foreach name $broken {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} continue
+            dict set nets $name $net
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -congestion_iterations 100
+        keep_wires $block $nets
     }
     if {!$routed} {
         puts "eco: repair round failed in detailed routing, the routed database stands"

@@ -108,3 +108,21 @@ S4   With the upper bits folded into   high     The slice index is ``L[1:0]`` wi
      entries run out                            run one PU ahead, so a PU boundary
                                                 adds no pause
 ==== ================================= ======== =================================== ================================
+
+4 Changes from the implementation runs
+======================================
+
+The first full pass found the fault below in the plan's top floorplan. The
+change is given here with its failing case; it has not yet had a separate
+reading under the rules of section 1.
+
+==== ================================= ======== =================================== ================================
+Ref  Failing case                      Severity Fix                                 Covered by
+==== ================================= ======== =================================== ================================
+I1   The top's own logic places as     high     Bands of 20 um above and below the  run R10 (placement)
+     50,063 cells, not 15,000: the              staging row, and the row ends 40 um
+     spine fills to 83%, and the drain          short of the east edge for the
+     port's registers land west of the          drain port; the die grows to 366 x
+     staging row, 97.6 ps short from            383 um
+     ``read_ptr`` to ``dr_data``
+==== ================================= ======== =================================== ================================

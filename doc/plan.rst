@@ -370,8 +370,8 @@ and heat macros sit near the centre. The banks are turned upside down (R180
 and MX in their mirrored pairs), so that each clock pin, at the top of the
 macro's pin edge, faces the rows below the bank row. In the spine the store registers sit at
 the west edge, the ingress, record merge and ring at the centre, and the
-eight staging macros in a row in the east half, next to the drain registers
-at the east edge.
+eight staging macros in a row in the east half. The row ends 40 um short of
+the east edge, where the drain port's registers sit by their pins.
 
 9.1 Sizes
 ---------
@@ -390,8 +390,10 @@ top's own, against the first estimate of 111,000.
 
 The top's outline follows from the slice and the staging row. Two slices and
 a channel of 10.8 um give a core 360 um wide. The spine holds the 84 um high
-staging macros with their halos and two rows of routing room above and below,
-which gives 104.8 um. The die is 366 x 360 um with its margins.
+staging macros with their halos and a band of 20 um of rows above and below
+them, which gives 128.5 um. The die is 366 x 383 um with its margins. The
+top's own logic places as about 46,000 cells with its repair buffers, three
+times the first estimate, and the bands keep the spine at 77% (run R10).
 
 10 Power
 ========

@@ -73,3 +73,38 @@ proc read_extracted {odb spef} {
     if {![file exists $spef]} { error "read_extracted: no SPEF from $odb" }
     read_parasitics $spef
 }
+
+# Flow sessions give scan_in eight cycles, which holds only while every
+# load that it reaches through buffers is a scan input: a flop's SI or a
+# slice's scan_in pin. Stops on any other load.
+proc check_scan_inputs {} {
+    set block [ord::get_db_block]
+    set nets [lmap term [$block getBTerms] {
+        if {![string match scan_in* [$term getName]] || [$term getNet] eq "NULL"} continue
+        $term getNet
+    }]
+    set others {}
+    set loads 0
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            if {[regexp {^(BUF|HB)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } elseif {[string match */SI $name] || ([$master getName] eq "wb_slice" && [string match scan_in* [[$iterm getMTerm] getName]])} {
+                incr loads
+            } else {
+                lappend others $name
+            }
+        }
+    }
+    if {[llength $others] || !$loads} {
+        error "check_scan_inputs: scan_in reaches [llength $others] other loads, e.g. [lrange $others 0 4]"
+    }
+    puts "check_scan_inputs: all $loads loads of scan_in are scan inputs"
+}

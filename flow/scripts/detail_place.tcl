@@ -93,6 +93,7 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 report_grade_derates
 utl::teeFileEnd
 
+if {$level eq "wb_top"} { check_scan_inputs }
 write_db $stage_dir/5_place.odb
 write_verilog $stage_dir/5_place.v
 

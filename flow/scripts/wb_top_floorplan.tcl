@@ -57,7 +57,7 @@ set halo $macro_halo
 
 # Two slices per row with a channel of slice_channel (at most 12 um)
 # between them. The spine holds the staging row (84 um tall) with its
-# keep-outs and a routing band of 8 um above and below it.
+# keep-outs and a band of spine_band above and below it.
 set site_width 0.054
 set row_height 0.270
 set margin_x [expr {20 * $site_width}]
@@ -65,7 +65,7 @@ set margin_y [expr {4 * $row_height}]
 
 # Half a micron more lets place_macro put the slices on track inside the core.
 set core_width   [snap [expr {2 * $slice_width + $slice_channel + 0.5}] $site_width]
-set spine_height [snap [expr {$stage_height + 2 * $halo + 2 * 8.0}] [expr {2 * $row_height}]]
+set spine_height [snap [expr {$stage_height + 2 * $halo + 2 * $spine_band}] [expr {2 * $row_height}]]
 set core_height  [snap [expr {2 * $slice_height + $spine_height}] [expr {2 * $row_height}]]
 set die_width  [expr {$core_width  + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
@@ -114,19 +114,15 @@ foreach inst $slices place $places {
 # Staging row and record FIFO
 # ============================================================================
 
-# The FIFO sits at the centre of the spine. The staging macros stand in
-# mirrored pairs, pins facing a shared channel, from the FIFO's keep-out
-# eastwards; the drain registers take the band left at the east edge.
-set fifo_x [expr {$middle_x - $fifo_width / 2.0}]
-place_macro -macro_name [$fifo getName] -location [list $fifo_x [expr {$middle_y - $fifo_height / 2.0}]] -orientation R0
-
+# The staging macros stand in mirrored pairs, pins facing a shared channel,
+# and end drain_band short of the east edge, where the drain port's
+# registers sit by their pins. The FIFO sits just west of the row.
 set pin_channel 4.32
 set pair_width  [expr {2 * $stage_width + $pin_channel}]
-set row_start   [expr {$fifo_x + $fifo_width + 2 * $halo}]
-set row_end     [expr {$row_start + 4 * $pair_width + 3 * $halo}]
-if {$row_end > $core_right - 8.0} {
-    error "floorplan: the staging row ends at [format %.2f $row_end] um, too close to the east edge"
-}
+set row_end     [expr {$core_right - $drain_band}]
+set row_start   [expr {$row_end - 4 * $pair_width - 3 * $halo}]
+set fifo_x      [expr {$row_start - 2 * $halo - $fifo_width}]
+place_macro -macro_name [$fifo getName] -location [list $fifo_x [expr {$middle_y - $fifo_height / 2.0}]] -orientation R0
 set stage_y [expr {$middle_y - $stage_height / 2.0}]
 for {set pair 0} {$pair < 4} {incr pair} {
     set x [expr {$row_start + $pair * ($pair_width + $halo)}]

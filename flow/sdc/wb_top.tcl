@@ -53,6 +53,9 @@ if {$sdc_mode eq "shift"} {
 if {$sdc_mode eq "func" && [info exists ::flow_scan_free] && $::flow_scan_free} {
     set_multicycle_path 8 -setup -from [get_ports scan_en]
     set_multicycle_path 7 -hold -from [get_ports scan_en]
+    # scan_in reaches only scan inputs, which capture it in shift alone.
+    set_multicycle_path 8 -setup -from [get_ports scan_in*]
+    set_multicycle_path 7 -hold -from [get_ports scan_in*]
 }
 
 # ============================================================================

@@ -5,6 +5,12 @@
 
 set macro_halo        2.16
 set slice_channel     10.8
+# Rows above and below the staging row, and the drain port's band at the
+# east edge (um). With 8 um and the row against the FIFO, the top placed at
+# 83% and the drain port's registers sat west of the staging row, 97.6 ps
+# short to dr_data; 20 and 40 um placed at 77% with that path met (run R10).
+set spine_band        20.0
+set drain_band        40.0
 set min_routing_layer M2
 set max_routing_layer M7
 set scan_chains       8

@@ -30,6 +30,13 @@ R09   cb61546  wb_slice placement  +107.5    0         n/a      n/a      n/a   1
 R09   cb61546  wb_slice clock tree -5.1      -6.3      +3.5     n/a      n/a   12,796    33,414   r09_slice_tree_repair
 R09   cb61546  wb_slice global rt. +0.5      0         +4.4     0        n/a   12,935    34,771   r09_slice_tree_repair
 R09   cb61546  wb_top   trial tree -320.1    -6,460    +1.6     n/a      n/a   n/a       n/a      r09_slice_tree_repair
+R10   dc6fe14  wb_slice placement  +135.4    0         n/a      n/a      n/a   12,369    30,716   r10_extraction_eco_floorplan
+R10   dc6fe14  wb_slice clock tree -7.9      n/a       +4.3     n/a      n/a   n/a       33,822   r10_extraction_eco_floorplan
+R10   dc6fe14  wb_slice global rt. -21.5     -21.5     +5.1     0        n/a   12,978    35,234   r10_extraction_eco_floorplan
+R10   dc6fe14  wb_slice route      -16.9     -29.0     -10.7    0        0     12,978    35,234   r10_extraction_eco_floorplan
+R10   7529360  wb_slice sign-off   -38.4     n/a       -9.0     0        0     12,978    35,234   r10_extraction_eco_floorplan
+R10   5e4677c  wb_top   placement  -97.6     -620      n/a      n/a      n/a   107,847   50,063   r10_extraction_eco_floorplan
+R10   9bfb6d8  wb_top   placement  -25.6     -68.4       n/a      n/a      n/a   107,339   46,048   r10_extraction_eco_floorplan
 ===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the
@@ -39,4 +46,5 @@ synthesized count of the whole design.
 
 runs/signoff.csv holds the main figures of the last recorded full run of
 each level. It is written by ``signoff run CONFIG --record`` and is not
-edited by hand; the slice's row comes from the database of run R07.
+edited by hand; the slice's rows come from run R10's routed database
+without the repair round.

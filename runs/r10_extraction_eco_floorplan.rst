@@ -83,8 +83,9 @@ Transition misses         4         n/a       n/a       26
 Utilization               60%       59%       60%       60%
 ========================= ========= ========= ========= =========
 
-The route figures are the round's reading of the routed database on the
-extracted SPEF (SS and FF, flow port budgets). The slice placed 30,716
+The route figures are the repair round's reading of the routed database on
+the extracted SPEF, at SS and FF with the flow's port budgets, which are 20
+ps tighter for hold than sign-off's. The slice placed 30,716
 cells at 57%. After the tree the registers arrive at 278.6 to 400.7 ps at
 SS on estimates (mean 315.4 ps) and the ten macro clock pins at 277.7 to
 318.9 ps. Global route ended with no overflow. Detailed route took 5,270 s
@@ -123,4 +124,56 @@ Utilization               83%        83%        77%
 The floorplan column is the scratch build; its worst paths ran from
 ``scan_in``, which reaches only scan inputs. Flow sessions now give
 ``scan_in`` the eight shift cycles that ``scan_en`` has, and the placement
-stage stops unless every load of ``scan_in`` is a scan input.
+stage stops unless every load of ``scan_in`` is a scan input. That check
+was seen to fail once, on the placed top with ``scan_in[0]`` wired by hand
+to a register's D pin; it has no planted case in CI. With both, the top
+placed in ``make`` at 46,048 cells, 77%, WNS -25.6 ps and TNS -68.4 ps on
+ideal clocks (commit 9bfb6d8). The top's tree and routes were not run.
+
+7 Repair round on the slice
+===========================
+
+The round read setup -16.9 ps, hold -10.7 ps and 26 transition misses on
+the routed slice, changed 263 cells and rerouted 515 nets at 8 threads. The
+router's markers fell from 2,513 after the first pass to 528, 486, 436,
+429, 427 and 427, all on M1 and M2 around moved cells::
+
+    Viol/Layer          M1     M2     M3
+    Metal Spacing       96    313      1
+    Short                0     17      0
+
+The round was stopped there, after about 85 minutes. The nets around the
+moved cells keep wires that the router may not move, which is the likely
+cause; it was not confirmed. The final stage, GDS and sign-off below were
+run on the routed database itself (``FLOW_SOURCE=5_3_route``) in a separate
+build.
+
+8 Sign-off
+==========
+
+A full ``signoff run signoff/wb_slice.toml --record`` on that database
+passed 23 checks and failed these::
+
+    fail output_setup/func/SS: -0.038416 ns, u_banks.dr_rsp_data[232]$_DFF_P_/QN to scan_out[5]; 1 of 645 endpoints miss
+    fail hold/func/FF: -0.009006 ns, st_data[63] to u_skid.g_entry[3].data[63]$_DFF_P_/D; 196 of 11916 endpoints miss
+    fail slew/func/SS: 26 pins over; worst clkbuf_leaf_17_u_index.clk_read/A 0.213 ns (at most 0.11)
+
+Register-to-register setup and port skew now pass, and their pending rows
+are removed. The lock check was not applicable in that build, which had no
+copy of the locked limits beside it.
+
+========================= ========= =========
+Sign-off figure           R09       R10
+========================= ========= =========
+Setup WNS, func SS (ps)   -2.2      -38.4 (output)
+Hold WNS, FF (ps)         -7.8      -9.0
+Hold endpoints missed     88        196
+Transition pins over, SS  42        26
+Clock skew (ps)           154.8     116.9
+Port skew (ps)            91.0      43.0
+IR drop                   0.41%     0.18%
+========================= ========= =========
+
+The own checks were not run on this database for lack of time. check-timing
+needs the top's final netlist, and check-ir takes the slice's feed points
+from the top's final database.

@@ -9,51 +9,50 @@ levels: `wb_slice`, hardened once and placed four times, and `wb_top`, which
 holds the spine, the staging buffer, the record FIFO and the configuration
 ring. The design has 49 SRAM macros.
 
-![wb_slice routed (run R07)](runs/images/wb_slice_route.png) ![wb_top after placement (run R09)](runs/images/wb_top_place.png)
+![wb_slice routed (run R10)](runs/images/wb_slice_route.png) ![wb_top placed on the widened spine (run R10)](runs/images/wb_top_place.png)
 
 **Status: not signed off.** The slice has been taken through scan insertion,
-its clock tree, global and detailed routing, fill, extraction, GDS and views
-(run R07), and a full `signoff run` has been made on it; it missed setup,
-hold and transition limits, and its scan_out ports had two drivers. Run R09
-reworked the slice's tree, macro clocks and repair and reached global route
-with setup +0.5 ps, hold +4.4 ps and 4 transition misses; its detailed
-route ended clean, and a full `signoff run` on it without the repair round
-missed setup by 2.2 ps, hold by 7.8 ps, 42 transition pins and port skew on
-2 registers (run R09). The top has been
-placed on the slice's early views, and a trial of its tree showed a 320 ps
-setup miss at `dr_ready` and an insertion delay above the cap (run R09); its
+its clock tree, global and detailed routing, fill, extraction and GDS, and a
+full `signoff run` on run R10's routed slice (without the repair round)
+passed 23 checks and failed on 1 output path by 38.4 ps (to `scan_out[5]`),
+hold by 9.0 ps at FF on 196 store-port paths, and 26 pins over the
+transition limit, the worst a clock leaf at 213 ps. The repair round on the
+routed slice did not converge (run R10). The top has been placed on a
+widened spine (46,048 cells, 77%, WNS -25.6 ps on ideal clocks); its tree,
 routing and full sign-off run have not been made.
 
-**RTL freeze.** The RTL is frozen at commit bc97586, the last commit that
-changed `rtl/`. The first full pass (runs R06 and R07) has called for no
-RTL change. A later RTL change needs a reason from a report, a review or a
-failing test, named in its run record. Coverage (90% of lines and branches)
-runs in CI from this point.
+**RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
+port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
+trial tree and placement, so that `out_ready` reaches no clock-gate enable
+and no data register (commits 24192b0 and 5e4677c). The RTL is frozen again
+at commit 5e4677c. A later RTL change needs a reason from a report, a review
+or a failing test, named in its run record. Coverage (90% of lines and
+branches) runs in CI.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest
 measured figure, with the run that made it. runs/index.rst gives each run's
 commit and record. Figures marked "signoff" come from the full `signoff run`
-of the slice on the database of run R07 (extracted, propagated clocks, SS,
-TT and FF); "flow" figures come from the flow's own extracted timing of the
-same database.
+of the slice on run R10's routed database without the repair round
+(extracted, propagated clocks, SS, TT and FF); "flow" figures come from the
+flow's own extracted timing.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | -210 ps (signoff), 182 endpoints; +0.5 ps (flow, global route, R09) | -320 ps (trial tree, estimate) | R07, R09 |
-| hold, SS / FF | >= 0 | -11.5 / -12.7 ps (signoff), 35 / 87 endpoints; +4.4 ps (flow, global route, R09) | +1.6 ps (trial tree, estimate) | R07, R09 |
-| max transition, data / clock | 110 / 70 ps | 172 pins over at SS, SRAM clock pins 316 ps (signoff, R07); 4 pins over at global route, SRAM clock pins 23-25 ps on placement estimates (R09) | 419 pins over (placed) | R07, R09 |
-| clock nets above the last gate on M5-M6 / M6-M7 | yes | trunk guides on M5-M6 apart from pin stubs (global route) | not routed | R06 |
-| insertion delay / skew (flat) | 595 / 100 ps | registers 286-408 ps at SS after the tree; flat run not made | top registers 544-821 ps (trial tree, estimate) | R09 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | register paths met; -38.4 ps on 1 output path (signoff) | -25.6 ps (placed, ideal clocks) | R10 |
+| hold, SS / FF | >= 0 | +10.7 ps / -9.0 ps, 196 endpoints (signoff) | not measured | R10 |
+| max transition, data / clock | 110 / 70 ps | 26 pins over at SS, worst a clock leaf input at 213 ps (signoff) | not measured | R10 |
+| clock nets above the last gate on M5-M6 / M6-M7 | yes | trunk guides on M5-M6 apart from pin stubs (global route); not checked on R10 | not routed | R06 |
+| insertion delay / skew (flat) | 595 / 100 ps | mean arrival 337 ps at SS, skew 117 ps in the slice alone (signoff); flat run not made | no tree | R10 |
 | idle power / full load | <= 15% | 17.6% of the slice alone with its tree (estimate, scripts/check_idle_power.tcl on 5_1_cts) | not measured | R06 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
-| SLVT share | <= 35% | 11.2% | 7.6% (placed) | R07, R05 |
-| slice utilization | 52% | 60% after global route (57% placed) | n/a | R09 |
-| static IR drop | 0.5% slice, 2.0% top | 1.11% VDD placed, 2.27% global-routed (scripts/check_ir.tcl) | 3.43% VDD, 19.2% VSS (placed, R06) | R09 |
+| SLVT share | <= 35% | 12.3% | 5.2% (placed) | R10 |
+| slice utilization | 52% | 60% after global route (57% placed) | n/a | R10 |
+| static IR drop | 0.5% slice, 2.0% top | 0.18% in signoff's own run; own check not run at the planned feed points | 3.43% VDD, 19.2% VSS (placed, R06) | R10 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 30,425 placed, 34,771 after global route | 52,021 own placed | R09 |
+| placed cells | about 111,000 | 30,716 placed, 35,234 after global route | 46,048 own placed | R10 |
 
 ## Building
 
@@ -97,31 +96,29 @@ Results go to `build/`, which is not committed.
 ## Open items
 
 signoff/pending lists every miss of the slice's full sign-off run and of the
-own checks with its figure, and the work not yet run. The slice of run R07
-is routed and streamed with no DRC or LVS error, its IR drop in sign-off is
-0.38% and gate simulation, equivalence and mutants pass, but it missed setup
-by 210 ps, hold by 12.7 ps and the transition limit on 172 pins. Run R09
-gave each macro clock pin its own buffer, cut the tree builder's delay
-chains back, repaired clock-net transition after the tree and stopped hold
-repair from taking setup slack; the slice then met setup and hold at global
-route with 1,376 hold buffers against 4,443. Its routed figures wait on the
-run's detailed route. The repair round on the routed database now reroutes
-every net whose pins changed, which the round of run R07 did not.
+own checks with its figure, and the work not yet run. Run R10's routed slice
+is streamed with no DRC or LVS error, its IR drop in sign-off is 0.18%, and
+gate simulation, equivalence, crossings and mutants pass; it misses one
+output path, hold at FF on store-port paths and 26 transition pins, which
+the repair round was meant to fix.
 
-The slice's own IR check reads 1.11% on VDD placed, against 0.5%, because
-the first VDD rail above the index macro meets no M5 strap for 41 um; a
-smaller SRAM-grid halo above and below the macros cured it on the placed
-cells and is not yet in the flow (run R09). The slice's utilization is 60%
-after global route against the plan's 52%.
+Run R10 found that the flow's own extracted timing had stayed on estimates,
+because `extract_parasitics` does not annotate the timer here, and that
+extraction rewrites the wires, which broke routing after it in the same
+session. Both are fixed. The repair round now routes only the nets it
+touched, but on run R10's slice it stalled at 427 markers on M1 and M2 and
+was stopped. The slice's clock skew (117 ps in sign-off) is above the flat
+100 ps cap before the top's tree is added.
 
-The top has been placed on the slice's early views (52,021 cells). A trial
-of its tree missed setup by 320 ps at `dr_ready` into the drain entries'
-clock gates, and put the top's own registers at 544 to 821 ps against the
-595 ps insertion cap (run R09, an estimate). Its routes, GDS and full run,
-the flat timing run, the IR shares at the planned feed points and the idle
-power of the whole design wait on the routed slice.
+The top's own logic places as about 46,000 cells against the plan's 15,000,
+so the spine was widened (die 366 x 383 um) and the staging row now leaves a
+band at the east edge for the drain port. Two RTL changes to the port queue
+took `dr_ready` off every clock-gate enable and data register (run R10). The
+top's tree, routes, GDS and full run, the flat timing run, the IR shares at
+the planned feed points and the idle power of the whole design wait on the
+top's tree and routes.
 
-The placed cell count is above the plan's 111,000: each slice has 30,425
-cells placed and 34,771 after the tree and global route, so the four slices
-alone hold 139,084, and with the top's 52,021 placed cells before its tree
-the design holds at least 191,100 (runs R05 and R09, `SKID_DEPTH` = 4).
+The placed cell count is above the plan's 111,000: each slice has 30,716
+cells placed and 35,234 after the tree and global route, so the four slices
+alone hold 140,936, and with the top's 46,048 placed cells before its tree
+the design holds at least 186,900 (run R10, `SKID_DEPTH` = 4).

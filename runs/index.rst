@@ -37,6 +37,7 @@ R10   dc6fe14  wb_slice route      -16.9     -29.0     -10.7    0        0     1
 R10   7529360  wb_slice sign-off   -38.4     n/a       -9.0     0        0     12,978    35,234   r10_extraction_eco_floorplan
 R10   5e4677c  wb_top   placement  -97.6     -620      n/a      n/a      n/a   107,847   50,063   r10_extraction_eco_floorplan
 R10   9bfb6d8  wb_top   placement  -25.6     -68.4       n/a      n/a      n/a   107,339   46,048   r10_extraction_eco_floorplan
+R10   902ffd0  wb_top   clock tree -420.1    -2,823    +1.9     n/a      n/a   107,962   50,415   r10_extraction_eco_floorplan
 ===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

@@ -128,7 +128,18 @@ stage stops unless every load of ``scan_in`` is a scan input. That check
 was seen to fail once, on the placed top with ``scan_in[0]`` wired by hand
 to a register's D pin; it has no planted case in CI. With both, the top
 placed in ``make`` at 46,048 cells, 77%, WNS -25.6 ps and TNS -68.4 ps on
-ideal clocks (commit 9bfb6d8). The top's tree and routes were not run.
+ideal clocks (commit 9bfb6d8).
+
+The top's tree was then built on the views of run R10's routed slice
+(without its repair round), at the end of the session; its global route was
+started and not judged. After the tree and 2,326 hold buffers the top held
+50,415 cells at 78%, hold +1.9 ps and setup -420.1 ps (TNS -2,823 ps) at SS
+on estimates. The worst path runs from a slice's scan chain to the top's
+``scan_out[21]`` against the 60% output budget. The top's registers arrive
+at 494.8 to 710.5 ps (mean 567.7 ps), above the 595 ps cap, and the slice
+clock pins at 325.8 to 371.7 ps, under which each slice adds its own 337 ps
+(mean, sign-off). The tree builder put 153 delay buffers into the core
+clock tree.
 
 7 Repair round on the slice
 ===========================

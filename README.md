@@ -18,8 +18,10 @@ passed 23 checks and failed on 1 output path by 38.4 ps (to `scan_out[5]`),
 hold by 9.0 ps at FF on 196 store-port paths, and 26 pins over the
 transition limit, the worst a clock leaf at 213 ps. The repair round on the
 routed slice did not converge (run R10). The top has been placed on a
-widened spine (46,048 cells, 77%, WNS -25.6 ps on ideal clocks); its tree,
-routing and full sign-off run have not been made.
+widened spine (46,048 cells, 77%, WNS -25.6 ps on ideal clocks), and its
+tree was built on the routed slice's views (setup -420.1 ps, registers at
+495 to 711 ps, an estimate); its routing and full sign-off run have not
+been made.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
@@ -44,7 +46,7 @@ flow's own extracted timing.
 | hold, SS / FF | >= 0 | +10.7 ps / -9.0 ps, 196 endpoints (signoff) | not measured | R10 |
 | max transition, data / clock | 110 / 70 ps | 26 pins over at SS, worst a clock leaf input at 213 ps (signoff) | not measured | R10 |
 | clock nets above the last gate on M5-M6 / M6-M7 | yes | trunk guides on M5-M6 apart from pin stubs (global route); not checked on R10 | not routed | R06 |
-| insertion delay / skew (flat) | 595 / 100 ps | mean arrival 337 ps at SS, skew 117 ps in the slice alone (signoff); flat run not made | no tree | R10 |
+| insertion delay / skew (flat) | 595 / 100 ps | mean arrival 337 ps at SS, skew 117 ps in the slice alone (signoff); flat run not made | top registers 495-711 ps after the tree (estimate) | R10 |
 | idle power / full load | <= 15% | 17.6% of the slice alone with its tree (estimate, scripts/check_idle_power.tcl on 5_1_cts) | not measured | R06 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
 | SLVT share | <= 35% | 12.3% | 5.2% (placed) | R10 |

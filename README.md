@@ -116,9 +116,11 @@ The top's own logic places as about 46,000 cells against the plan's 15,000,
 so the spine was widened (die 366 x 383 um) and the staging row now leaves a
 band at the east edge for the drain port. Two RTL changes to the port queue
 took `dr_ready` off every clock-gate enable and data register (run R10). The
-top's tree, routes, GDS and full run, the flat timing run, the IR shares at
-the planned feed points and the idle power of the whole design wait on the
-top's tree and routes.
+top's first tree on the routed slice's views puts its registers at 495 to
+711 ps against the 595 ps cap, and misses setup by 420 ps on a scan-out
+path (an estimate). The top's routes, GDS and full run, the flat timing
+run, the IR shares at the planned feed points and the idle power of the
+whole design wait on the top's routes.
 
 The placed cell count is above the plan's 111,000: each slice has 30,716
 cells placed and 35,234 after the tree and global route, so the four slices

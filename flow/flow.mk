@@ -244,3 +244,8 @@ check-cases:
 	elif ! grep -q "^FAIL 1 of 3" $(FLOW_BUILD)/check_cases_gating.log; then \
 	    echo "check-cases: check_gated_flops.tcl stopped without judging, see $(FLOW_BUILD)/check_cases_gating.log"; exit 1; \
 	else echo "check-cases: check_gated_flops.tcl fails on tests/cases/gating_low, as it must"; fi
+	@FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 1 -exit tests/cases/scan_ports/run.tcl > $(FLOW_BUILD)/check_cases_scan_ports.log 2>&1 || \
+	    { echo "check-cases: the scan-port case stopped, see $(FLOW_BUILD)/check_cases_scan_ports.log"; exit 1; }
+	@if [ "$$(grep -c '^FAIL check_scan_' $(FLOW_BUILD)/check_cases_scan_ports.log)" != 2 ]; then \
+	    echo "check-cases: a scan-port check passed its planted fault, see $(FLOW_BUILD)/check_cases_scan_ports.log"; exit 1; \
+	else echo "check-cases: check_scan_inputs and check_scan_outputs fail on tests/cases/scan_ports, as they must"; fi

@@ -108,3 +108,48 @@ proc check_scan_inputs {} {
     }
     puts "check_scan_inputs: all $loads loads of scan_in are scan inputs"
 }
+
+# Flow sessions give scan_out eight cycles, which holds only while each
+# scan_out port is driven, through buffers alone, by an AND gate one of
+# whose inputs comes from scan_en through buffers alone: sign-off's
+# functional mode then holds the port at 0. Stops on any other driver.
+proc scan_trace_back {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]] && [string match scan_en [[lindex [$net getBTerms] 0] getName]]} { return scan_en }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+proc check_scan_outputs {} {
+    set block [ord::get_db_block]
+    set bad {}
+    set gated 0
+    foreach term [$block getBTerms] {
+        if {![string match scan_out* [$term getName]]} continue
+        set net [$term getNet]
+        set gate [expr {$net eq "NULL" ? "" : [scan_trace_back $net]}]
+        if {$gate eq "" || $gate eq "scan_en" || ![string match AND2* [[$gate getMaster] getName]]} {
+            lappend bad [$term getName]
+            continue
+        }
+        set enabled 0
+        foreach pin {A B} {
+            set input [[$gate findITerm $pin] getNet]
+            if {$input ne "NULL" && [scan_trace_back $input] eq "scan_en"} { set enabled 1 }
+        }
+        if {$enabled} { incr gated } else { lappend bad [$term getName] }
+    }
+    if {[llength $bad] || !$gated} {
+        error "check_scan_outputs: [llength $bad] scan_out ports without a scan_en gate, e.g. [lrange $bad 0 4]"
+    }
+    puts "check_scan_outputs: all $gated scan_out ports are gated by scan_en"
+}

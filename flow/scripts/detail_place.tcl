@@ -94,6 +94,7 @@ report_grade_derates
 utl::teeFileEnd
 
 if {$level eq "wb_top"} { check_scan_inputs }
+check_scan_outputs
 write_db $stage_dir/5_place.odb
 write_verilog $stage_dir/5_place.v
 

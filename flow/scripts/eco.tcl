@@ -182,6 +182,63 @@ proc broken_nets {block text} {
     return [lsort -unique $names]
 }
 
+# The signal nets of the cells within a window around each changed cell,
+# other than clock nets and nets of more than neighbour_pins pins, which are
+# left out to keep the reroute local.
+set neighbour_window {1.08 0.27}
+set neighbour_pins 30
+proc neighbour_nets {block changed known} {
+    set dbu [$block getDbUnitsPerMicron]
+    set dx [expr {int([lindex $::neighbour_window 0] * $dbu)}]
+    set dy [expr {int([lindex $::neighbour_window 1] * $dbu)}]
+    set bucket [expr {5 * $dbu}]
+    set grid [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket} {incr i} {
+            for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
+                dict lappend grid $i,$j $inst
+            }
+        }
+    }
+    set found [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $dx}]
+        set x1 [expr {[$box xMax] + $dx}]
+        set y0 [expr {[$box yMin] - $dy}]
+        set y1 [expr {[$box yMax] + $dy}]
+        for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+            for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+                if {![dict exists $grid $i,$j]} continue
+                foreach other [dict get $grid $i,$j] {
+                    set near [$other getBBox]
+                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+                        set name [$net getName]
+                        if {[dict exists $known $name] || [dict exists $found $name]} continue
+                        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $::neighbour_pins} continue
+                        dict set found $name $net
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $found]
+}
+
+# The violations left in a detailed-route report of the router.
+proc route_markers {file} {
+    if {![file exists $file]} { error "eco: no router report $file" }
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
 # Only new and resized cells may move, so the rest are locked around the
 # legalization and the router rebuilds just the wires whose pins changed.
 set violations [eco_violations]
@@ -235,6 +292,12 @@ if {$violations || [llength [dead_cells $block]]} {
             dict set nets $name [$block findNet $name]
         }
     }
+    # The round on run R10's slice stalled at 427 markers, all M1 and M2
+    # spacing around moved cells, with the neighbours' wires held. The nets
+    # of the cells beside each changed cell are rerouted too.
+    set neighbour_nets [neighbour_nets $block $changed $nets]
+    foreach net $neighbour_nets { dict set nets [$net getName] $net }
+    puts "eco: [llength $neighbour_nets] nets of neighbouring cells rerouted"
     foreach net [dict values $nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -256,14 +319,17 @@ if {$violations || [llength [dead_cells $block]]} {
     # left alone, seen on run R09) loses its wire and is routed again from a
     # new guide, up to three times. If it still fails, the unchanged copy
     # written above stands as the stage's database.
+    # The router's passes are bounded: on run R10 they took about 12 minutes
+    # each at 8 threads and stalled from the sixth on.
+    set route_passes 12
     set routed 0
     for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
-            detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+            detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
             if {[check_antennas]} {
                 repair_antennas
-                detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+                detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
             }
         } message]
         set text [utl::teeStringEnd]
@@ -285,6 +351,12 @@ if {$violations || [llength [dead_cells $block]]} {
     }
     if {!$routed} {
         puts "eco: repair round failed in detailed routing, the routed database stands"
+        exit 0
+    }
+    # A round whose routing does not end clean is not taken.
+    set markers [route_markers $report_dir/5_4_eco_drc.rpt]
+    if {$markers > 0} {
+        puts "eco: repair round left $markers router markers after $route_passes passes, the routed database stands"
         exit 0
     }
     write_db $stage_dir/5_4_eco.odb

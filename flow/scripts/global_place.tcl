@@ -39,6 +39,7 @@ global_placement -timing_driven -routability_driven -density $density -pad_left 
 # ============================================================================
 
 scan_stitch $scan_plan $stage_dir/scan_chains.txt
+scan_gate_outputs
 if {$level eq "wb_top"} {
     scan_report_slices $build/wb_slice/scan_chains.txt $stage_dir/scan_chains.txt
 }

@@ -214,6 +214,42 @@ proc scan_stitch {chains report} {
     puts "scan_stitch: $chain chains\n[join $lines \n]"
 }
 
+# ============================================================================
+# Output gates
+# ============================================================================
+
+# Each scan_out port is driven through an AND gate with scan_en, so that in
+# the functional mode (scan_en low) the port holds at 0, as the RTL's tie
+# does: it neither toggles nor carries a functional timing path. Without
+# it, the slice's last flop of chain 5 missed its output budget by 38.4 ps
+# in sign-off (run R10), and the top's ports behind the slices' chains by
+# up to 420 ps after the tree, as the slices' clock arrives after the top's
+# registers. The gate sits at the port and drives it alone.
+proc scan_gate_outputs {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set master [$db findMaster AND2x2_ASAP7_75t_R]
+    set scan_enable [[$block findBTerm scan_en] getNet]
+    set gated 0
+    foreach term [$block getBTerms] {
+        if {![regexp {^scan_out\[(\d+)\]$} [$term getName] -> chain]} continue
+        set chain_net [$term getNet]
+        if {$chain_net eq "NULL"} { error "scan_gate_outputs: [$term getName] has no net" }
+        set gate [odb::dbInst_create $block $master scan_out_gate_$chain]
+        set own [odb::dbNet_create $block scan_out_gated_$chain]
+        $term disconnect
+        [$gate findITerm A] connect $chain_net
+        [$gate findITerm B] connect $scan_enable
+        [$gate findITerm Y] connect $own
+        $term connect $own
+        set box [$term getBBox]
+        $gate setLocation [$box xMin] [$box yMin]
+        $gate setPlacementStatus PLACED
+        incr gated
+    }
+    puts "scan_gate_outputs: $gated scan_out ports gated by scan_en"
+}
+
 # The top's ports 8 to 39 run through the slices' chains, four copies of
 # the slice's own eight.
 proc scan_report_slices {slice_report report} {

@@ -38,8 +38,11 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: the slice's synchronous reset is held inactive while shifting.
     set_case_analysis 1 [get_ports core_rst_n]
-} elseif {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+} elseif {(![info exists ::flow_scan_free] || !$::flow_scan_free) &&
+          (![info exists ::timing_model_view] || !$::timing_model_view)} {
     # Functional mode: the chains never shift, so the test enables stay low.
+    # The timing views leave scan_en free too, so that they keep the shift
+    # paths through scan_en, scan_in and scan_out; the top holds scan_en.
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -49,6 +52,11 @@ if {$sdc_mode eq "shift"} {
 if {$sdc_mode eq "func" && [info exists ::flow_scan_free] && $::flow_scan_free} {
     set_multicycle_path 8 -setup -from [get_ports scan_en]
     set_multicycle_path 7 -hold -from [get_ports scan_en]
+    # Each scan_out port is driven by an AND gate with scan_en (checked at
+    # placement), so it holds at 0 in the functional mode and changes in
+    # shift alone.
+    set_multicycle_path 8 -setup -to [get_ports scan_out*]
+    set_multicycle_path 7 -hold -to [get_ports scan_out*]
 }
 
 # ============================================================================
@@ -90,10 +98,13 @@ set outside [expr {0.6 * $core_period}]
 
 # Flow sessions only: with SS and FF loaded together at_mean_arrival picks
 # another reference register than sign-off's FF run, 17.5 ps later at FF on
-# run R09 (st_addr[12] read +9.7 ps in the flow and -7.8 ps in sign-off), so
-# repair sees the port hold budgets 20 ps tighter.
+# run R09 (st_addr[12] read +9.7 ps in the flow and -7.8 ps in sign-off).
+# Detailed routing then took about 16 ps of hold from the store ports (run
+# R10: +5.1 ps at global route, -10.7 ps routed, -9.0 ps in sign-off), and
+# hold inside a block reads 4 to 6 ps worse in flat timing than alone. Repair
+# sees the port hold budgets 40 ps tighter (20 ps up to run R10).
 set port_hold_margin 0
-if {[info exists ::flow_scan_free] && $::flow_scan_free} { set port_hold_margin 20 }
+if {[info exists ::flow_scan_free] && $::flow_scan_free} { set port_hold_margin 40 }
 set_input_delay  {*}$core -max $outside $data_inputs
 set_input_delay  {*}$core -min [expr {-$port_hold_margin}] $data_inputs
 set_output_delay {*}$core -max $outside [all_outputs]

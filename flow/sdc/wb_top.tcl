@@ -53,6 +53,11 @@ if {$sdc_mode eq "shift"} {
 if {$sdc_mode eq "func" && [info exists ::flow_scan_free] && $::flow_scan_free} {
     set_multicycle_path 8 -setup -from [get_ports scan_en]
     set_multicycle_path 7 -hold -from [get_ports scan_en]
+    # Each scan_out port is driven by an AND gate with scan_en (checked at
+    # placement), so it holds at 0 in the functional mode and changes in
+    # shift alone.
+    set_multicycle_path 8 -setup -to [get_ports scan_out*]
+    set_multicycle_path 7 -hold -to [get_ports scan_out*]
     # scan_in reaches only scan inputs, which capture it in shift alone.
     set_multicycle_path 8 -setup -from [get_ports scan_in*]
     set_multicycle_path 7 -hold -from [get_ports scan_in*]

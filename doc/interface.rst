@@ -65,7 +65,9 @@ scan_out       out 40    --     scan chain outputs
 Scan chains 0 to 7 belong to the top, chains 8 to 15 to slice 0, 16 to 23 to
 slice 1, 24 to 31 to slice 2 and 32 to 39 to slice 3. The chains are stitched
 after synthesis. In the RTL ``scan_out`` is tied low and ``scan_en`` only
-reaches the clock gates' test enables.
+reaches the clock gates' test enables. In the layout each ``scan_out`` port
+is the AND of its chain's last flop and ``scan_en``, so it is 0 whenever
+``scan_en`` is 0.
 
 2.2 Handshake timing
 --------------------

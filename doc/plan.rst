@@ -347,7 +347,12 @@ again once its reset ends.
 
 Scan has 8 chains per slice and 8 at the top. Chains do not mix clocks, and
 top chain 7 holds the ring_clk flops. In the ``shift`` mode both clocks run
-at 100 MHz, ``scan_en`` is 1 and the resets are held inactive.
+at 100 MHz, ``scan_en`` is 1 and the resets are held inactive. Each
+``scan_out`` port at both levels is driven through an AND gate with
+``scan_en``, which the scan stitch adds, so that in the functional mode the
+port holds at 0, as the RTL's tie does, and carries no timing path: the
+slices' clock arrives after the top's registers, and their chains' last
+flops could not meet a functional output budget at the top.
 
 8 Timing
 ========

@@ -48,6 +48,11 @@ write_db $stage_dir/5_3_route.odb
 # ============================================================================
 
 annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_3_route.spef
+# The port budgets follow the registers' mean clock arrival, which the
+# constraints measure when they are read: read before any parasitics, on run
+# R11's global route they took a skid register 97 ps after the mean as the
+# reference. They are read again on the stage's parasitics.
+read_constraints $repository/flow/sdc/${level}_func.sdc
 utl::teeFileBegin $report_dir/5_3_route.rpt
 report_worst_slack -max
 report_worst_slack -min

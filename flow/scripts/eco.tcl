@@ -31,6 +31,11 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
 write_db $stage_dir/5_4_eco.odb
 file delete $stage_dir/5_4_eco_before.spef
 read_extracted $stage_dir/5_3_route.odb $stage_dir/5_4_eco_before.spef
+# The port budgets follow the registers' mean clock arrival, which the
+# constraints measure when they are read: read before any parasitics, on run
+# R11's global route they took a skid register 97 ps after the mean as the
+# reference. They are read again on the stage's parasitics.
+read_constraints $repository/flow/sdc/${level}_func.sdc
 
 # ============================================================================
 # Violations on the extracted layout
@@ -361,6 +366,7 @@ if {$violations || [llength [dead_cells $block]]} {
     }
     write_db $stage_dir/5_4_eco.odb
     annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_4_eco.spef
+    read_constraints $repository/flow/sdc/${level}_func.sdc
     eco_violations
 }
 

@@ -45,6 +45,11 @@ write_def $stage_dir/6_final.def
 # ============================================================================
 
 annotate_parasitics $kit/rcx_patterns.rules $stage_dir/6_final.spef
+# The port budgets follow the registers' mean clock arrival, which the
+# constraints measure when they are read: read before any parasitics, on run
+# R11's global route they took a skid register 97 ps after the mean as the
+# reference. They are read again on the stage's parasitics.
+read_constraints $repository/flow/sdc/${level}_func.sdc
 
 # ============================================================================
 # Reports

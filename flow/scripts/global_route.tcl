@@ -60,6 +60,12 @@ proc repair_transition {max_wire_length} {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_2_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The port budgets follow the registers' mean clock arrival, which the
+# constraints measure when they are read: read before any parasitics, on run
+# R11's global route they took a skid register 97 ps after the mean as the
+# reference. They are read again on the stage's parasitics.
+read_constraints $repository/flow/sdc/${level}_func.sdc
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
@@ -102,6 +108,8 @@ check_placement -verbose
 # Reports
 # ============================================================================
 
+estimate_parasitics -global_routing
+read_constraints $repository/flow/sdc/${level}_func.sdc
 estimate_parasitics -global_routing
 utl::teeFileBegin $report_dir/5_2_grt.rpt
 report_worst_slack -max

@@ -19,7 +19,6 @@ if {![grt::have_routes]} { error "detail_route: 5_2_grt.odb holds no global rout
 
 set ::flow_scan_free 1
 set ::clock_tree_built 1
-read_constraints $repository/flow/sdc/${level}_func.sdc
 source $kit/setRC.tcl
 
 # ============================================================================
@@ -49,9 +48,10 @@ write_db $stage_dir/5_3_route.odb
 
 annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_3_route.spef
 # The port budgets follow the registers' mean clock arrival, which the
-# constraints measure when they are read: read before any parasitics, on run
-# R11's global route they took a skid register 97 ps after the mean as the
-# reference. They are read again on the stage's parasitics.
+# constraints measure when they are read, so they are read once the
+# parasitics are in place. Read before any, on run R11's global route they
+# took as the reference a skid register that arrived at 412 ps at SS, where
+# the registers' mean was about 340 ps.
 read_constraints $repository/flow/sdc/${level}_func.sdc
 utl::teeFileBegin $report_dir/5_3_route.rpt
 report_worst_slack -max

@@ -18,7 +18,6 @@ read_db $stage_dir/$::env(FLOW_SOURCE).odb
 
 set ::flow_scan_free 1
 set ::clock_tree_built 1
-read_constraints $repository/flow/sdc/${level}_func.sdc
 source $kit/setRC.tcl
 
 # ============================================================================
@@ -46,9 +45,10 @@ write_def $stage_dir/6_final.def
 
 annotate_parasitics $kit/rcx_patterns.rules $stage_dir/6_final.spef
 # The port budgets follow the registers' mean clock arrival, which the
-# constraints measure when they are read: read before any parasitics, on run
-# R11's global route they took a skid register 97 ps after the mean as the
-# reference. They are read again on the stage's parasitics.
+# constraints measure when they are read, so they are read once the
+# parasitics are in place. Read before any, on run R11's global route they
+# took as the reference a skid register that arrived at 412 ps at SS, where
+# the registers' mean was about 340 ps.
 read_constraints $repository/flow/sdc/${level}_func.sdc
 
 # ============================================================================

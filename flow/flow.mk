@@ -41,7 +41,7 @@ define flow_sum
 endef
 
 .PHONY: grade check-grade synth-slice synth-top floorplan-slice pdn-slice gpl-slice place-slice \
-        cts-slice grt-slice route-slice final-slice cts-top grt-top route-top final-top final \
+        cts-slice grt-slice route-slice eco-slice final-slice cts-top grt-top route-top eco-top final-top final \
         abstract-slice floorplan-top pdn-top gpl-top place-top place ci-flow check-floorplan check-cases check-gating FORCE
 
 FLOW_COMMON := flow/scripts/libraries.tcl flow/scripts/checks.tcl flow/scripts/extract.tcl flow/scripts/scan.tcl flow/scripts/placement.tcl scripts/timing/derates.tcl
@@ -106,6 +106,14 @@ endef
 
 FLOW_REPAIR_CORNERS := FLOW_CORNERS="SS FF"
 
+# The repair round on the routed database (5_4_eco) feeds the final stage
+# with FLOW_ECO=1. Run R10's round on the slice did not converge, so by
+# default the final stage takes the routed database itself, and the round
+# runs on its own with 'make eco-slice' or 'make eco-top'.
+FLOW_ECO ?= 0
+FLOW_FINAL_wb_slice := $(if $(filter 1,$(FLOW_ECO)),5_4_eco,5_3_route)
+FLOW_FINAL_wb_top   := $(if $(filter 1,$(FLOW_ECO)),5_4_eco,5_3_route)
+
 $(eval $(call flow_stage,wb_slice,2_floorplan,flow/scripts/wb_slice_floorplan.tcl,$(FLOW_BUILD)/wb_slice/1_synth.v $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,3_pdn,flow/scripts/wb_slice_pdn.tcl,$(FLOW_BUILD)/wb_slice/2_floorplan.odb))
 $(eval $(call flow_stage,wb_slice,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_slice/3_pdn.odb $(FLOW_GRADE)))
@@ -114,7 +122,7 @@ $(eval $(call flow_stage,wb_slice,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_sl
 $(eval $(call flow_stage,wb_slice,5_2_grt,flow/scripts/global_route.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_1_cts.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,5_3_route,flow/scripts/detail_route.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_2_grt.odb $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,5_4_eco,flow/scripts/eco.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_4_eco.odb $(FLOW_GRADE),FLOW_SOURCE=5_4_eco))
+$(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/$(FLOW_FINAL_wb_slice).odb $(FLOW_GRADE),FLOW_SOURCE=$(FLOW_FINAL_wb_slice)))
 
 # The stitch writes the chain list beside the slice's placed database.
 $(FLOW_BUILD)/wb_slice/scan_chains.txt: $(FLOW_BUILD)/wb_slice/4_gpl.odb ;
@@ -135,7 +143,7 @@ $(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_top/
 $(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_1_cts.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_3_route,flow/scripts/detail_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_2_grt.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
 $(eval $(call flow_stage,wb_top,5_4_eco,flow/scripts/eco.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_top,6_final,flow/scripts/final.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_4_eco.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),FLOW_SOURCE=5_4_eco))
+$(eval $(call flow_stage,wb_top,6_final,flow/scripts/final.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/$(FLOW_FINAL_wb_top).odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),FLOW_SOURCE=$(FLOW_FINAL_wb_top)))
 
 # ============================================================================
 # GDS
@@ -190,6 +198,7 @@ place-slice:     $(FLOW_BUILD)/wb_slice/5_place.odb
 cts-slice:       $(FLOW_BUILD)/wb_slice/5_1_cts.odb
 grt-slice:       $(FLOW_BUILD)/wb_slice/5_2_grt.odb
 route-slice:     $(FLOW_BUILD)/wb_slice/5_3_route.odb
+eco-slice:       $(FLOW_BUILD)/wb_slice/5_4_eco.odb
 final-slice:     $(FLOW_BUILD)/wb_slice/6_final.odb $(FLOW_BUILD)/wb_slice/6_final.gds
 abstract-slice:  $(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib $(FLOW_BUILD)/wb_slice/wb_slice_tt.lib $(FLOW_BUILD)/wb_slice/wb_slice_ff.lib
 floorplan-top:   $(FLOW_BUILD)/wb_top/2_floorplan.odb
@@ -199,6 +208,7 @@ place-top:       $(FLOW_BUILD)/wb_top/5_place.odb
 cts-top:         $(FLOW_BUILD)/wb_top/5_1_cts.odb
 grt-top:         $(FLOW_BUILD)/wb_top/5_2_grt.odb
 route-top:       $(FLOW_BUILD)/wb_top/5_3_route.odb
+eco-top:         $(FLOW_BUILD)/wb_top/5_4_eco.odb
 final-top:       $(FLOW_BUILD)/wb_top/6_final.odb $(FLOW_BUILD)/wb_top/6_final.gds
 
 place: place-slice place-top

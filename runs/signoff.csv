@@ -2,15 +2,15 @@ name,figure,value
 wb_slice,bench_cycles,11264
 wb_slice,bench_drain_per_kcycle,1000
 wb_slice,bench_store_per_kcycle,1000
-wb_slice,cell_area_um2,5042.52
+wb_slice,cell_area_um2,5130.69
 wb_slice,core_area_um2,21649.6
 wb_slice,die_area_um2,22299
 wb_slice,excepted_endpoints,0
 wb_slice,exceptions,3
-wb_slice,hold_slack_ns,-0.009006
+wb_slice,hold_slack_ns,0.004032
 wb_slice,period_ns,1.25
-wb_slice,power_mw,44.3325
-wb_slice,setup_slack_ns,-0.038416
+wb_slice,power_mw,44.5865
+wb_slice,setup_slack_ns,-0.021506
 wb_slice,synth_cells,24788
-wb_slice,timed_endpoints,25121
-wb_slice,wire_length_um,388314
+wb_slice,timed_endpoints,25113
+wb_slice,wire_length_um,397661

@@ -38,6 +38,13 @@ R10   7529360  wb_slice sign-off   -38.4     n/a       -9.0     0        0     1
 R10   5e4677c  wb_top   placement  -97.6     -620      n/a      n/a      n/a   107,847   50,063   r10_extraction_eco_floorplan
 R10   9bfb6d8  wb_top   placement  -25.6     -68.4       n/a      n/a      n/a   107,339   46,048   r10_extraction_eco_floorplan
 R10   902ffd0  wb_top   clock tree -420.1    -2,823    +1.9     n/a      n/a   107,962   50,415   r10_extraction_eco_floorplan
+R11   1e98ec1  wb_slice placement  +143.4    0         n/a      n/a      n/a   12,370    30,724   r11_scan_gates_budgets
+R11   1e98ec1  wb_slice clock tree -12.7     -106      -1.6     n/a      n/a   12,904    34,641   r11_scan_gates_budgets
+R11   91fa665  wb_slice global rt. -21.2     -799      -39.7    0        n/a   13,066    36,240   r11_scan_gates_budgets
+R11   423051e  wb_slice route      -21.5     -491      -4.2     0        0     13,066    36,240   r11_scan_gates_budgets
+R11   d5c26f9  wb_slice sign-off   -21.5     -491      +4.0     0        0     13,066    36,240   r11_scan_gates_budgets
+R11   1e98ec1  wb_top   placement  -15.0     -15.0     n/a      n/a      n/a   107,284   45,693   r11_scan_gates_budgets
+R11   d5c26f9  wb_top   clock tree -5.3      -6.5      +2.2     n/a      n/a   107,896   n/a      r11_scan_gates_budgets
 ===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the
@@ -47,5 +54,5 @@ synthesized count of the whole design.
 
 runs/signoff.csv holds the main figures of the last recorded full run of
 each level. It is written by ``signoff run CONFIG --record`` and is not
-edited by hand; the slice's rows come from run R10's routed database
+edited by hand; the slice's rows come from run R11's routed database
 without the repair round.

@@ -9,19 +9,20 @@ levels: `wb_slice`, hardened once and placed four times, and `wb_top`, which
 holds the spine, the staging buffer, the record FIFO and the configuration
 ring. The design has 49 SRAM macros.
 
-![wb_slice routed (run R10)](runs/images/wb_slice_route.png) ![wb_top placed on the widened spine (run R10)](runs/images/wb_top_place.png)
+![wb_slice routed and filled (run R11)](runs/images/wb_slice_final_r11.png) ![wb_top placed on the widened spine (run R11)](runs/images/wb_top_place_r11.png)
 
 **Status: not signed off.** The slice has been taken through scan insertion,
 its clock tree, global and detailed routing, fill, extraction and GDS, and a
-full `signoff run` on run R10's routed slice (without the repair round)
-passed 23 checks and failed on 1 output path by 38.4 ps (to `scan_out[5]`),
-hold by 9.0 ps at FF on 196 store-port paths, and 26 pins over the
-transition limit, the worst a clock leaf at 213 ps. The repair round on the
-routed slice did not converge (run R10). The top has been placed on a
-widened spine (46,048 cells, 77%, WNS -25.6 ps on ideal clocks), and its
-tree was built on the routed slice's views (setup -420.1 ps, registers at
-495 to 711 ps, an estimate); its routing and full sign-off run have not
-been made.
+full `signoff run` on run R11's routed slice (without the repair round)
+passed 25 checks, hold included (+4.0 ps at FF), and failed on setup by
+21.5 ps on 92 store-port paths into the skid registers and on 39 data pins
+over the transition limit (worst 181.6 ps). Each `scan_out` port is now
+gated by `scan_en`, which removed run R10's output-path miss. The top has
+been placed (45,693 cells, 77%) and its tree built on the routed slice's
+views (setup -5.3 ps, hold +2.2 ps, registers at 547 to 731 ps against the
+595 ps cap, an estimate). Its global route did not end in time: the spine
+overflows around the lower slices' pin edges and the staging row's west end
+(run R11). The top's routes, GDS and full sign-off run have not been made.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
@@ -36,25 +37,25 @@ branches) runs in CI.
 The table gives each target of the specification against the latest
 measured figure, with the run that made it. runs/index.rst gives each run's
 commit and record. Figures marked "signoff" come from the full `signoff run`
-of the slice on run R10's routed database without the repair round
+of the slice on run R11's routed database without the repair round
 (extracted, propagated clocks, SS, TT and FF); "flow" figures come from the
-flow's own extracted timing.
+flow's own timing; "own" figures from the project's checks below.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | register paths met; -38.4 ps on 1 output path (signoff) | -25.6 ps (placed, ideal clocks) | R10 |
-| hold, SS / FF | >= 0 | +10.7 ps / -9.0 ps, 196 endpoints (signoff) | not measured | R10 |
-| max transition, data / clock | 110 / 70 ps | 26 pins over at SS, worst a clock leaf input at 213 ps (signoff) | not measured | R10 |
-| clock nets above the last gate on M5-M6 / M6-M7 | yes | trunk guides on M5-M6 apart from pin stubs (global route); not checked on R10 | not routed | R06 |
-| insertion delay / skew (flat) | 595 / 100 ps | mean arrival 337 ps at SS, skew 117 ps in the slice alone (signoff); flat run not made | top registers 495-711 ps after the tree (estimate) | R10 |
-| idle power / full load | <= 15% | 17.6% of the slice alone with its tree (estimate, scripts/check_idle_power.tcl on 5_1_cts) | not measured | R06 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | -21.5 ps, 92 store-port endpoints, TNS -491 ps (signoff) | -5.3 ps after the tree (flow, estimate) | R11 |
+| hold, SS / FF | >= 0 | +25.6 ps / +4.0 ps (signoff) | +2.2 ps after the tree (flow, estimate) | R11 |
+| max transition, data / clock | 110 / 70 ps | 39 data pins over at SS, worst 181.6 ps; clock pins at most 35.1 ps (signoff) | not measured | R11 |
+| clock nets above the last gate on M5-M6 / M6-M7 | yes | 25 trunk nets, 354.9 of 2,137.5 um off M5-M6 (own, fails) | not routed | R11 |
+| insertion delay / skew (flat) | 595 / 100 ps | mean arrival 335.8 ps at SS, skew 113.2 ps in the slice alone (signoff); flat run not made | top registers 547-731 ps after the tree (flow, estimate) | R11 |
+| idle power / full load | <= 15% | 14.0% for the whole design, slices alone 22.0% (own, estimate: top on its tree database) | 7.1% own logic | R11 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
-| SLVT share | <= 35% | 12.3% | 5.2% (placed) | R10 |
-| slice utilization | 52% | 60% after global route (57% placed) | n/a | R10 |
-| static IR drop | 0.5% slice, 2.0% top | 0.18% in signoff's own run; own check not run at the planned feed points | 3.43% VDD, 19.2% VSS (placed, R06) | R10 |
+| SLVT share | <= 35% | 12.1% (own) | 5.2% (placed) | R11 |
+| slice utilization | 52% | 60.1% on the final database (own, fails) | n/a | R11 |
+| static IR drop | 0.5% slice, 2.0% top | 0.178% in signoff's own run; 0.65% VDD, 0.52% VSS at the planned feed points (own, fails) | 3.43% VDD, 19.2% VSS (placed, R06) | R11 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 30,716 placed, 35,234 after global route | 46,048 own placed | R10 |
+| placed cells | about 111,000 | 30,724 placed, 36,240 final | 45,693 own placed | R11 |
 
 ## Building
 
@@ -99,31 +100,27 @@ Results go to `build/`, which is not committed.
 ## Open items
 
 signoff/pending lists every miss of the slice's full sign-off run and of the
-own checks with its figure, and the work not yet run. Run R10's routed slice
-is streamed with no DRC or LVS error, its IR drop in sign-off is 0.18%, and
-gate simulation, equivalence, crossings and mutants pass; it misses one
-output path, hold at FF on store-port paths and 26 transition pins, which
-the repair round was meant to fix.
+own checks with its figure, and the work not yet run. Run R11's routed slice
+is streamed with no DRC or LVS error, and gate simulation, equivalence,
+crossings, hold, mutants and coverage pass; it misses setup on the store
+ports and 39 transition pins. The store ports' window is closed by the skid
+registers' late clock (five buffer levels below their gates, 40 to 50 ps
+after the mean): hold at FF needs delay cells that cost setup at SS.
 
-Run R10 found that the flow's own extracted timing had stayed on estimates,
-because `extract_parasitics` does not annotate the timer here, and that
-extraction rewrites the wires, which broke routing after it in the same
-session. Both are fixed. The repair round now routes only the nets it
-touched, but on run R10's slice it stalled at 427 markers on M1 and M2 and
-was stopped. The slice's clock skew (117 ps in sign-off) is above the flat
-100 ps cap before the top's tree is added.
+The flow now reads its constraints once its parasitics are in place: read
+before, the port budgets took a register far from the mean arrival as their
+reference (run R11). The repair round on the routed slice still stalls at
+about 400 markers on M1 and M2 beside moved cells, so the final stage takes
+the routed database by default (`FLOW_ECO=0`). The slice's clock skew (113.2
+ps in sign-off) is above the flat 100 ps cap before the top's tree is added.
 
-The top's own logic places as about 46,000 cells against the plan's 15,000,
-so the spine was widened (die 366 x 383 um) and the staging row now leaves a
-band at the east edge for the drain port. Two RTL changes to the port queue
-took `dr_ready` off every clock-gate enable and data register (run R10). The
-top's first tree on the routed slice's views puts its registers at 495 to
-711 ps against the 595 ps cap, and misses setup by 420 ps on a scan-out
-path (an estimate). The top's routes, GDS and full run, the flat timing
-run, the IR shares at the planned feed points and the idle power of the
-whole design wait on the top's routes.
+The top's global route overflows where the slices' response buses, the
+staging macros' read data and the drain's capture registers meet near the
+die's centre (13,265 overflows at a 20% layer adjustment after three passes,
+1,026 at 5%, run R11). The top's routes, GDS and full run, the flat timing
+run and the top's IR share wait on its global route.
 
-The placed cell count is above the plan's 111,000: each slice has 30,716
-cells placed and 35,234 after the tree and global route, so the four slices
-alone hold 140,936, and with the top's 46,048 placed cells before its tree
-the design holds at least 186,900 (run R10, `SKID_DEPTH` = 4).
+The placed cell count is above the plan's 111,000: each slice has 30,724
+cells placed and 36,240 in its final database, so the four slices alone
+hold 144,960, and with the top's 45,693 placed cells before its tree the
+design holds at least 190,600 (run R11, `SKID_DEPTH` = 4).

@@ -9,7 +9,11 @@ set slice_channel     10.8
 # east edge (um). With 8 um and the row against the FIFO, the top placed at
 # 83% and the drain port's registers sat west of the staging row, 97.6 ps
 # short to dr_data; 20 and 40 um placed at 77% with that path met (run R10).
-set spine_band        20.0
+# With 20 um the spine's global route left 1,026 overflows after three
+# extra passes at a 5% layer adjustment; 30 um placed at 73% and left 373,
+# and the tree put the registers at 445 to 620 ps instead of 547 to 731 ps
+# (run R11).
+set spine_band        30.0
 set drain_band        40.0
 set min_routing_layer M2
 set max_routing_layer M7

@@ -388,17 +388,20 @@ floorplan rounds to whole rows and sites and widens for the macro halos to
 174.5 x 124.2 um (1.405:1).
 
 Scan, the clock tree and hold repair grow the slice well past its first
-count. Each slice holds 30,425 cells when placed with its scan chains and
-34,771 after the tree and global route (run R09), so its utilization rises
-to about 60%, and the whole design holds at least 191,100 cells with the
-top's own, against the first estimate of 111,000.
+count. Each slice holds 30,724 cells when placed with its scan chains and
+36,240 in its final database (run R11), so its utilization rises to about
+60%, and the whole design holds about 191,600 cells with the top's own
+46,633 placed, against the first estimate of 111,000.
 
 The top's outline follows from the slice and the staging row. Two slices and
 a channel of 10.8 um give a core 360 um wide. The spine holds the 84 um high
-staging macros with their halos and a band of 20 um of rows above and below
-them, which gives 128.5 um. The die is 366 x 383 um with its margins. The
+staging macros with their halos and a band of 30 um of rows above and below
+them, which gives 148.5 um. The die is 366 x 403 um with its margins. The
 top's own logic places as about 46,000 cells with its repair buffers, three
-times the first estimate, and the bands keep the spine at 77% (run R10).
+times the first estimate, and the bands keep the spine at 73% (run R11).
+With 20 um bands (die 366 x 383 um, 77%, run R10) the spine's global route
+overflowed near the die's centre, where the slices' response buses, the
+staging macros' read data and the drain's capture registers meet.
 
 10 Power
 ========

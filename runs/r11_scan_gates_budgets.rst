@@ -212,10 +212,22 @@ lower slices' pin edges toward the die's centre, where the slices' response
 buses (``slice_rsp_data``), the staging macros' read data and the drain's
 capture registers cross, mostly on the horizontal layers. At 5% what is left
 lies at the staging row's west end (x 150 to 175 um, y 175 to 200 um). The
-top's closure settings now take 5%. The flow's global route at 5% had run
-21 extra passes in 37 minutes, each slower than the last, when this record
-was written; it had not ended, so the top has no routes, GDS or sign-off
-run.
+top's closure settings now take 5%. The flow's global route at 5% ran 26
+extra passes in 50 minutes, each slower than the last, without ending, and
+was stopped.
+
+The spine then got 30 um bands of rows above and below the staging row (20
+um before; die 366 x 403 um). A scratch build of that floorplan at 6
+threads placed 46,633 cells at 73% (WNS -27.5 ps, ideal clocks), and its
+tree put the top's registers at 444.9 to 620.4 ps (mean 519.6 ps) and the
+macros at 277.4 to 575.2 ps, with setup +2.5 ps and hold +4.0 ps
+(estimates). Three extra passes of global route left 373 overflows (M6
+136, M7 193) in 2 minutes 16 seconds. Those databases, from floorplan to
+tree, were taken into the build for the flow's global route on commit
+9ca56ad, whose scripts and settings they match; a rebuild with ``make``
+runs them at 8 threads and may differ in detail.
+
+TOP_ROUTE
 
 8 Own checks
 ============

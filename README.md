@@ -17,12 +17,13 @@ full `signoff run` on run R11's routed slice (without the repair round)
 passed 25 checks, hold included (+4.0 ps at FF), and failed on setup by
 21.5 ps on 92 store-port paths into the skid registers and on 39 data pins
 over the transition limit (worst 181.6 ps). Each `scan_out` port is now
-gated by `scan_en`, which removed run R10's output-path miss. The top has
-been placed (45,693 cells, 77%) and its tree built on the routed slice's
-views (setup -5.3 ps, hold +2.2 ps, registers at 547 to 731 ps against the
-595 ps cap, an estimate). Its global route did not end in time: the spine
-overflows around the lower slices' pin edges and the staging row's west end
-(run R11). The top's routes, GDS and full sign-off run have not been made.
+gated by `scan_en`, which removed run R10's output-path miss. The top's
+spine was widened again after its global route overflowed near the die's
+centre; on the new floorplan it placed at 46,633 cells (73%) and its tree
+on the routed slice's views reads setup +2.5 ps, hold +4.0 ps and registers
+at 445 to 620 ps against the 595 ps cap (an estimate), with 373 overflows
+after three passes of global route (run R11). The top's routes, GDS and
+full sign-off run have not been made.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
@@ -43,19 +44,19 @@ flow's own timing; "own" figures from the project's checks below.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | -21.5 ps, 92 store-port endpoints, TNS -491 ps (signoff) | -5.3 ps after the tree (flow, estimate) | R11 |
-| hold, SS / FF | >= 0 | +25.6 ps / +4.0 ps (signoff) | +2.2 ps after the tree (flow, estimate) | R11 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | -21.5 ps, 92 store-port endpoints, TNS -491 ps (signoff) | +2.5 ps after the tree (flow, estimate) | R11 |
+| hold, SS / FF | >= 0 | +25.6 ps / +4.0 ps (signoff) | +4.0 ps after the tree (flow, estimate) | R11 |
 | max transition, data / clock | 110 / 70 ps | 39 data pins over at SS, worst 181.6 ps; clock pins at most 35.1 ps (signoff) | not measured | R11 |
 | clock nets above the last gate on M5-M6 / M6-M7 | yes | 25 trunk nets, 354.9 of 2,137.5 um off M5-M6 (own, fails) | not routed | R11 |
-| insertion delay / skew (flat) | 595 / 100 ps | mean arrival 335.8 ps at SS, skew 113.2 ps in the slice alone (signoff); flat run not made | top registers 547-731 ps after the tree (flow, estimate) | R11 |
+| insertion delay / skew (flat) | 595 / 100 ps | mean arrival 335.8 ps at SS, skew 113.2 ps in the slice alone (signoff); flat run not made | top registers 445-620 ps after the tree (flow, estimate) | R11 |
 | idle power / full load | <= 15% | 14.0% for the whole design, slices alone 22.0% (own, estimate: top on its tree database) | 7.1% own logic | R11 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
-| SLVT share | <= 35% | 12.1% (own) | 5.2% (placed) | R11 |
+| SLVT share | <= 35% | 12.1% (own) | 4.9% (placed) | R11 |
 | slice utilization | 52% | 60.1% on the final database (own, fails) | n/a | R11 |
 | static IR drop | 0.5% slice, 2.0% top | 0.178% in signoff's own run; 0.65% VDD, 0.52% VSS at the planned feed points (own, fails) | 3.43% VDD, 19.2% VSS (placed, R06) | R11 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 30,724 placed, 36,240 final | 45,693 own placed | R11 |
+| placed cells | about 111,000 | 30,724 placed, 36,240 final | 46,633 own placed | R11 |
 
 ## Building
 
@@ -114,13 +115,14 @@ about 400 markers on M1 and M2 beside moved cells, so the final stage takes
 the routed database by default (`FLOW_ECO=0`). The slice's clock skew (113.2
 ps in sign-off) is above the flat 100 ps cap before the top's tree is added.
 
-The top's global route overflows where the slices' response buses, the
+The top's global route overflowed where the slices' response buses, the
 staging macros' read data and the drain's capture registers meet near the
 die's centre (13,265 overflows at a 20% layer adjustment after three passes,
-1,026 at 5%, run R11). The top's routes, GDS and full run, the flat timing
-run and the top's IR share wait on its global route.
+1,026 at 5%); with 30 um bands around the staging row (die 366 x 403 um) it
+left 373 (run R11). The top's routes, GDS and full run, the flat timing run
+and the top's IR share wait on its global route.
 
 The placed cell count is above the plan's 111,000: each slice has 30,724
 cells placed and 36,240 in its final database, so the four slices alone
-hold 144,960, and with the top's 45,693 placed cells before its tree the
-design holds at least 190,600 (run R11, `SKID_DEPTH` = 4).
+hold 144,960, and with the top's 46,633 placed cells before its tree the
+design holds about 191,600 (run R11, `SKID_DEPTH` = 4).

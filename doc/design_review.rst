@@ -48,11 +48,12 @@ R7   A store accepted on the edge of   medium   ``st_ready`` gated by the releas
      reset is dropped; a closed clock           reset; every gate enable ORed with  simulation from random starts
      gate hides the reset from a skid           the reset
      entry
-R8   A ring without back-pressure      high     ``ring_in_ready``/``ring_out_ready`` ring_reset; ring (back-to-back
-     drops bytes during a ring reset            added; a busy node holds its input  commands during a core reset)
-     and a second command during a              and keeps the frame; level-based
-     core reset                                 handshake carried out again after
-                                                a core reset
+R8   A ring without back-pressure      high     ``ring_in_ready`` and               ring_reset; ring (back-to-back
+     drops bytes during a ring reset            ``ring_out_ready`` added; a busy    commands during a core reset)
+     and a second command during a              node holds its input and keeps the
+     core reset                                 frame; level-based handshake
+                                                carried out again after a core
+                                                reset
 R9   Two stores on one heat row lose   medium   Forwarding on the heat row, sweep   one_slice; pipeline model
      an increment; a sweep between a            through the same stages, one
      read and a write undoes one; the           reserved slot in N

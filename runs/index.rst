@@ -45,7 +45,7 @@ R11   423051e  wb_slice route      -21.5     -491      -4.2     0        0     1
 R11   d5c26f9  wb_slice sign-off   -21.5     -491      +4.0     0        0     13,066    36,240   r11_scan_gates_budgets
 R11   1e98ec1  wb_top   placement  -15.0     -15.0     n/a      n/a      n/a   107,284   45,693   r11_scan_gates_budgets
 R11   d5c26f9  wb_top   clock tree -5.3      -6.5      +2.2     n/a      n/a   107,896   n/a      r11_scan_gates_budgets
-R11   9ca56ad  wb_top   placement  -27.5     -39.5       n/a      n/a      n/a   107,423   46,633   r11_scan_gates_budgets
+R11   9ca56ad  wb_top   placement  -27.5     -39.5     n/a      n/a      n/a   107,423   46,633   r11_scan_gates_budgets
 R11   9ca56ad  wb_top   clock tree +2.5      0         +4.0     n/a      n/a   108,029   n/a      r11_scan_gates_budgets
 ===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
 

@@ -128,7 +128,7 @@ I1   The top's own logic places as     high     Bands of 20 um above and below t
      ``read_ptr`` to ``dr_data``
 I2   With 20 um bands the spine's      high     Bands of 30 um (die 366 x 403 um,   run R11 (scratch global route;
      global route overflows near the            73%) and a 5% layer adjustment:     the flow's global route not
-     die's centre: 13,265 overflows             373 overflows after three passes    yet ended when recorded)
+     die's centre: 13,265 overflows             373 overflows after three passes    ended: stopped after 37 passes)
      after three passes at a 20%
      layer adjustment, 1,026 at 5%
 ==== ================================= ======== =================================== ================================

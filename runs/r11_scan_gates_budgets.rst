@@ -227,7 +227,13 @@ tree, were taken into the build for the flow's global route on commit
 9ca56ad, whose scripts and settings they match; a rebuild with ``make``
 runs them at 8 threads and may differ in detail.
 
-TOP_ROUTE
+The flow's global route of that tree (100 extra passes allowed) ran 37
+extra passes in 56 minutes without ending, each pass taking longer, and was
+stopped; its overflow at that point is not known, since the router reports
+it only at the end. The top therefore has no routes, GDS or sign-off run
+in this run. The next step is a global route with the overflow reported
+after a bounded number of passes, to find what the remaining 373 overflows
+(M6 and M7, at the staging row's west end) need.
 
 8 Own checks
 ============

@@ -22,8 +22,9 @@ spine was widened again after its global route overflowed near the die's
 centre; on the new floorplan it placed at 46,633 cells (73%) and its tree
 on the routed slice's views reads setup +2.5 ps, hold +4.0 ps and registers
 at 445 to 620 ps against the 595 ps cap (an estimate), with 373 overflows
-after three passes of global route (run R11). The top's routes, GDS and
-full sign-off run have not been made.
+after three passes of a scratch global route; the flow's global route did
+not end and was stopped (run R11). The top's routes, GDS and full sign-off
+run have not been made.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
@@ -119,8 +120,10 @@ The top's global route overflowed where the slices' response buses, the
 staging macros' read data and the drain's capture registers meet near the
 die's centre (13,265 overflows at a 20% layer adjustment after three passes,
 1,026 at 5%); with 30 um bands around the staging row (die 366 x 403 um) it
-left 373 (run R11). The top's routes, GDS and full run, the flat timing run
-and the top's IR share wait on its global route.
+left 373 after three passes, but the flow's global route, allowed 100
+passes, had not ended after 37 and was stopped (run R11). The top's routes,
+GDS and full run, the flat timing run and the top's IR share wait on its
+global route.
 
 The placed cell count is above the plan's 111,000: each slice has 30,724
 cells placed and 36,240 in its final database, so the four slices alone

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source $repository/scripts/timing/derates.tcl
 source [file join [file dirname [info script]] placement.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
 source $repository/flow/$level/settings.tcl
 source $repository/flow/$level/closure.tcl
 set_thread_count $::env(FLOW_THREADS)
@@ -56,6 +57,13 @@ proc repair_transition {max_wire_length} {
 # ============================================================================
 # Global route
 # ============================================================================
+
+# A level whose closure names below_gate_layers routes the clock nets below
+# its gates as signal nets (see clock_nets.tcl).
+set below_gate_nets {}
+if {[info exists below_gate_layers] && $below_gate_layers eq "signal"} {
+    set below_gate_nets [route_below_gates_as_signals]
+}
 
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_2_congestion.rpt -verbose
@@ -123,5 +131,6 @@ report_design_area
 report_grade_derates
 utl::teeFileEnd
 
+restore_clock_nets $below_gate_nets
 write_db $stage_dir/5_2_grt.odb
 write_guides $stage_dir/5_2_grt.guide

@@ -9,6 +9,11 @@ set hold_margin       5
 
 # Routing
 set clock_layers      M6-M7
+# Clock nets below the last gating level take the signal layers. With every
+# clock net between buffers held to M6 and M7, the global route on run R11's
+# tree left 373 overflows after three extra passes, 329 of them on M6 and
+# M7; with the 1,300 nets below the gates on the signal layers, 142.
+set below_gate_layers signal
 # With 0.20 on every layer, the spine's global route left 13,265 overflows
 # after three extra passes, and 0.05 left 1,026, around the staging row's
 # west end and the lower slices' pin edges (run R11).

@@ -108,11 +108,12 @@ FLOW_REPAIR_CORNERS := FLOW_CORNERS="SS FF"
 
 # The repair round on the routed database (5_4_eco) feeds the final stage
 # with FLOW_ECO=1. Run R10's round on the slice did not converge, so by
-# default the final stage takes the routed database itself, and the round
-# runs on its own with 'make eco-slice' or 'make eco-top'.
+# default the final stage takes the routed database after threshold-voltage
+# swaps alone (5_4_swap), which route nothing, and the round runs on its own
+# with 'make eco-slice' or 'make eco-top'.
 FLOW_ECO ?= 0
-FLOW_FINAL_wb_slice := $(if $(filter 1,$(FLOW_ECO)),5_4_eco,5_3_route)
-FLOW_FINAL_wb_top   := $(if $(filter 1,$(FLOW_ECO)),5_4_eco,5_3_route)
+FLOW_FINAL_wb_slice := $(if $(filter 1,$(FLOW_ECO)),5_4_eco,5_4_swap)
+FLOW_FINAL_wb_top   := $(if $(filter 1,$(FLOW_ECO)),5_4_eco,5_4_swap)
 
 $(eval $(call flow_stage,wb_slice,2_floorplan,flow/scripts/wb_slice_floorplan.tcl,$(FLOW_BUILD)/wb_slice/1_synth.v $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,3_pdn,flow/scripts/wb_slice_pdn.tcl,$(FLOW_BUILD)/wb_slice/2_floorplan.odb))
@@ -121,6 +122,7 @@ $(eval $(call flow_stage,wb_slice,5_place,flow/scripts/detail_place.tcl,$(FLOW_B
 $(eval $(call flow_stage,wb_slice,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_place.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_1_cts.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,5_3_route,flow/scripts/detail_route.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_2_grt.odb $(FLOW_GRADE)))
+$(eval $(call flow_stage,wb_slice,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,5_4_eco,flow/scripts/eco.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/$(FLOW_FINAL_wb_slice).odb $(FLOW_GRADE),FLOW_SOURCE=$(FLOW_FINAL_wb_slice)))
 
@@ -142,6 +144,7 @@ $(eval $(call flow_stage,wb_top,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUI
 $(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_place.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_1_cts.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_3_route,flow/scripts/detail_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_2_grt.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
+$(eval $(call flow_stage,wb_top,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_4_eco,flow/scripts/eco.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,6_final,flow/scripts/final.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/$(FLOW_FINAL_wb_top).odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),FLOW_SOURCE=$(FLOW_FINAL_wb_top)))
 

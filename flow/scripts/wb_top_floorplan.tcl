@@ -213,5 +213,35 @@ tapcell \
     -halo_width_y $halo \
     -row_min_width 3
 
+# ============================================================================
+# Routing relief at the channel mouths
+# ============================================================================
+
+# Soft placement blockages in the spine beside the mouths of the channels
+# between the slices, each {x0 x1 y0 y1} in um from the channel's centre (x)
+# and inwards from the spine's edge (y). The global placer keeps cells out
+# of them and the legalizer may still use their rows, so the taps there
+# stay legal; hard blockages, and partial ones at 40%, left 131 taps off
+# their rows (DPL-0004). Boxes over the channel itself would cover its taps.
+proc relief_box {edge x0 x1 y0 y1} {
+    if {$edge eq "north"} {
+        set ya [expr {$::spine_top - $y1}]
+        set yb [expr {$::spine_top - $y0}]
+    } else {
+        set ya [expr {$::spine_bottom + $y0}]
+        set yb [expr {$::spine_bottom + $y1}]
+    }
+    set xa [expr {$::middle_x + $x0}]
+    set xb [expr {$::middle_x + $x1}]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {round($xa * $::dbu)}] [expr {round($ya * $::dbu)}] \
+        [expr {round($xb * $::dbu)}] [expr {round($yb * $::dbu)}]]
+    $blockage setSoft
+    puts [format "floorplan: soft placement blockage from (%.1f, %.1f) to (%.1f, %.1f) um" $xa $ya $xb $yb]
+}
+foreach {edge boxes} $routing_relief {
+    foreach box $boxes { relief_box $edge {*}$box }
+}
+
 report_design_area
 write_db $stage_dir/2_floorplan.odb

@@ -15,6 +15,13 @@ set slice_channel     10.8
 # (run R11).
 set spine_band        30.0
 set drain_band        40.0
+# Soft placement blockages at the channel mouths (see the floorplan), by
+# spine edge, {x0 x1 y0 y1} in um from the channel's centre and the edge.
+# With 30 um bands the global route overflowed within 25 um of the north
+# edge west of the channel and within 24 um of the south edge east of it.
+# On run R12's scratch builds three passes left 142 overflows without
+# them, 45 with these boxes and 68 with larger ones.
+set routing_relief    {north {{-28 -6 0 28}} south {{6 55 0 24}}}
 set min_routing_layer M2
 set max_routing_layer M7
 set scan_chains       8

@@ -65,8 +65,25 @@ if {[info exists below_gate_layers] && $below_gate_layers eq "signal"} {
     set below_gate_nets [route_below_gates_as_signals]
 }
 
+# A level whose closure sets grt_residual_overflow lets the router stop
+# after grt_iterations extra passes with at most that many overflows left,
+# for the detailed router to resolve; more stops the stage.
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_2_congestion.rpt -verbose
+if {[info exists grt_residual_overflow]} {
+    utl::teeStringBegin
+    global_route -congestion_iterations $grt_iterations -allow_congestion \
+        -congestion_report_file $report_dir/5_2_congestion.rpt -verbose
+    set text [utl::teeStringEnd]
+    if {![regexp -line {^Total +[0-9]+ +[0-9]+ +[0-9.]+% +[0-9]+ / +[0-9]+ / +([0-9]+)$} $text -> overflow]} {
+        error "global_route: no total overflow in the router's final report"
+    }
+    puts "global_route: $overflow overflows left after $grt_iterations extra passes"
+    if {$overflow > $grt_residual_overflow} {
+        error "global_route: $overflow overflows left, more than the $grt_residual_overflow that the closure allows"
+    }
+} else {
+    global_route -congestion_iterations 100 -congestion_report_file $report_dir/5_2_congestion.rpt -verbose
+}
 estimate_parasitics -global_routing
 # The port budgets follow the registers' mean clock arrival, which the
 # constraints measure when they are read: read before any parasitics, on run

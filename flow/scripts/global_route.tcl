@@ -50,7 +50,7 @@ proc repair_transition {max_wire_length} {
     global_route -start_incremental
     move_off_macros
     detailed_placement -max_displacement {200 100}
-    global_route -end_incremental
+    global_route -end_incremental {*}$::grt_allow
     estimate_parasitics -global_routing
 }
 
@@ -65,11 +65,28 @@ if {[info exists below_gate_layers] && $below_gate_layers eq "signal"} {
     set below_gate_nets [route_below_gates_as_signals]
 }
 
+# A level whose closure sets clock_ndr to none routes its clock nets without
+# the tree builder's non-default rule (double spacing). On the top the
+# router gave up the rule one net per round of extra passes, each round of
+# 30 passes taking about 22 minutes (run R12).
+if {[info exists clock_ndr] && $clock_ndr eq "none"} {
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr cleared
+        }
+    }
+    puts "global_route: non-default rule taken off $cleared nets"
+}
+
 # A level whose closure sets grt_residual_overflow lets the router stop
 # after grt_iterations extra passes with at most that many overflows left,
 # for the detailed router to resolve; more stops the stage.
 pin_access
+set grt_allow {}
 if {[info exists grt_residual_overflow]} {
+    set grt_allow -allow_congestion
     utl::teeStringBegin
     global_route -congestion_iterations $grt_iterations -allow_congestion \
         -congestion_report_file $report_dir/5_2_congestion.rpt -verbose
@@ -109,7 +126,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 global_route -start_incremental
 move_off_macros
 detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_timing.rpt
+global_route -end_incremental {*}$grt_allow -congestion_report_file $report_dir/5_2_congestion_timing.rpt
 
 # The incremental routes move nets to other layers, and a net of 57 um then
 # ran a 229 um detour on M2 and M3 at 488 ps. Transition is repaired once
@@ -120,7 +137,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 global_route -start_incremental
 move_off_macros
 detailed_placement -max_displacement {200 100}
-global_route -end_incremental -congestion_report_file $report_dir/5_2_congestion_final.rpt
+global_route -end_incremental {*}$grt_allow -congestion_report_file $report_dir/5_2_congestion_final.rpt
 
 # ============================================================================
 # Antennas

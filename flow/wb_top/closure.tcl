@@ -14,12 +14,16 @@ set clock_layers      M6-M7
 # tree left 373 overflows after three extra passes, 329 of them on M6 and
 # M7; with the 1,300 nets below the gates on the signal layers, 142.
 set below_gate_layers signal
-# The router stops after 30 extra passes and may leave up to 60 overflows,
+# The router stops after 15 extra passes and may leave up to 60 overflows,
 # which the detailed router resolves. With soft blockages at the channel
 # mouths, three passes left 45 (11 congested cells, all at the north
 # channel's mouth), and the router, allowed 100 passes, had run 13 in 12
-# minutes without ending (run R12, scratch).
-set grt_iterations        30
+# minutes without ending (run R12, scratch). With the clock nets' non-
+# default rule in place it ran a round of passes for each net whose rule it
+# gave up (three rounds of 30 in 45 minutes, run R12), so the clock nets
+# route without it.
+set clock_ndr             none
+set grt_iterations        15
 set grt_residual_overflow 60
 # With 0.20 on every layer, the spine's global route left 13,265 overflows
 # after three extra passes, and 0.05 left 1,026, around the staging row's

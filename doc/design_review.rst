@@ -113,9 +113,9 @@ S4   With the upper bits folded into   high     The slice index is ``L[1:0]`` wi
 4 Changes from the implementation runs
 ======================================
 
-The first full pass found the fault below in the plan's top floorplan. The
-change is given here with its failing case; it has not yet had a separate
-reading under the rules of section 1.
+The first full pass found the faults below in the plan's top floorplan and
+clock routing. The changes are given here with their failing cases; they
+have not yet had a separate reading under the rules of section 1.
 
 ==== ================================= ======== =================================== ================================
 Ref  Failing case                      Severity Fix                                 Covered by
@@ -131,4 +131,10 @@ I2   With 20 um bands the spine's      high     Bands of 30 um (die 366 x 403 um
      die's centre: 13,265 overflows             373 overflows after three passes    ended: stopped after 37 passes)
      after three passes at a 20%
      layer adjustment, 1,026 at 5%
+I3   Every clock net between buffers   high     Nets below the last gating level    run R12 (global route: no
+     held to M6 and M7 put 329 of 373           take the signal layers, the clock   overflow after 9 passes)
+     overflows there; with the tree's           nets route without the double
+     double spacing the router ran a            spacing, and soft placement
+     round of passes per net whose              blockages stand beside the
+     rule it dropped (243 had one)              channel mouths
 ==== ================================= ======== =================================== ================================

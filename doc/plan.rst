@@ -321,7 +321,10 @@ reset the drained counter of its half in the right order.
 core_clk enters at the west edge and runs along the spine on M6 and M7 to the
 four slice clock pins, at the middle of each slice's spine edge, and to the
 spine's own clusters. Inside a slice the trunk runs on M5 and M6 to the clock
-gates. There is no gate at the root of either level. At least 95% of flops
+gates. The nets below the last gating level may use any signal layer; at
+the top they are routed as signal nets while the global route is made, and
+the top's clock nets route without the tree builder's double spacing (run
+R12). There is no gate at the root of either level. At least 95% of flops
 sit behind ``wb_clock_gate`` instances, one per register group, with test
 enable on ``scan_en``. Every flop except those of the reset synchronizers has
 a synchronous reset, and every clock gate enable is ORed with the reset.
@@ -390,18 +393,23 @@ floorplan rounds to whole rows and sites and widens for the macro halos to
 Scan, the clock tree and hold repair grow the slice well past its first
 count. Each slice holds 30,724 cells when placed with its scan chains and
 36,240 in its final database (run R11), so its utilization rises to about
-60%, and the whole design holds about 191,600 cells with the top's own
-46,633 placed, against the first estimate of 111,000.
+60%, and the whole design holds about 200,000 cells with the top's own
+48,650 placed and 54,627 after its global route (run R12), against the
+first estimate of 111,000.
 
 The top's outline follows from the slice and the staging row. Two slices and
 a channel of 10.8 um give a core 360 um wide. The spine holds the 84 um high
 staging macros with their halos and a band of 30 um of rows above and below
 them, which gives 148.5 um. The die is 366 x 403 um with its margins. The
-top's own logic places as about 46,000 cells with its repair buffers, three
-times the first estimate, and the bands keep the spine at 73% (run R11).
+top's own logic places as about 48,650 cells with its repair buffers, three
+times the first estimate, and the bands keep the spine at 74% (run R12).
 With 20 um bands (die 366 x 383 um, 77%, run R10) the spine's global route
 overflowed near the die's centre, where the slices' response buses, the
-staging macros' read data and the drain's capture registers meet.
+staging macros' read data and the drain's capture registers meet. Soft
+placement blockages in the spine beside the mouths of the channels between
+the slices (22 x 28 um west of the north channel, 49 x 24 um east of the
+south one) keep the placer's cells out of the corners where the record and
+ring ports meet the slices' pin rows (run R12).
 
 10 Power
 ========

@@ -47,6 +47,9 @@ R11   1e98ec1  wb_top   placement  -15.0     -15.0     n/a      n/a      n/a   1
 R11   d5c26f9  wb_top   clock tree -5.3      -6.5      +2.2     n/a      n/a   107,896   n/a      r11_scan_gates_budgets
 R11   9ca56ad  wb_top   placement  -27.5     -39.5     n/a      n/a      n/a   107,423   46,633   r11_scan_gates_budgets
 R11   9ca56ad  wb_top   clock tree +2.5      0         +4.0     n/a      n/a   108,029   n/a      r11_scan_gates_budgets
+R12   4d962ec  wb_slice swap       +3.1      0         +4.0     0        0     13,066    36,240   r12_swaps_top_route
+R12   4d962ec  wb_slice sign-off   +3.2      0         +4.0     0        0     13,066    36,240   r12_swaps_top_route
+R12   f23839d  wb_top   global rt. -2.8      -11.6     +1.8     0        n/a   108,422   54,627   r12_swaps_top_route
 ===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the
@@ -56,5 +59,5 @@ synthesized count of the whole design.
 
 runs/signoff.csv holds the main figures of the last recorded full run of
 each level. It is written by ``signoff run CONFIG --record`` and is not
-edited by hand; the slice's rows come from run R11's routed database
-without the repair round.
+edited by hand; the slice's rows come from run R12's routed database
+after the swap stage.

@@ -9,8 +9,8 @@ wb_slice,excepted_endpoints,0
 wb_slice,exceptions,3
 wb_slice,hold_slack_ns,0.004032
 wb_slice,period_ns,1.25
-wb_slice,power_mw,44.5865
-wb_slice,setup_slack_ns,-0.021506
+wb_slice,power_mw,44.5953
+wb_slice,setup_slack_ns,0.003209
 wb_slice,synth_cells,24788
 wb_slice,timed_endpoints,25113
 wb_slice,wire_length_um,397661

@@ -9,22 +9,21 @@ levels: `wb_slice`, hardened once and placed four times, and `wb_top`, which
 holds the spine, the staging buffer, the record FIFO and the configuration
 ring. The design has 49 SRAM macros.
 
-![wb_slice routed and filled (run R11)](runs/images/wb_slice_final_r11.png) ![wb_top placed on the widened spine (run R11)](runs/images/wb_top_place_r11.png)
+![wb_slice routed and filled (run R12)](runs/images/wb_slice_final_r12.png) ![wb_top placed with soft blockages at the channel mouths (run R12)](runs/images/wb_top_place_r12.png)
 
 **Status: not signed off.** The slice has been taken through scan insertion,
-its clock tree, global and detailed routing, fill, extraction and GDS, and a
-full `signoff run` on run R11's routed slice (without the repair round)
-passed 25 checks, hold included (+4.0 ps at FF), and failed on setup by
-21.5 ps on 92 store-port paths into the skid registers and on 39 data pins
-over the transition limit (worst 181.6 ps). Each `scan_out` port is now
-gated by `scan_en`, which removed run R10's output-path miss. The top's
-spine was widened again after its global route overflowed near the die's
-centre; on the new floorplan it placed at 46,633 cells (73%) and its tree
-on the routed slice's views reads setup +2.5 ps, hold +4.0 ps and registers
-at 445 to 620 ps against the 595 ps cap (an estimate), with 373 overflows
-after three passes of a scratch global route; the flow's global route did
-not end and was stopped (run R11). The top's routes, GDS and full sign-off
-run have not been made.
+its clock tree, global and detailed routing, threshold-voltage swaps on the
+routed database, fill, extraction and GDS. Its full `signoff run` (run R12)
+passes setup at every corner (+3.2 ps at SS) and hold (+4.0 ps at FF), with
+DRC, LVS, equivalence, gate simulation, crossings, IR drop, mutants and
+coverage; 17 data pins stay over the transition limit (worst 127.2 ps),
+and the run's one failure was the pending row of the setup miss that the
+swaps removed, since deleted. The top's global route now ends with no
+overflow (run R12): the clock nets below its clock gates take the signal
+layers, its clock nets route without the tree builder's double spacing, and
+soft placement blockages stand beside the channel mouths. Its detailed route was running on that global route (run R12); the routed
+top, its GDS and its full sign-off run are not in this state of the
+repository.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
@@ -39,25 +38,25 @@ branches) runs in CI.
 The table gives each target of the specification against the latest
 measured figure, with the run that made it. runs/index.rst gives each run's
 commit and record. Figures marked "signoff" come from the full `signoff run`
-of the slice on run R11's routed database without the repair round
+of the slice on run R12's routed database after the swap stage
 (extracted, propagated clocks, SS, TT and FF); "flow" figures come from the
 flow's own timing; "own" figures from the project's checks below.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | -21.5 ps, 92 store-port endpoints, TNS -491 ps (signoff) | +2.5 ps after the tree (flow, estimate) | R11 |
-| hold, SS / FF | >= 0 | +25.6 ps / +4.0 ps (signoff) | +4.0 ps after the tree (flow, estimate) | R11 |
-| max transition, data / clock | 110 / 70 ps | 39 data pins over at SS, worst 181.6 ps; clock pins at most 35.1 ps (signoff) | not measured | R11 |
-| clock nets above the last gate on M5-M6 / M6-M7 | yes | 25 trunk nets, 354.9 of 2,137.5 um off M5-M6 (own, fails) | not routed | R11 |
-| insertion delay / skew (flat) | 595 / 100 ps | mean arrival 335.8 ps at SS, skew 113.2 ps in the slice alone (signoff); flat run not made | top registers 445-620 ps after the tree (flow, estimate) | R11 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | +3.2 ps after the swap stage (signoff) | -2.8 ps at global route (flow) | R12 |
+| hold, SS / FF | >= 0 | +25.6 ps / +4.0 ps (signoff) | +1.8 ps at global route (flow) | R12 |
+| max transition, data / clock | 110 / 70 ps | 17 data pins over at SS, worst 127.2 ps; clock pins at most 35.1 ps (signoff) | not measured | R12 |
+| clock nets above the last gate on M5-M6 / M6-M7 | yes | 25 trunk nets, 354.9 of 2,137.5 um off M5-M6 (own, fails) | not routed | R12 |
+| insertion delay / skew (flat) | 595 / 100 ps | mean arrival 335.8 ps at SS, skew 113.2 ps in the slice alone (signoff); flat run not made | top registers 495-681 ps, slice pins 337-402 ps after the tree (flow, estimate) | R12 |
 | idle power / full load | <= 15% | 14.0% for the whole design, slices alone 22.0% (own, estimate: top on its tree database) | 7.1% own logic | R11 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
-| SLVT share | <= 35% | 12.1% (own) | 4.9% (placed) | R11 |
-| slice utilization | 52% | 60.1% on the final database (own, fails) | n/a | R11 |
+| SLVT share | <= 35% | 12.8% (own) | 5.7% (placed) | R12 |
+| slice utilization | 52% | 60.1% on the final database (own, fails) | n/a | R12 |
 | static IR drop | 0.5% slice, 2.0% top | 0.178% in signoff's own run; 0.65% VDD, 0.52% VSS at the planned feed points (own, fails) | 3.43% VDD, 19.2% VSS (placed, R06) | R11 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 30,724 placed, 36,240 final | 46,633 own placed | R11 |
+| placed cells | about 111,000 | 30,724 placed, 36,240 final | 48,650 own placed, 54,627 after global route | R12 |
 
 ## Building
 
@@ -102,30 +101,29 @@ Results go to `build/`, which is not committed.
 ## Open items
 
 signoff/pending lists every miss of the slice's full sign-off run and of the
-own checks with its figure, and the work not yet run. Run R11's routed slice
-is streamed with no DRC or LVS error, and gate simulation, equivalence,
-crossings, hold, mutants and coverage pass; it misses setup on the store
-ports and 39 transition pins. The store ports' window is closed by the skid
-registers' late clock (five buffer levels below their gates, 40 to 50 ps
-after the mean): hold at FF needs delay cells that cost setup at SS.
+own checks with its figure, and the work not yet run. Run R12's slice is
+streamed with no DRC or LVS error and passes setup and hold; 17 data pins
+stay over the transition limit, all behind hold buffers and wire repeaters
+that a flavour swap cannot speed up enough without a larger cell and so a
+new route. The slice's clock skew (113.2 ps in sign-off) is above the flat
+100 ps cap before the top's tree is added, and 25 of its trunk nets leave
+M5 and M6 (10 feed SRAM clock pins and 7 clock gates, which the global
+router takes as leaf nets).
 
-The flow now reads its constraints once its parasitics are in place: read
-before, the port budgets took a register far from the mean arrival as their
-reference (run R11). The repair round on the routed slice still stalls at
-about 400 markers on M1 and M2 beside moved cells, so the final stage takes
-the routed database by default (`FLOW_ECO=0`). The slice's clock skew (113.2
-ps in sign-off) is above the flat 100 ps cap before the top's tree is added.
+The repair round on the routed database still stalls at about 400 markers
+on M1 and M2 beside moved cells (run R11), so the final stage takes the
+swap stage, which routes nothing, by default (`FLOW_ECO=0`).
 
-The top's global route overflowed where the slices' response buses, the
-staging macros' read data and the drain's capture registers meet near the
-die's centre (13,265 overflows at a 20% layer adjustment after three passes,
-1,026 at 5%); with 30 um bands around the staging row (die 366 x 403 um) it
-left 373 after three passes, but the flow's global route, allowed 100
-passes, had not ended after 37 and was stopped (run R11). The top's routes,
-GDS and full run, the flat timing run and the top's IR share wait on its
-global route.
+The top's clock insertion is over the 595 ps cap: its registers arrive at
+495 to 681 ps after its tree, and its slice clock pins at 337 to 402 ps,
+which puts the slices' registers at about 673 to 738 ps (run R12, an
+estimate). The clock enters at the west edge and the far slices' pins lie
+about 350 um from it; at the 1 ps per um that a repeater chain ran on
+placement estimates they cannot arrive by the plan's 220 ps. The top's routes, GDS and full sign-off run, the flat timing run and
+the top's IR share are not made yet.
 
 The placed cell count is above the plan's 111,000: each slice has 30,724
 cells placed and 36,240 in its final database, so the four slices alone
-hold 144,960, and with the top's 46,633 placed cells before its tree the
-design holds about 191,600 (run R11, `SKID_DEPTH` = 4).
+hold 144,960, and with the top's 48,650 placed cells before its tree (54,627
+after global route) the design holds about 200,000 (run R12, `SKID_DEPTH` =
+4).

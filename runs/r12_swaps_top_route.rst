@@ -128,7 +128,7 @@ Variant                                           M2 M4  M6  M7   Total Taken
 Run R11: every clock net between buffers on M6-M7 12 32 136 193     373 no
 M6 and M7 at 0% adjustment                         8 10 129 171     318 no
 Every clock net on M4-M7                          10 16   9   0      35 no
-CUGR router (own count, ``-use_cugr``)                           108,072 no
+CUGR router (own count, ``-use_cugr``)                          108,072 no
 Clock nets below the gates on the signal layers   40 42  54   6     142 yes
 and soft blockages at the channel mouths           4  5  27   9      45 yes
 and larger soft blockages                          4  7   8  48      68 no

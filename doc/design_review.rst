@@ -132,9 +132,9 @@ I2   With 20 um bands the spine's      high     Bands of 30 um (die 366 x 403 um
      after three passes at a 20%
      layer adjustment, 1,026 at 5%
 I3   Every clock net between buffers   high     Nets below the last gating level    run R12 (global route: no
-     held to M6 and M7 put 329 of 373           take the signal layers, the clock   overflow after 9 passes)
-     overflows there; with the tree's           nets route without the double
-     double spacing the router ran a            spacing, and soft placement
+     held to M6 and M7 put 329 of 373           take the signal layers, the clock   overflow after 9 passes at 5%;
+     overflows there; with the tree's           nets route without the double       the detailed route did not
+     double spacing the router ran a            spacing, and soft placement         converge: open)
      round of passes per net whose              blockages stand beside the
      rule it dropped (243 had one)              channel mouths
 ==== ================================= ======== =================================== ================================

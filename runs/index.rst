@@ -10,47 +10,50 @@ Run Log
 Every run that decided something is listed in the table below, newest last.
 Timing is at SS under the grade set-up with 38 ps of setup uncertainty.
 Clocks are ideal up to placement and propagated from the clock tree on.
-Overflow and DRC count are those of global and detailed routing.
+Overflow and DRC count are those of global and detailed routing; the DRC
+count of R12's top route is what was left when the route, not converging,
+was stopped after seven passes.
 
-===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
-Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC   Area um2  Cells    Record
-===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
-R01   442af14  wb_slice placement  +164      0         +23.1    n/a      n/a   11,702    28,047   r01_slice_first_place
-R02   442af14  both     synthesis  n/a       n/a       n/a      n/a      n/a   n/a       121,496  r02_skid_depth
-R03   442af14  wb_top   placement  -78.7     -395      +13.2    n/a      n/a   106,530   44,622   r03_top_first_place
-R04   2d9fada  both     mutants    n/a       n/a       n/a      n/a      n/a   n/a       n/a      r04_mutant_baseline
-R05   bc97586  wb_slice placement  +164      0         +23.1    n/a      n/a   11,702    28,054   r05_top_place
-R05   bc97586  wb_top   placement  -19.7     -19.7     +13.1    n/a      n/a   106,951   47,284   r05_top_place
-R06   81db212  wb_slice clock tree -110.3    n/a       +3.4     n/a      n/a   12,992    35,497   r06_slice_clock_tree
-R06   81db212  wb_slice global rt. -203.6    n/a       -1.6     0        n/a   13,202    37,562   r06_slice_clock_tree
-R07   26c6a4e  wb_slice route      -87.7     -595      -75.0    0        0     13,202    37,562   r07_slice_route
-R07   26c6a4e  wb_slice sign-off   -210      -10,620   -12.7    0        0     13,202    37,562   r07_slice_route
-R08   26c6a4e  wb_top   global pl. -309.9    n/a       n/a      n/a      n/a   n/a       43,488   r08_top_place_scan
-R09   cb61546  wb_slice placement  +107.5    0         n/a      n/a      n/a   12,348    30,425   r09_slice_tree_repair
-R09   cb61546  wb_slice clock tree -5.1      -6.3      +3.5     n/a      n/a   12,796    33,414   r09_slice_tree_repair
-R09   cb61546  wb_slice global rt. +0.5      0         +4.4     0        n/a   12,935    34,771   r09_slice_tree_repair
-R09   cb61546  wb_top   trial tree -320.1    -6,460    +1.6     n/a      n/a   n/a       n/a      r09_slice_tree_repair
-R10   dc6fe14  wb_slice placement  +135.4    0         n/a      n/a      n/a   12,369    30,716   r10_extraction_eco_floorplan
-R10   dc6fe14  wb_slice clock tree -7.9      n/a       +4.3     n/a      n/a   n/a       33,822   r10_extraction_eco_floorplan
-R10   dc6fe14  wb_slice global rt. -21.5     -21.5     +5.1     0        n/a   12,978    35,234   r10_extraction_eco_floorplan
-R10   dc6fe14  wb_slice route      -16.9     -29.0     -10.7    0        0     12,978    35,234   r10_extraction_eco_floorplan
-R10   7529360  wb_slice sign-off   -38.4     n/a       -9.0     0        0     12,978    35,234   r10_extraction_eco_floorplan
-R10   5e4677c  wb_top   placement  -97.6     -620      n/a      n/a      n/a   107,847   50,063   r10_extraction_eco_floorplan
-R10   9bfb6d8  wb_top   placement  -25.6     -68.4       n/a      n/a      n/a   107,339   46,048   r10_extraction_eco_floorplan
-R10   902ffd0  wb_top   clock tree -420.1    -2,823    +1.9     n/a      n/a   107,962   50,415   r10_extraction_eco_floorplan
-R11   1e98ec1  wb_slice placement  +143.4    0         n/a      n/a      n/a   12,370    30,724   r11_scan_gates_budgets
-R11   1e98ec1  wb_slice clock tree -12.7     -106      -1.6     n/a      n/a   12,904    34,641   r11_scan_gates_budgets
-R11   91fa665  wb_slice global rt. -21.2     -799      -39.7    0        n/a   13,066    36,240   r11_scan_gates_budgets
-R11   423051e  wb_slice route      -21.5     -491      -4.2     0        0     13,066    36,240   r11_scan_gates_budgets
-R11   d5c26f9  wb_slice sign-off   -21.5     -491      +4.0     0        0     13,066    36,240   r11_scan_gates_budgets
-R11   1e98ec1  wb_top   placement  -15.0     -15.0     n/a      n/a      n/a   107,284   45,693   r11_scan_gates_budgets
-R11   d5c26f9  wb_top   clock tree -5.3      -6.5      +2.2     n/a      n/a   107,896   n/a      r11_scan_gates_budgets
-R11   9ca56ad  wb_top   placement  -27.5     -39.5     n/a      n/a      n/a   107,423   46,633   r11_scan_gates_budgets
-R11   9ca56ad  wb_top   clock tree +2.5      0         +4.0     n/a      n/a   108,029   n/a      r11_scan_gates_budgets
-R12   4d962ec  wb_slice swap       +3.1      0         +4.0     0        0     13,066    36,240   r12_swaps_top_route
-R12   4d962ec  wb_slice sign-off   +3.2      0         +4.0     0        0     13,066    36,240   r12_swaps_top_route
-R12   f23839d  wb_top   global rt. -2.8      -11.6     +1.8     0        n/a   108,422   54,627   r12_swaps_top_route
-===== ======== ======== ========== ========= ========= ======== ======== ===== ========= ======== ===================
+===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
+Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
+===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
+R01   442af14  wb_slice placement  +164      0         +23.1    n/a      n/a    11,702    28,047   r01_slice_first_place
+R02   442af14  both     synthesis  n/a       n/a       n/a      n/a      n/a    n/a       121,496  r02_skid_depth
+R03   442af14  wb_top   placement  -78.7     -395      +13.2    n/a      n/a    106,530   44,622   r03_top_first_place
+R04   2d9fada  both     mutants    n/a       n/a       n/a      n/a      n/a    n/a       n/a      r04_mutant_baseline
+R05   bc97586  wb_slice placement  +164      0         +23.1    n/a      n/a    11,702    28,054   r05_top_place
+R05   bc97586  wb_top   placement  -19.7     -19.7     +13.1    n/a      n/a    106,951   47,284   r05_top_place
+R06   81db212  wb_slice clock tree -110.3    n/a       +3.4     n/a      n/a    12,992    35,497   r06_slice_clock_tree
+R06   81db212  wb_slice global rt. -203.6    n/a       -1.6     0        n/a    13,202    37,562   r06_slice_clock_tree
+R07   26c6a4e  wb_slice route      -87.7     -595      -75.0    0        0      13,202    37,562   r07_slice_route
+R07   26c6a4e  wb_slice sign-off   -210      -10,620   -12.7    0        0      13,202    37,562   r07_slice_route
+R08   26c6a4e  wb_top   global pl. -309.9    n/a       n/a      n/a      n/a    n/a       43,488   r08_top_place_scan
+R09   cb61546  wb_slice placement  +107.5    0         n/a      n/a      n/a    12,348    30,425   r09_slice_tree_repair
+R09   cb61546  wb_slice clock tree -5.1      -6.3      +3.5     n/a      n/a    12,796    33,414   r09_slice_tree_repair
+R09   cb61546  wb_slice global rt. +0.5      0         +4.4     0        n/a    12,935    34,771   r09_slice_tree_repair
+R09   cb61546  wb_top   trial tree -320.1    -6,460    +1.6     n/a      n/a    n/a       n/a      r09_slice_tree_repair
+R10   dc6fe14  wb_slice placement  +135.4    0         n/a      n/a      n/a    12,369    30,716   r10_extraction_eco_floorplan
+R10   dc6fe14  wb_slice clock tree -7.9      n/a       +4.3     n/a      n/a    n/a       33,822   r10_extraction_eco_floorplan
+R10   dc6fe14  wb_slice global rt. -21.5     -21.5     +5.1     0        n/a    12,978    35,234   r10_extraction_eco_floorplan
+R10   dc6fe14  wb_slice route      -16.9     -29.0     -10.7    0        0      12,978    35,234   r10_extraction_eco_floorplan
+R10   7529360  wb_slice sign-off   -38.4     n/a       -9.0     0        0      12,978    35,234   r10_extraction_eco_floorplan
+R10   5e4677c  wb_top   placement  -97.6     -620      n/a      n/a      n/a    107,847   50,063   r10_extraction_eco_floorplan
+R10   9bfb6d8  wb_top   placement  -25.6     -68.4       n/a      n/a      n/a    107,339   46,048   r10_extraction_eco_floorplan
+R10   902ffd0  wb_top   clock tree -420.1    -2,823    +1.9     n/a      n/a    107,962   50,415   r10_extraction_eco_floorplan
+R11   1e98ec1  wb_slice placement  +143.4    0         n/a      n/a      n/a    12,370    30,724   r11_scan_gates_budgets
+R11   1e98ec1  wb_slice clock tree -12.7     -106      -1.6     n/a      n/a    12,904    34,641   r11_scan_gates_budgets
+R11   91fa665  wb_slice global rt. -21.2     -799      -39.7    0        n/a    13,066    36,240   r11_scan_gates_budgets
+R11   423051e  wb_slice route      -21.5     -491      -4.2     0        0      13,066    36,240   r11_scan_gates_budgets
+R11   d5c26f9  wb_slice sign-off   -21.5     -491      +4.0     0        0      13,066    36,240   r11_scan_gates_budgets
+R11   1e98ec1  wb_top   placement  -15.0     -15.0     n/a      n/a      n/a    107,284   45,693   r11_scan_gates_budgets
+R11   d5c26f9  wb_top   clock tree -5.3      -6.5      +2.2     n/a      n/a    107,896   n/a      r11_scan_gates_budgets
+R11   9ca56ad  wb_top   placement  -27.5     -39.5     n/a      n/a      n/a    107,423   46,633   r11_scan_gates_budgets
+R11   9ca56ad  wb_top   clock tree +2.5      0         +4.0     n/a      n/a    108,029   n/a      r11_scan_gates_budgets
+R12   4d962ec  wb_slice swap       +3.1      0         +4.0     0        0      13,066    36,240   r12_swaps_top_route
+R12   4d962ec  wb_slice sign-off   +3.2      0         +4.0     0        0      13,066    36,240   r12_swaps_top_route
+R12   f23839d  wb_top   global rt. -2.8      -11.6     +1.8     0        n/a    108,422   54,627   r12_swaps_top_route
+R12   f23839d  wb_top   route      n/a       n/a       n/a      0        11,226 108,422   54,627   r12_swaps_top_route
+===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the
 slice, and standard cells with the slices and macros for the top. Cells are

@@ -196,12 +196,37 @@ arrive at 494.7 to 681.0 ps at SS after the tree (mean 573.1 ps), and the
 slice clock pins at 337.3 to 402.2 ps against their target of 245.6 ps;
 ``u_slice3``'s clock pin reads 75.8 ps of transition on placement estimates.
 
-The detailed route started on that database. Its first pass ended with
-65,014 violations, most of them shorts on M2 to M4 (8,075, 4,337, 5,332)
-and spacing on M2 to M4; the slice's route, for comparison, took 2,433 s
-in all (run R11). This record was written while the detailed
-route ran; the routed top, its final stage, GDS and full sign-off run are
-not in it.
+The detailed route started on that database (8 threads) and was stopped
+after seven passes, as it was not converging::
+
+    pass           0       1       2       3       4       5       6
+    violations 65,014  36,329  33,525  17,601  14,113  12,374  11,226
+
+From pass 4 on each pass removed 9 to 20% of what was left, in 10 to 18
+minutes; the seven took 2 hours 6 minutes. After pass 4 (the router's
+log) the violations lay on every layer from M2 to M5, most of
+them end-of-line keep-out (2,045 on M4, 1,620 on M2, 1,386 on M3) and shorts
+(1,769 on M2, 1,109 on M3, 1,104 on M4). The slice's route, for comparison,
+went 15,890, 3,237, 2,516, 127, 0 (run R11).
+
+The global route had been judged at a 5% layer adjustment, which run R11
+took down from 20% to bring the overflow down, so that the guides counted
+more tracks than the detailed router can use. Three passes on the same tree
+database, with the clock nets as in the flow, at other adjustments (4
+threads each, scratch)::
+
+    adjustment   M2   M3   M4   M5   M6   M7  total
+    20%         436   41  548   24  562   31  1,642
+    15%         156    8  330    5  235   30    764
+    10%          25    1   22    3   37   21    109
+
+At the slice's 20% the overflow lies in the middle of the spine: 1,186
+congested cells, most of them at x 150 to 200 um, y 200 to 275 um (around
+the record FIFO and west of the north channel) and at x 175 to 275 um, y
+125 to 175 um (below the west end of the staging row, east of the south
+channel), where the record, ring and response logic meet the slices' pin
+rows. The spine's middle needs more room for wires than its 74% of cells
+leaves; the route is to be judged at 20% again once it has it.
 
 6 Open
 ======
@@ -211,4 +236,3 @@ and sign-off run, the flat timing run and the top's IR share, which wait on
 them, the open items are the slice's 17 transition pins, its clock skew
 (113.2 ps) and trunk layers, its utilization (60.1%), the top's insertion
 delay and the repair round, which was not run again.
-

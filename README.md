@@ -19,11 +19,15 @@ DRC, LVS, equivalence, gate simulation, crossings, IR drop, mutants and
 coverage; 17 data pins stay over the transition limit (worst 127.2 ps),
 and the run's one failure was the pending row of the setup miss that the
 swaps removed, since deleted. The top's global route now ends with no
-overflow (run R12): the clock nets below its clock gates take the signal
-layers, its clock nets route without the tree builder's double spacing, and
-soft placement blockages stand beside the channel mouths. Its detailed route was running on that global route (run R12); the routed
-top, its GDS and its full sign-off run are not in this state of the
-repository.
+overflow at a 5% layer adjustment (run R12): the clock nets below its clock
+gates take the signal layers, its clock nets route without the tree
+builder's double spacing, and soft placement blockages stand beside the
+channel mouths. Its detailed route on that global route did not converge
+and was stopped after seven passes with 11,226 violations left (65,014
+after the first). The likely cause is that 5% counts more tracks than the
+detailed router can use: at the slice's 20% the same tree leaves 1,642
+overflows in the middle of the spine (run R12). So the top has no routes,
+GDS or full sign-off run yet.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
@@ -44,7 +48,7 @@ flow's own timing; "own" figures from the project's checks below.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | +3.2 ps after the swap stage (signoff) | -2.8 ps at global route (flow) | R12 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | +3.2 ps after the swap stage (signoff) | -2.8 ps at global route (flow; not routed) | R12 |
 | hold, SS / FF | >= 0 | +25.6 ps / +4.0 ps (signoff) | +1.8 ps at global route (flow) | R12 |
 | max transition, data / clock | 110 / 70 ps | 17 data pins over at SS, worst 127.2 ps; clock pins at most 35.1 ps (signoff) | not measured | R12 |
 | clock nets above the last gate on M5-M6 / M6-M7 | yes | 25 trunk nets, 354.9 of 2,137.5 um off M5-M6 (own, fails) | not routed | R12 |
@@ -119,8 +123,10 @@ The top's clock insertion is over the 595 ps cap: its registers arrive at
 which puts the slices' registers at about 673 to 738 ps (run R12, an
 estimate). The clock enters at the west edge and the far slices' pins lie
 about 350 um from it; at the 1 ps per um that a repeater chain ran on
-placement estimates they cannot arrive by the plan's 220 ps. The top's routes, GDS and full sign-off run, the flat timing run and
-the top's IR share are not made yet.
+placement estimates they cannot arrive by the plan's 220 ps. The spine's middle, around the record FIFO and the channel
+mouths, needs more room for wires before the top can be routed; the top's
+routes, GDS and full sign-off run, the flat timing run and the top's IR
+share wait on that.
 
 The placed cell count is above the plan's 111,000: each slice has 30,724
 cells placed and 36,240 in its final database, so the four slices alone

@@ -228,6 +228,21 @@ channel), where the record, ring and response logic meet the slices' pin
 rows. The spine's middle needs more room for wires than its 74% of cells
 leaves; the route is to be judged at 20% again once it has it.
 
+Three scratch builds from the floorplan to the tree (4 threads each, on
+the committed scripts with one setting changed), then three passes of
+global route at 20% with the clock nets as in the flow::
+
+    variant                                   placed   util  overflow  tree registers
+    40 um bands, the committed soft boxes     48,319   70%        190  459.8-573.5 ps
+    30 um bands, larger soft boxes            50,256   74%      8,245  561.7-747.1 ps
+    40 um bands, larger soft boxes            49,025   70%      2,298  501.2-687.3 ps
+
+With 40 um bands (die 366 x 423 um) the tree read setup +8.9 ps and hold
++4.2 ps on placement estimates, and its registers stayed under the 595 ps
+cap. Larger soft boxes pushed the cells into denser rows elsewhere and made
+the overflow worse. The committed floorplan keeps 30 um bands, on which
+this record's top ran; 40 um bands are the next run's starting point.
+
 6 Open
 ======
 

@@ -26,8 +26,9 @@ channel mouths. Its detailed route on that global route did not converge
 and was stopped after seven passes with 11,226 violations left (65,014
 after the first). The likely cause is that 5% counts more tracks than the
 detailed router can use: at the slice's 20% the same tree leaves 1,642
-overflows in the middle of the spine (run R12). So the top has no routes,
-GDS or full sign-off run yet.
+overflows in the middle of the spine (run R12); a scratch build with 40 um
+spine bands leaves 190 there. So the top has no routes, GDS or full
+sign-off run yet.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's

@@ -27,5 +27,8 @@ set grt_iterations        15
 set grt_residual_overflow 60
 # With 0.20 on every layer, the spine's global route left 13,265 overflows
 # after three extra passes, and 0.05 left 1,026, around the staging row's
-# west end and the lower slices' pin edges (run R11).
-set layer_adjustments {M2-M7 0.05}
+# west end and the lower slices' pin edges (run R11). A global route that
+# ended with no overflow at 0.05 gave a detailed route that did not converge
+# (11,226 violations after seven passes, mostly end-of-line keep-out and
+# shorts on M2 to M4, run R12), so the top takes the slice's 0.20.
+set layer_adjustments {M2-M7 0.20}

@@ -12,8 +12,11 @@ set slice_channel     10.8
 # With 20 um the spine's global route left 1,026 overflows after three
 # extra passes at a 5% layer adjustment; 30 um placed at 73% and left 373,
 # and the tree put the registers at 445 to 620 ps instead of 547 to 731 ps
-# (run R11).
-set spine_band        30.0
+# (run R11). With 30 um the detailed route did not converge after the global
+# route had ended at a 5% adjustment; at the slice's 20% three extra passes
+# left 1,642 overflows with 30 um bands and 190 with 40 um (placed at 70%,
+# tree registers at 459.8 to 573.5 ps, scratch builds of run R12).
+set spine_band        40.0
 set drain_band        40.0
 # Soft placement blockages at the channel mouths (see the floorplan), by
 # spine edge, {x0 x1 y0 y1} in um from the channel's centre and the edge.

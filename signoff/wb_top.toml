@@ -52,6 +52,28 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched after placement"
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asserted asynchronously, released through the two-flop wb_reset_sync of each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.g_node[*].u_node.request", "u_ring.g_node[*].u_node.acknowledge"]
+reason = "four-phase handshake of each ring node, each direction through a two-flop wb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.g_node[*].u_node.frame"]
+reason = "the frame holds the command while request is up, and the core side acts on it only with cmd_execute, which follows request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.g_node[*].u_node.response_data", "u_ring.g_node[*].u_node.response_error"]
+reason = "the core side holds the response while acknowledge is up, and the ring side loads it into the frame only on respond, which follows acknowledge_sync"
+
 # Port budgets that the specification leaves to the project: the ready
 # inputs and st_ready take their interface's budget, scan ports 60% of the
 # period, and shift mode keeps the functional budgets in absolute time.

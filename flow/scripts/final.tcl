@@ -34,6 +34,26 @@ filler_placement $fillers
 check_placement -verbose
 global_connect
 
+# ============================================================================
+# Net names
+# ============================================================================
+
+# A net that keeps a port's name but no longer carries the port (the top's
+# scan chain ends, once the output gates took the ports) is written out by
+# write_verilog under that plain name, which then denotes the port itself
+# and gives it a second driver. Such nets are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach term [$block getBTerms] {
+    set net [$block findNet [$term getName]]
+    if {$net eq "NULL" || $net eq [$term getNet]} continue
+    set name [regsub -all {[][]} [$term getName] _]inner
+    if {[$block findNet $name] ne "NULL"} { error "final: cannot rename [$net getName], $name exists" }
+    $net rename $name
+    incr renamed
+}
+puts "final: $renamed nets renamed off their port's name"
+
 # Extraction drops the router's patches, so the database and the DEF are
 # written first.
 write_db $stage_dir/6_final.odb

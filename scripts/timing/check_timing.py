@@ -27,8 +27,11 @@ INPUTS = ["top_netlist", "slice_netlist", "grade", "sdc", "top_spef",
 CROSSINGS = ["top", "top_to_slice", "slice_to_top", "slice", "slice_to_slice"]
 DERATES = [(kind, side) for kind in ("cell", "sram", "net") for side in ("late", "early")]
 # Stages that time paths. The slice's views are left out, because
-# write_timing_model writes delays without derates, whatever is set.
-STAGES = ["4_gpl", "5_place", "5_1_cts", "5_2_grt", "5_3_route", "5_4_eco", "6_final"]
+# write_timing_model writes delays without derates, whatever is set. The
+# final stage takes the repair round (5_4_eco) only with FLOW_ECO=1, as in
+# the flow, and the swap stage otherwise.
+FINAL_SOURCE = "5_4_eco" if os.environ.get("FLOW_ECO") == "1" else "5_4_swap"
+STAGES = ["4_gpl", "5_place", "5_1_cts", "5_2_grt", "5_3_route", FINAL_SOURCE, "6_final"]
 
 NUMBER = r"(-?[0-9.]+(?:e[-+]?[0-9]+)?)"
 SLACK_LINE = re.compile(rf"^slack (setup|hold) (\S+) wns {NUMBER} tns {NUMBER} violators (\d+) endpoint (\S+)$")

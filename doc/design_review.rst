@@ -113,8 +113,8 @@ S4   With the upper bits folded into   high     The slice index is ``L[1:0]`` wi
 4 Changes from the implementation runs
 ======================================
 
-The first full pass found the faults below in the plan's top floorplan and
-clock routing. The changes are given here with their failing cases; they
+The first full pass found the faults below in the plan's top floorplan,
+clock routing and hand-off views. The changes are given here with their failing cases; they
 have not yet had a separate reading under the rules of section 1.
 
 ==== ================================= ======== =================================== ================================
@@ -134,7 +134,22 @@ I2   With 20 um bands the spine's      high     Bands of 30 um (die 366 x 403 um
 I3   Every clock net between buffers   high     Nets below the last gating level    run R12 (global route: no
      held to M6 and M7 put 329 of 373           take the signal layers, the clock   overflow after 9 passes at 5%;
      overflows there; with the tree's           nets route without the double       the detailed route did not
-     double spacing the router ran a            spacing, and soft placement         converge: open)
+     double spacing the router ran a            spacing, and soft placement         converge; run R13 with I4)
      round of passes per net whose              blockages stand beside the
      rule it dropped (243 had one)              channel mouths
+I4   With 30 um bands the global       high     Bands of 40 um (die 366 x 423 um,   run R13 (global route: no
+     route ends only at a 5% layer              70%) and the slice's 20%            overflow after 9 passes;
+     adjustment, and the detailed               adjustment                          detailed route: no violation
+     route then does not converge                                                   after 10 passes)
+     (11,226 violations after seven
+     passes)
+I5   The scan stage's output gates     high     The final stage renames a net that  run R13 (sign-off structure,
+     leave the chain's end on a net             keeps a port's name but not the     equiv and rtl; check-scan-top);
+     named after its port, and the              port; the scan stage itself is to   the scan stage not yet changed
+     netlist then drives 32 top                 be mended
+     ports twice
+I6   The top is placed and routed on   medium   The routed slice's abstract from    open (sign-off macros check,
+     the early abstract, whose                  placement on, or one obstruction    run R13)
+     obstructions stop 0.65 um short            over the whole outline in both
+     of the routed slice's                      abstracts
 ==== ================================= ======== =================================== ================================

@@ -10,7 +10,7 @@ Write Buffer Integration Notes
 1 Block
 =======
 
-``wb_top`` is a hard block of 366 x 403 um on ASAP7 (placement of run R11),
+``wb_top`` is a hard block of 366 x 423 um on ASAP7 (layout of run R13),
 routed on M1 to M7 with its power mesh on M8 and M9. It holds four copies of
 the hardened ``wb_slice`` and 49 SRAM macros. These notes give what the
 controller must provide around it. The ports and their protocols are given in

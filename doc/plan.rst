@@ -393,19 +393,23 @@ floorplan rounds to whole rows and sites and widens for the macro halos to
 Scan, the clock tree and hold repair grow the slice well past its first
 count. Each slice holds 30,724 cells when placed with its scan chains and
 36,240 in its final database (run R11), so its utilization rises to about
-60%, and the whole design holds about 200,000 cells with the top's own
-48,650 placed and 54,627 after its global route (run R12), against the
+60%, and the whole design holds about 199,000 cells with the top's own
+48,319 placed and 54,077 in its final database (run R13), against the
 first estimate of 111,000.
 
 The top's outline follows from the slice and the staging row. Two slices and
 a channel of 10.8 um give a core 360 um wide. The spine holds the 84 um high
-staging macros with their halos and a band of 30 um of rows above and below
-them, which gives 148.5 um. The die is 366 x 403 um with its margins. The
-top's own logic places as about 48,650 cells with its repair buffers, three
-times the first estimate, and the bands keep the spine at 74% (run R12).
-With 20 um bands (die 366 x 383 um, 77%, run R10) the spine's global route
-overflowed near the die's centre, where the slices' response buses, the
-staging macros' read data and the drain's capture registers meet. Soft
+staging macros with their halos and a band of 40 um of rows above and below
+them, which gives 168.5 um. The die is 366 x 423 um with its margins. The
+top's own logic places as about 48,300 cells with its repair buffers, three
+times the first estimate, and the bands keep the spine at 70% (run R13).
+Narrower bands left too few tracks near the die's centre, where the slices'
+response buses, the staging macros' read data and the drain's capture
+registers meet: with 20 um (die 366 x 383 um, 77%, run R10) the global
+route overflowed there, and with 30 um (366 x 403 um, 74%) it ended only at
+a 5% layer adjustment, on which the detailed route did not converge (run
+R12). With 40 um it ends at the slice's 20% and the detailed route
+converges in ten passes (run R13). Soft
 placement blockages in the spine beside the mouths of the channels between
 the slices (22 x 28 um west of the north channel, 49 x 24 um east of the
 south one) keep the placer's cells out of the corners where the record and

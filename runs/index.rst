@@ -53,6 +53,10 @@ R12   4d962ec  wb_slice swap       +3.1      0         +4.0     0        0      
 R12   4d962ec  wb_slice sign-off   +3.2      0         +4.0     0        0      13,066    36,240   r12_swaps_top_route
 R12   f23839d  wb_top   global rt. -2.8      -11.6     +1.8     0        n/a    108,422   54,627   r12_swaps_top_route
 R12   f23839d  wb_top   route      n/a       n/a       n/a      0        11,226 108,422   54,627   r12_swaps_top_route
+R13   abba9ce  wb_top   clock tree +8.9      0         +4.2     n/a      n/a    108,085   51,403   r13_top_route_signoff
+R13   abba9ce  wb_top   global rt. -24.7     -1,185    +4.9     0        n/a    108,346   54,077   r13_top_route_signoff
+R13   abba9ce  wb_top   route      -48.1     -258      +20.8    0        0      108,346   54,077   r13_top_route_signoff
+R13   9795b48  wb_top   sign-off   -291.4    n/a       -1.4     0        0      108,346   54,077   r13_top_route_signoff
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the
@@ -63,4 +67,4 @@ synthesized count of the whole design.
 runs/signoff.csv holds the main figures of the last recorded full run of
 each level. It is written by ``signoff run CONFIG --record`` and is not
 edited by hand; the slice's rows come from run R12's routed database
-after the swap stage.
+after the swap stage (repeated in run R13), the top's from run R13.

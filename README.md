@@ -9,26 +9,23 @@ levels: `wb_slice`, hardened once and placed four times, and `wb_top`, which
 holds the spine, the staging buffer, the record FIFO and the configuration
 ring. The design has 49 SRAM macros.
 
-![wb_slice routed and filled (run R12)](runs/images/wb_slice_final_r12.png) ![wb_top placed with soft blockages at the channel mouths (run R12)](runs/images/wb_top_place_r12.png)
+![wb_slice routed and filled (run R12)](runs/images/wb_slice_final_r12.png) ![wb_top routed and filled (run R13)](runs/images/wb_top_final_r13.png)
 
-**Status: not signed off.** The slice has been taken through scan insertion,
-its clock tree, global and detailed routing, threshold-voltage swaps on the
-routed database, fill, extraction and GDS. Its full `signoff run` (run R12)
-passes setup at every corner (+3.2 ps at SS) and hold (+4.0 ps at FF), with
-DRC, LVS, equivalence, gate simulation, crossings, IR drop, mutants and
-coverage; 17 data pins stay over the transition limit (worst 127.2 ps),
-and the run's one failure was the pending row of the setup miss that the
-swaps removed, since deleted. The top's global route now ends with no
-overflow at a 5% layer adjustment (run R12): the clock nets below its clock
-gates take the signal layers, its clock nets route without the tree
-builder's double spacing, and soft placement blockages stand beside the
-channel mouths. Its detailed route on that global route did not converge
-and was stopped after seven passes with 11,226 violations left (65,014
-after the first). The likely cause is that 5% counts more tracks than the
-detailed router can use: at the slice's 20% the same tree leaves 1,642
-overflows in the middle of the spine (run R12); a scratch build with 40 um
-spine bands leaves 190 there. So the top has no routes, GDS or full
-sign-off run yet.
+**Status: not signed off.** Both levels have been taken through scan
+insertion, their clock trees, global and detailed routing, threshold-voltage
+swaps on the routed database, fill, extraction and GDS, and each has had a
+full `signoff run` on its routed, extracted layout in both modes. The slice
+(run R12, repeated in run R13) says OPEN: it passes setup at every corner
+(+3.2 ps at SS) and hold (+4.0 ps at FF), DRC, LVS and the rest, and only its
+17 pending transition pins stay open (worst 127.2 ps). The top (run R13)
+says FAIL with 22 checks passed, DRC and LVS among them. Its misses are
+setup from the scan inputs to the slices' scan pins (-291.4 ps at SS),
+the drain port's outputs (-47.2 ps), hold at FF (-1.4 ps), 398 transition
+pins, a ring-clock transition at TT, the ring chain's shift budget, the
+early slice abstract it was placed on, and 10.6% of static drop on VSS.
+Every miss is listed in signoff/pending with its figure. Flat timing puts
+core_clk's insertion delay at 765.9 ps and its skew at 288.0 ps, against
+595 and 100 ps.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
@@ -43,25 +40,28 @@ branches) runs in CI.
 The table gives each target of the specification against the latest
 measured figure, with the run that made it. runs/index.rst gives each run's
 commit and record. Figures marked "signoff" come from the full `signoff run`
-of the slice on run R12's routed database after the swap stage
-(extracted, propagated clocks, SS, TT and FF); "flow" figures come from the
-flow's own timing; "own" figures from the project's checks below.
+of each level on its final database (the slice of run R12 on commit 4d962ec,
+repeated in run R13; the top of run R13 on commit 9795b48; extracted,
+propagated clocks, SS, TT and FF); "flow" figures come from the flow's own
+timing; "own" figures from the project's checks below, on the same
+databases.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | +3.2 ps after the swap stage (signoff) | -2.8 ps at global route (flow; not routed) | R12 |
-| hold, SS / FF | >= 0 | +25.6 ps / +4.0 ps (signoff) | +1.8 ps at global route (flow) | R12 |
-| max transition, data / clock | 110 / 70 ps | 17 data pins over at SS, worst 127.2 ps; clock pins at most 35.1 ps (signoff) | not measured | R12 |
-| clock nets above the last gate on M5-M6 / M6-M7 | yes | 25 trunk nets, 354.9 of 2,137.5 um off M5-M6 (own, fails) | not routed | R12 |
-| insertion delay / skew (flat) | 595 / 100 ps | mean arrival 335.8 ps at SS, skew 113.2 ps in the slice alone (signoff); flat run not made | top registers 495-681 ps, slice pins 337-402 ps after the tree (flow, estimate) | R12 |
-| idle power / full load | <= 15% | 14.0% for the whole design, slices alone 22.0% (own, estimate: top on its tree database) | 7.1% own logic | R11 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | +3.2 ps (signoff) | -291.4 ps on scan inputs, -47.2 ps on the drain port's outputs (signoff) | R12, R13 |
+| hold, SS / FF | >= 0 | +25.6 ps / +4.0 ps (signoff) | passes at SS / -1.4 ps at FF (signoff) | R12, R13 |
+| flat setup / hold, both netlists, func, SS | >= 0 | -402.4 ps on scan inputs / +25.6 ps (own) | -153.2 ps on scan inputs / +20.8 ps (own) | R13 |
+| max transition, data / clock | 110 / 70 ps | 17 data pins over at SS, worst 127.2 ps (signoff) | 398 data pins over at SS, worst 266.3 ps (signoff); clock 136.5 ps at the port's first buffer (own) | R12, R13 |
+| clock nets above the last gate on M5-M6 / M6-M7 | yes | 25 trunk nets, 354.9 of 2,137.5 um off M5-M6 (own, fails) | 40 trunk nets, 796.7 of 3,246.7 um off M6-M7 (own, fails) | R12, R13 |
+| insertion delay / skew (flat) | 595 / 100 ps | 113.2 ps skew in the slice alone (signoff) | 765.9 ps / 288.0 ps over the flat design (own) | R12, R13 |
+| idle power / full load | <= 15% | 12.9% for the whole design at TT (own, passes); slices alone 22.0% | 6.1% own logic | R13 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
-| SLVT share | <= 35% | 12.8% (own) | 5.7% (placed) | R12 |
+| SLVT share | <= 35% | 12.8% (own) | 9.7% (own) | R12, R13 |
 | slice utilization | 52% | 60.1% on the final database (own, fails) | n/a | R12 |
-| static IR drop | 0.5% slice, 2.0% top | 0.178% in signoff's own run; 0.65% VDD, 0.52% VSS at the planned feed points (own, fails) | 3.43% VDD, 19.2% VSS (placed, R06) | R11 |
+| static IR drop | 0.5% slice, 2.0% top | 0.178% (signoff); 0.65% VDD, 0.52% VSS at the planned feed points (own, fails) | VDD within 2.0%, VSS 10.6% (signoff); 4.11% VDD, 20.79% VSS at the planned feed points (own) | R12, R13 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 30,724 placed, 36,240 final | 48,650 own placed, 54,627 after global route | R12 |
+| placed cells | about 111,000 | 30,724 placed, 36,240 final | 48,319 placed, 54,077 final | R12, R13 |
 
 ## Building
 
@@ -105,32 +105,23 @@ Results go to `build/`, which is not committed.
 
 ## Open items
 
-signoff/pending lists every miss of the slice's full sign-off run and of the
-own checks with its figure, and the work not yet run. Run R12's slice is
-streamed with no DRC or LVS error and passes setup and hold; 17 data pins
-stay over the transition limit, all behind hold buffers and wire repeaters
-that a flavour swap cannot speed up enough without a larger cell and so a
-new route. The slice's clock skew (113.2 ps in sign-off) is above the flat
-100 ps cap before the top's tree is added, and 25 of its trunk nets leave
-M5 and M6 (10 feed SRAM clock pins and 7 clock gates, which the global
-router takes as leaf nets).
+signoff/pending lists every miss of both levels' full sign-off runs and of
+the own checks with its figure. The top's next full run needs the scan
+stage's output gates to leave each port's name on the port's net (the
+final stage renames the chain's end for now), the ring chain's shift budget
+of 6 ns, the routed slice's abstract from placement on, the VSS grid fault
+found and mended, scan ports placed by the slices' scan pins, and the
+repair round on the routed database for the transition and hold misses.
+The slice's clock skew (113.2 ps in sign-off) is above the flat 100 ps cap
+before the top's tree is added, and the slice clock pins arrive 92 to 187
+ps after their target at the top, so the flat insertion delay is 765.9 ps.
+25 of the slice's trunk nets and 40 of the top's leave their layer pair.
 
 The repair round on the routed database still stalls at about 400 markers
-on M1 and M2 beside moved cells (run R11), so the final stage takes the
-swap stage, which routes nothing, by default (`FLOW_ECO=0`).
-
-The top's clock insertion is over the 595 ps cap: its registers arrive at
-495 to 681 ps after its tree, and its slice clock pins at 337 to 402 ps,
-which puts the slices' registers at about 673 to 738 ps (run R12, an
-estimate). The clock enters at the west edge and the far slices' pins lie
-about 350 um from it; at the 1 ps per um that a repeater chain ran on
-placement estimates they cannot arrive by the plan's 220 ps. The spine's middle, around the record FIFO and the channel
-mouths, needs more room for wires before the top can be routed; the top's
-routes, GDS and full sign-off run, the flat timing run and the top's IR
-share wait on that.
+on M1 and M2 beside moved cells in the slice (run R11), so the final stage
+takes the swap stage, which routes nothing, by default (`FLOW_ECO=0`).
 
 The placed cell count is above the plan's 111,000: each slice has 30,724
 cells placed and 36,240 in its final database, so the four slices alone
-hold 144,960, and with the top's 48,650 placed cells before its tree (54,627
-after global route) the design holds about 200,000 (run R12, `SKID_DEPTH` =
-4).
+hold 144,960, and with the top's 48,319 placed cells (54,077 in its final
+database) the design holds about 199,000 (run R13, `SKID_DEPTH` = 4).

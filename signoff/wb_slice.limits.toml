@@ -37,3 +37,14 @@ top_supply_layer = "M6"
 # 1.5 mW for each SRAM macro.
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram7_64x256 = 1.5
+
+# Outline at the specification's 52% slice utilization (standard cells, taps
+# and the ten macros over the core). With about 5,100 um2 of standard cells
+# and 7,876 um2 of macros, 52% gives a core near 25,000 um2; with the
+# margins to the die edge the outline is about 25,800 um2. The window
+# spans roughly 50% to 55% utilization for the cell area that closure
+# leaves; utilization itself is measured by the project's own check.
+[[goal]]
+figure = "die_area_um2"
+min = 24500
+max = 26800

@@ -30,8 +30,30 @@ if {$source eq "6_final"} {
 }
 
 set view [string tolower $corner]
+# The obstructions cover the whole outline on every layer that the slice
+# uses. Bloated to the occupied area, they followed the placement, so the
+# placed slice's abstract, on which the top is placed, differed from the
+# routed one by up to 0.65 um at the edges.
+set obstructed {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6}
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/wb_slice.lef
+    set die [[ord::get_db_block] getDieArea]
+    set unit [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set outline [format "%.3f %.3f %.3f %.3f" [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] \
+        [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]]
+    set file [open $view_dir/wb_slice.lef]
+    set text [read $file]
+    close $file
+    set start [string first "  OBS\n" $text]
+    set end [string first "  END\nEND wb_slice" $text]
+    if {$start < 0 || $end < 0} { error "abstract: no obstruction section in $view_dir/wb_slice.lef" }
+    set section "  OBS\n"
+    foreach layer $obstructed {
+        append section "    LAYER $layer ;\n     RECT  $outline ;\n"
+    }
+    set file [open $view_dir/wb_slice.lef w]
+    puts -nonewline $file [string replace $text $start [expr {$end - 1}] $section]
+    close $file
 }
 write_timing_model -library_name wb_slice_$view -cell_name wb_slice $view_dir/wb_slice_$view.lib
 

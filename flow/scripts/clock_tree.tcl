@@ -25,8 +25,9 @@ set_wire_rc -clock -layer M5
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 
 # Hold repair may use the kit's delay cells, which the kit's list bars,
-# because a chain of plain buffers took one cell for every 10 ps.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+# because a chain of plain buffers took one cell for every 10 ps. HB1 stays
+# barred: on a long net it drove 127 ps of transition (run R13's slice).
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}]
 
 # Clock arrival at the register and macro clock pins of one clock at the
 # first corner: count, earliest, mean and latest, by flops and macros.
@@ -127,7 +128,7 @@ proc tree_input {inst} {
     return ""
 }
 
-# The topmost delay buffer above a net, or "", remembered per net.
+# The first buffers of the delay chains above a net, outermost first.
 proc chain_above {net} {
     set name [$net getName]
     if {[info exists ::chain_above($name)]} { return $::chain_above($name) }
@@ -137,7 +138,10 @@ proc chain_above {net} {
         set inst [$iterm getInst]
         set input [tree_input $inst]
         if {$input ne "" && [$input getNet] ne "NULL"} { set head [chain_above [$input getNet]] }
-        if {$head eq "" && [string match delaybuf_* [$inst getName]]} { set head [$inst getName] }
+        set outer [lindex $head end]
+        if {[string match delaybuf_* [$inst getName]] && ($outer eq "" || [$inst getName] ni [chain_from [ord::get_db_block] $outer])} {
+            lappend head [$inst getName]
+        }
     }
     set ::chain_above($name) $head
     return $head
@@ -158,7 +162,7 @@ proc chain_from {block head} {
     return $chain
 }
 
-# Register clock pins by the chain above them, with their arrivals.
+# Register clock pins by the outermost chain above them not yet judged.
 proc registers_by_chain {block clock} {
     array unset ::chain_above
     sta::worst_slack_cmd max
@@ -169,7 +173,8 @@ proc registers_by_chain {block clock} {
         if {![dict exists $times $clock]} continue
         set arrival [lindex [dict values [dict get $times $clock]] 0]
         set iterm [sta::sta_to_db_pin $pin]
-        set head [chain_above [$iterm getNet]]
+        set head ""
+        foreach chain [chain_above [$iterm getNet]] { if {$chain ni $::chains_judged} { set head $chain; break } }
         dict lappend groups $head $arrival
     }
     return $groups
@@ -200,8 +205,8 @@ proc remove_chain_buffer {block name} {
 
 proc trim_delay_chains {block clock} {
     set groups [registers_by_chain $block $clock]
-    foreach head [dict keys $groups] {
-        if {$head eq ""} continue
+    set heads [lsearch -all -inline -not -exact [dict keys $groups] ""]
+    foreach head $heads {
         set groups [registers_by_chain $block $clock]
         set below [dict get $groups $head]
         set elsewhere {}
@@ -220,6 +225,7 @@ proc trim_delay_chains {block clock} {
         foreach name [lrange [lreverse $chain] 0 [expr {$cut - 1}]] {
             remove_chain_buffer $block $name
         }
+        lappend ::chains_judged $head
         estimate_parasitics -placement
     }
     set groups [registers_by_chain $block $clock]
@@ -227,9 +233,13 @@ proc trim_delay_chains {block clock} {
         puts [format "clock_tree: %d registers below %s at %.1f ps" [llength $arrivals] \
             [expr {$head eq "" ? "no chain" : $head}] [expr {[mean $arrivals] * 1e12}]]
     }
+    return [llength $heads]
 }
 
-trim_delay_chains $block core_clk
+# Chains inside a branch are judged too, after the chains above them: the
+# builder had put one over two leaves of set gates, for the banks beside them.
+set chains_judged {}
+while {[trim_delay_chains $block core_clk]} {}
 
 # ============================================================================
 # Macro clock pins
@@ -257,6 +267,13 @@ proc split_macro_clocks {block clock} {
             # and ungated.
             if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} continue
             set feed [[tree_input $driver] getNet]
+            # On the feed, the macro buffers of a leaf that shares it drew the
+            # feed's transition repair off the path of the other leaves.
+            foreach other [$feed getITerms] {
+                set cell [$other getInst]
+                if {[$other isOutputSignal] || $cell eq $driver || [[$cell getMaster] isBlock]} continue
+                if {![string match clkbuf_macro_* [$cell getName]]} { set feed $net }
+            }
             set name [$inst getName]_[[$iterm getMTerm] getName]
             regsub -all {[^A-Za-z0-9_]} $name _ label
             set buffer [odb::dbInst_create $block $master clkbuf_macro_$label]
@@ -478,6 +495,10 @@ set ::clock_tree_built 1
 read_constraints $repository/flow/sdc/${level}_func.sdc
 estimate_parasitics -placement
 report_clock_arrivals core_clk
+
+# Data transition once the tree's buffers have taken their sites, with the
+# margin that global routing's detours use up.
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
 
 repair_timing -setup -setup_margin 0 -repair_tns 100
 # Hold repair may not take setup slack: allowed to, it put 134 ps delay

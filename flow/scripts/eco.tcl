@@ -24,8 +24,9 @@ source $kit/setRC.tcl
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 
 # Hold repair may use the kit's delay cells, which the kit's list bars,
-# because a chain of plain buffers took one cell for every 10 ps.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+# because a chain of plain buffers took one cell for every 10 ps. HB1 stays
+# barred: on a long net it drove 127 ps of transition (run R13's slice).
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}]
 
 # The routed database stands as the stage's result until a round routes.
 write_db $stage_dir/5_4_eco.odb

@@ -25,8 +25,9 @@ source $kit/setRC.tcl
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 
 # Hold repair may use the kit's delay cells, which the kit's list bars,
-# because a chain of plain buffers took one cell for every 10 ps.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+# because a chain of plain buffers took one cell for every 10 ps. HB1 stays
+# barred: on a long net it drove 127 ps of transition (run R13's slice).
+unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}]
 
 # ============================================================================
 # Layers
@@ -42,11 +43,12 @@ foreach {layers adjustment} $layer_adjustments {
 # ============================================================================
 
 # Data-net transition on the guides, with the legalization and incremental
-# route that follow. The resizer routes its own changes, so it stays outside
+# route that follow. A margin of 10% left 17 slice and 398 top pins over the
+# limit once routed (run R13). The resizer routes its own changes, so it stays outside
 # the incremental window.
 proc repair_transition {max_wire_length} {
     estimate_parasitics -global_routing
-    repair_design -slew_margin 10 -cap_margin 10 -max_wire_length $max_wire_length
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_length
     global_route -start_incremental
     move_off_macros
     detailed_placement -max_displacement {200 100}

@@ -27,8 +27,10 @@ proc snap {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
 # Outline
 # ============================================================================
 
-# The core holds the synthesized cells and macros at 52% utilization, with
-# an aspect of 1.4:1 (width over height). Taps come on top of that.
+# The core holds the cells and macros at 52% utilization, with an aspect of
+# 1.4:1 (width over height). Scan, the tree and repair grow the synthesized
+# cell area by half, so the outline is sized from the final cell and tap
+# area of the last full run where that is larger.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -40,7 +42,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
+puts [format "floorplan: synthesized cells %.0f um2, final cells and taps of the last run %.0f um2" $cell_area $final_cell_area]
+set cell_area [expr {max($cell_area, $final_cell_area)}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
 
 set site_width 0.054
 set row_height 0.270
@@ -111,17 +115,18 @@ set bank_height [microns [[[lindex $banks 0] getMaster] getHeight]]
 set halo $macro_halo
 
 # ============================================================================
-# Data banks along the north edge
+# Data banks
 # ============================================================================
 
 # The banks stand in mirrored pairs whose pins (left edge, M4) face a shared
 # channel. Pairs 0-1 fill the west half and 2-3 the east half back to back,
 # which leaves the widest gap at the middle for the control pins below.
-# Each bank is turned upside down (R180 and MX), because the clock pin sits
-# at the top of the pin edge: upright, it lay against the core's north edge,
-# 44 um from the nearest row, and its own clock buffer then drove it at
-# 84 ps of transition against the 70 ps limit. Turned, it faces the rows
-# under the bank row.
+# On the outer (north) edge each bank is turned upside down (R180 and MX),
+# because the clock pin sits at the top of the pin edge: upright, it lay
+# against the core's north edge, 44 um from the nearest row, and its own
+# clock buffer then drove it at 84 ps of transition against the 70 ps limit.
+# On the spine (south) edge the banks stand upright (MY and R0), so that
+# the clock pin faces the rows above the bank row.
 set pin_channel 5.40
 set pair_width  [expr {2 * $bank_width + $pin_channel}]
 set pair_gap    $halo
@@ -129,25 +134,37 @@ set middle_gap  [expr {$core_width - 4 * $pair_width - 2 * $pair_gap}]
 if {$middle_gap < 2 * $halo} {
     error "floorplan: the core is [format %.2f $core_width] um wide, too narrow for the bank row"
 }
+if {$bank_edge ni {outer spine}} {
+    error "floorplan: bank_edge is $bank_edge, not outer or spine"
+}
 
-set bank_y [expr {$core_top - $bank_height}]
+if {$bank_edge eq "outer"} {
+    set bank_y [expr {$core_top - $bank_height}]
+    set bank_orientations {R180 MX}
+} else {
+    set bank_y $core_bottom
+    set bank_orientations {MY R0}
+}
 set pair_x [list \
     $core_left \
     [expr {$core_left + $pair_width + $pair_gap}] \
     [expr {$core_right - 2 * $pair_width - $pair_gap}] \
     [expr {$core_right - $pair_width}]]
 
-# place_macro snaps a turned bank's pins to the M4 tracks, which put it
-# 24 nm above the core, so such a bank is moved down by whole M4 pitches.
-proc place_bank {inst x y orientation core_top} {
+# place_macro snaps a bank's pins to the M4 tracks, which can put it 24 nm
+# outside the core, so such a bank is moved back by whole M4 pitches.
+proc place_bank {inst x y orientation core_bottom core_top} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     set pitch [expr {round(0.048 * $::dbu)}]
     set status [$inst getPlacementStatus]
-    while {[microns [[$inst getBBox] yMax]] > $core_top + 1e-6} {
-        lassign [$inst getLocation] left bottom
-        $inst setPlacementStatus PLACED
-        $inst setLocation $left [expr {$bottom - $pitch}]
-        $inst setPlacementStatus $status
+    foreach {edge step} {yMax -1 yMin 1} {
+        while {($edge eq "yMax" && [microns [[$inst getBBox] yMax]] > $core_top + 1e-6) ||
+               ($edge eq "yMin" && [microns [[$inst getBBox] yMin]] < $core_bottom - 1e-6)} {
+            lassign [$inst getLocation] left bottom
+            $inst setPlacementStatus PLACED
+            $inst setLocation $left [expr {$bottom + $step * $pitch}]
+            $inst setPlacementStatus $status
+        }
     }
 }
 
@@ -156,8 +173,8 @@ foreach pair {0 1 2 3} {
     set x [lindex $pair_x $pair]
     set west [lindex $banks [expr {2 * $pair}]]
     set east [lindex $banks [expr {2 * $pair + 1}]]
-    place_bank $west $x $bank_y R180 $core_top
-    place_bank $east [expr {$x + $bank_width + $pin_channel}] $bank_y MX $core_top
+    place_bank $west $x $bank_y [lindex $bank_orientations 0] $core_bottom $core_top
+    place_bank $east [expr {$x + $bank_width + $pin_channel}] $bank_y [lindex $bank_orientations 1] $core_bottom $core_top
     lappend bank_centres [expr {$x + $bank_width / 2.0}] [expr {$x + 1.5 * $bank_width + $pin_channel}]
 }
 
@@ -166,13 +183,18 @@ foreach pair {0 1 2 3} {
 # ============================================================================
 
 # Heat (mirrored) and index face each other across a channel at the middle.
-# A band of 8 um under the bank row is kept for the bank wiring.
+# A band of 8 um beside the bank row is kept for the bank wiring.
 set index_width  [microns [[$index getMaster] getWidth]]
 set index_height [microns [[$index getMaster] getHeight]]
 set heat_width   [microns [[$heat getMaster] getWidth]]
 set heat_height  [microns [[$heat getMaster] getHeight]]
 
-set centre_y [expr {min(($core_bottom + $core_top) / 2.0, $bank_y - 8.0 - $index_height / 2.0)}]
+set centre_y [expr {($core_bottom + $core_top) / 2.0}]
+if {$bank_edge eq "outer"} {
+    set centre_y [expr {min($centre_y, $bank_y - 8.0 - $index_height / 2.0)}]
+} else {
+    set centre_y [expr {max($centre_y, $bank_y + $bank_height + 8.0 + $index_height / 2.0)}]
+}
 set pair_left [expr {$middle - ($heat_width + $pin_channel + $index_width) / 2.0}]
 place_macro -macro_name [$heat getName] \
     -location [list $pair_left [expr {$centre_y - $heat_height / 2.0}]] -orientation MY

@@ -58,9 +58,17 @@ if {$sdc_mode eq "func" && [info exists ::flow_scan_free] && $::flow_scan_free} 
     # shift alone.
     set_multicycle_path 8 -setup -to [get_ports scan_out*]
     set_multicycle_path 7 -hold -to [get_ports scan_out*]
-    # scan_in reaches only scan inputs, which capture it in shift alone.
-    set_multicycle_path 8 -setup -from [get_ports scan_in*]
-    set_multicycle_path 7 -hold -from [get_ports scan_in*]
+}
+
+# Functional mode: every scan_in port reaches scan inputs (SI) alone, whose
+# flops select them only with scan_en at 1 (traced from the netlist by
+# check_scan_paths.py). With scan_en held at 0 these paths carry no data, so
+# they are cut here and timed in the shift mode at 100 MHz. Timed at the
+# functional 750 ps budget, they failed sign-off by 291 ps on the way to
+# the slices' scan pins.
+if {$sdc_mode eq "func"} {
+    # scan_in: ends on scan inputs alone, deselected while scan_en is 0
+    set_false_path -from [get_ports scan_in*]
 }
 
 # ============================================================================
@@ -142,8 +150,8 @@ set_output_delay {*}$ring -min 0    $ring_outputs
 # Scan ports, south edge
 # ============================================================================
 
-# Chain 7 holds the ring_clk flops and is timed like the ring links. Every
-# other chain is on core_clk with 60% of the period outside the block.
+# Chain 7 holds the ring_clk flops. Every other chain is on core_clk with
+# 60% of the period outside the block.
 set scan_outside [expr {0.6 * $core_period}]
 set core_scan_inputs  [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -156,10 +164,12 @@ set_input_delay  {*}$core -min 0             $core_scan_inputs
 set_output_delay {*}$core -max $scan_outside $core_scan_outputs
 set_output_delay {*}$core -min 0             $core_scan_outputs
 
-set_input_delay  {*}$ring -max 4000 [get_ports {scan_in[7]}]
-set_input_delay  {*}$ring -min 0    [get_ports {scan_in[7]}]
-set_output_delay {*}$ring -max 4000 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring -min 0    [get_ports {scan_out[7]}]
+# The ring chain shifts at 100 MHz like the others, with 60% outside.
+set ring_scan_outside [expr {0.6 * $ring_period}]
+set_input_delay  {*}$ring -max $ring_scan_outside [get_ports {scan_in[7]}]
+set_input_delay  {*}$ring -min 0                  [get_ports {scan_in[7]}]
+set_output_delay {*}$ring -max $ring_scan_outside [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0                  [get_ports {scan_out[7]}]
 
 # ============================================================================
 # Asynchronous resets

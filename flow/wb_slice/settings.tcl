@@ -4,6 +4,11 @@
 # ============================================================================
 
 set utilization       0.52
+# Standard cells and taps of run R13's final database (um2). Synthesis
+# gives 3,412 um2, so an outline sized from it ended at 60.1%.
+set final_cell_area   5130.7
+# Edge of the bank row: outer (north) or spine (south, by the pins)
+set bank_edge         outer
 set aspect            1.4
 set macro_halo        2.16
 set min_routing_layer M2

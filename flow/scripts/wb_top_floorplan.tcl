@@ -188,9 +188,26 @@ place_pin_row [port_bits {dr_valid dr_ready dr_last dr_hot dr_live dr_data}] {M4
 
 # Record port at the mouth of the north channel, ring and scan at the south.
 place_pin_row [port_bits {rec_valid rec_ready rec_data}] {M5 M7} 0.096 $middle_x north
-place_pin_row [port_bits {ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data
-                          ring_out_valid ring_out_ready ring_out_data scan_en scan_in scan_out}] \
-    {M5 M7} 0.096 $middle_x south
+# Chains 8 to 39 run through the slices, eight to a slice in instance
+# order. Their ports sit on the nearer side edge at the spine's edge, where
+# the slice's scan pins (middle of its spine edge) are 95 um away, instead
+# of 200 um or more from the south edge's middle.
+set slice_scan_bits {}
+foreach slice {0 1 2 3} edge {west east west east} y [list [expr {$spine_top - 4.0}] [expr {$spine_top - 4.0}] \
+        [expr {$spine_bottom + 4.0}] [expr {$spine_bottom + 4.0}]] {
+    set bits {}
+    for {set chain [expr {8 + 8 * $slice}]} {$chain < 16 + 8 * $slice} {incr chain} {
+        lappend bits "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+    place_pin_row $bits {M4 M6} 0.096 $y $edge
+    lappend slice_scan_bits {*}$bits
+}
+set south_bits [lmap bit [port_bits {ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data
+                                     ring_out_valid ring_out_ready ring_out_data scan_en scan_in scan_out}] {
+    if {$bit in $slice_scan_bits} continue
+    set bit
+}]
+place_pin_row $south_bits {M5 M7} 0.096 $middle_x south
 
 set unplaced [lmap term [$block getBTerms] {
     if {[$term getSigType] in {POWER GROUND} || [$term getFirstPinPlacementStatus] ne "NONE"} continue

@@ -14,7 +14,7 @@ all: final
 
 include flow/flow.mk
 -include model/model.mk
--include tb/scan.mk tb/xstate.mk scripts/timing.mk scripts/layout.mk scripts/power.mk
+-include tb/scan.mk tb/xstate.mk scripts/timing.mk scripts/layout.mk scripts/power.mk scripts/scan_paths.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -33,7 +33,7 @@ ci-function:
 # The own checks must fail on their planted inputs; the four-state run is
 # short enough to run on every landing.
 ci-checks: $(FLOW_BUILD)/wb_slice/5_place.odb
-	$(MAKE) --no-print-directory cases-timing cases-layout cases-power cases-scan cases-xstate check-xstate
+	$(MAKE) --no-print-directory cases-timing cases-layout cases-power cases-scan cases-scan-paths cases-xstate check-xstate
 
 ci-early: ci-flow synth-top check-gating
 	$(SIGNOFF) run signoff/wb_slice.toml -j 4 --early build/wb_slice/4_gpl.odb --out build/signoff/early_wb_slice
@@ -45,7 +45,7 @@ ci-early: ci-flow synth-top check-gating
 
 # Every level to GDS, both full runs, then the own checks. A failing step
 # does not stop the rest; the target fails at the end if any step failed.
-SIGNOFF_CHECKS := check-floorplan check-gating check-scan check-xstate check-timing check-layout check-ir check-idle-power
+SIGNOFF_CHECKS := check-floorplan check-gating check-scan check-scan-paths check-xstate check-timing check-layout check-ir check-idle-power
 
 signoff: final
 	@failed=""; \

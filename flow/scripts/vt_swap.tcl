@@ -174,6 +174,7 @@ foreach swap $vt_swapped {
 }
 report_tns
 report_check_types -max_slew -violators
+report_grade_derates
 utl::teeFileEnd
 
 write_db $stage_dir/5_4_swap.odb

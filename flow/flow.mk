@@ -141,7 +141,7 @@ $(eval $(call flow_stage,wb_top,2_floorplan,flow/scripts/wb_top_floorplan.tcl,$(
 $(eval $(call flow_stage,wb_top,3_pdn,flow/scripts/wb_top_pdn.tcl,$(FLOW_BUILD)/wb_top/2_floorplan.odb,$(FLOW_EARLY_SLICE)))
 $(eval $(call flow_stage,wb_top,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_top/3_pdn.odb $(FLOW_GRADE) $(FLOW_EARLY_VIEWS) $(FLOW_BUILD)/wb_slice/scan_chains.txt,$(FLOW_EARLY_SLICE)))
 $(eval $(call flow_stage,wb_top,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUILD)/wb_top/4_gpl.odb $(FLOW_GRADE) $(FLOW_EARLY_VIEWS),$(FLOW_EARLY_SLICE)))
-$(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/scripts/slice_trunk.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_place.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/scripts/slice_trunk.tcl flow/scripts/ring_leaves.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_place.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_1_cts.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_3_route,flow/scripts/detail_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_2_grt.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
 $(eval $(call flow_stage,wb_top,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))

@@ -479,7 +479,10 @@ module wb_drain (
     assign dr_data  = port_data[511:0];
 
     assign pu_delivered     = dr_valid & dr_ready & dr_last;
-    assign pu_delivered_hot = dr_hot;
+    // The statistics read the hot bit only with pu_delivered, which implies
+    // dr_valid. Taking it before the port's gate leaves dr_hot's gate with the
+    // pin as its only load; shared, the gate was placed 216 um from the pin.
+    assign pu_delivered_hot = port_data[514];
 
     assign drain_idle = ~fill_active & ~(|request_valid) & ~(|track_valid) & ~capture_valid
                       & ~(|bank_full) & queue_empty;

@@ -63,12 +63,15 @@ if {$sdc_mode eq "func" && [info exists ::flow_scan_free] && $::flow_scan_free} 
 # Functional mode: every scan_in port reaches scan inputs (SI) alone, whose
 # flops select them only with scan_en at 1 (traced from the netlist by
 # check_scan_paths.py). With scan_en held at 0 these paths carry no data, so
-# they are cut here and timed in the shift mode at 100 MHz. Timed at the
-# functional 750 ps budget, they failed sign-off by 291 ps on the way to
-# the slices' scan pins.
+# they get the eight periods of the 100 MHz shift clock, as in the shift
+# mode. Timed at the functional 750 ps budget, they failed sign-off by
+# 291 ps on the way to the slices' scan pins; cut altogether, the slices'
+# scan pins became unconstrained endpoints.
 if {$sdc_mode eq "func"} {
     # scan_in: ends on scan inputs alone, deselected while scan_en is 0
-    set_false_path -from [get_ports scan_in*]
+    set_multicycle_path 8 -setup -from [get_ports scan_in*]
+    # scan_in: hold stays at the launching edge
+    set_multicycle_path 7 -hold -from [get_ports scan_in*]
 }
 
 # ============================================================================

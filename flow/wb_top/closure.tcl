@@ -5,7 +5,9 @@
 
 # Clock tree and hold repair (ps)
 set clock_tree_options {}
-set hold_margin       5
+# Hold is repaired to 10 ps: at 5 ps, six drain-port endpoints missed by up
+# to 1.4 ps at FF in sign-off (run R13).
+set hold_margin       10
 
 # Routing
 set clock_layers      M6-M7

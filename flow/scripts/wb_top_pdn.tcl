@@ -47,12 +47,24 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ============================================================================
+# Macro halo
+# ============================================================================
+
+# Rows stop at the macro halo, so the outer rail of a row block can sit on
+# the halo's edge, where pdngen drops its via stacks. The grid's halo is
+# half a row narrower. In run R13 the spine's edge rails, both VSS, kept 4
+# stacks where they needed 168, and VSS dropped 20.8% to VDD's 4.1%.
+set block      [ord::get_db_block]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
+set grid_halo  [expr {$macro_halo - $row_height / 2.0}]
+
+# ============================================================================
 # Slices
 # ============================================================================
 
 # Each slice brings its grid up to M6 pins. M7 straps over the slice join
 # them to the M8/M9 mesh.
-define_pdn_grid -macro -name slice -cells wb_slice -halo [lrepeat 4 $macro_halo] \
+define_pdn_grid -macro -name slice -cells wb_slice -halo [lrepeat 4 $grid_halo] \
     -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid slice -layer M7 -width 0.544 -spacing 0.224 -pitch 10.88 -offset 2.0
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
@@ -63,7 +75,7 @@ add_pdn_connect -grid slice -layers {M7 M8}
 # ============================================================================
 
 define_pdn_grid -macro -name sram -cells {fakeram_256x128 fakeregfile_128x64} \
-    -halo [lrepeat 4 $macro_halo] -voltage_domains CORE -grid_over_boundary
+    -halo [lrepeat 4 $grid_halo] -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

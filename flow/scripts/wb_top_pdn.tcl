@@ -26,6 +26,34 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ============================================================================
+# Upper mesh
+# ============================================================================
+
+# Nothing routes above M7 here, so the mesh takes the kit's widest wire on a
+# tight pitch: at 1.6 um on 20 um the slices' supply pins dropped 4.1%
+# (R13 re-gridded). Wires 1 um or wider need 1 um between them.
+set mesh_width   2.0
+set mesh_pitch   6.0
+set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
+
+# The nets alternate at half the pitch, centred in the core, so that the
+# first strap of one net and the last of the other sit as far from their
+# edges. A fixed offset left VDD's last M9 strap 19 um short of the east edge.
+proc mesh_offset {low high} {
+    set step  [expr {$::mesh_pitch / 2.0}]
+    set span  [expr {$high - $low}]
+    set count [expr {int(floor(($span - $::mesh_width) / $step)) + 1}]
+    if {$count % 2} { incr count -1 }
+    expr {round(($span - ($count - 1) * $step) / 2.0 * 1000) / 1000.0}
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set mesh_offset_x [mesh_offset [expr {double([$core xMin]) / $dbu}] [expr {double([$core xMax]) / $dbu}]]
+set mesh_offset_y [mesh_offset [expr {double([$core yMin]) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
+
+# ============================================================================
 # Spine and channel grid
 # ============================================================================
 
@@ -35,8 +63,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16  -offset 1.50
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.88 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.8   -pitch 20.0  -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.8   -pitch 20.0  -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset_y
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset_x
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -54,8 +82,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # the halo's edge, where pdngen drops its via stacks. The grid's halo is
 # half a row narrower. In run R13 the spine's edge rails, both VSS, kept 4
 # stacks where they needed 168, and VSS dropped 20.8% to VDD's 4.1%.
-set block      [ord::get_db_block]
-set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set grid_halo  [expr {$macro_halo - $row_height / 2.0}]
 
 # ============================================================================

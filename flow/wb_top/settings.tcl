@@ -24,7 +24,11 @@ set drain_band        40.0
 # edge west of the channel and within 24 um of the south edge east of it.
 # On run R12's scratch builds three passes left 142 overflows without
 # them, 45 with these boxes and 68 with larger ones.
-set routing_relief    {north {{-28 -6 0 28}} south {{6 55 0 24}}}
+# With the slices of run R14 (189.2 x 135.5 um) the global route left 509
+# overflows after 15 passes, all at the north channel's mouth and most of
+# them east of it (x 190 to 210 um, within 15 um of the spine's edge), so
+# the north mouth gets a box on its east side too.
+set routing_relief    {north {{-28 -6 0 28} {6 28 0 28}} south {{6 55 0 24}}}
 set min_routing_layer M2
 set max_routing_layer M7
 set scan_chains       8

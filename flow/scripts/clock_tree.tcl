@@ -306,6 +306,136 @@ split_macro_clocks $block core_clk
 estimate_parasitics -placement
 
 # ============================================================================
+# Spread clock leaves
+# ============================================================================
+
+# The tree builder's sink clustering does not bound a leaf's span. On run
+# R14 one leaf of u_banks.clk_response took eight flops from x 7.9 to
+# 183.9 um, and the far ones read 75 to 77 ps at SS once routed; with
+# -sink_clustering_max_diameter 10 and -sink_clustering_size 5 a leaf of five
+# flops still spread over 115 um. The register clock pins of each clock net
+# are cut at their widest gap along the longer side until each group spans
+# at most clock_leaf_span um, and each group gets a buffer of its own at its
+# centre.
+
+# Groups of {iterm x y} whose pins span at most span dbu.
+proc clock_leaf_groups {loads span} {
+    set xs [lmap load $loads { lindex $load 1 }]
+    set ys [lmap load $loads { lindex $load 2 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $span} { return [list $loads] }
+
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set cut 1
+    set widest -1
+    for {set index 1} {$index < [llength $loads]} {incr index} {
+        set gap [expr {[lindex $loads $index $axis] - [lindex $loads $index-1 $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    return [concat [clock_leaf_groups [lrange $loads 0 $cut-1] $span] [clock_leaf_groups [lrange $loads $cut end] $span]]
+}
+
+proc split_clock_leaves {block span} {
+    set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+    set limit [expr {int($span * [$block getDbUnitsPerMicron])}]
+    sta::worst_slack_cmd max
+    set registers {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        dict set registers $iterm 1
+    }
+
+    set split 0
+    set buffers 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {![dict exists $registers $iterm]} continue
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+            lappend loads [list $iterm $x $y]
+        }
+        if {[llength $loads] < 2} continue
+        set groups [clock_leaf_groups $loads $limit]
+        if {[llength $groups] < 2} continue
+
+        # The group buffers take the leaf buffer's place when it is a plain
+        # buffer. Hung below it, they ran two buffers deep, as the transition
+        # repair buffered their long feed, and the latest register came 31 ps
+        # later (392.8 ps against 361.9 ps on run R14).
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        set feed $net
+        if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            set feed [[tree_input $driver] getNet]
+        }
+
+        set name [$net getName]
+        regsub -all {[^A-Za-z0-9_]} $name _ label
+        set xs [lmap load $loads { lindex $load 1 }]
+        set ys [lmap load $loads { lindex $load 2 }]
+        puts [format "clock_tree: clock net %s, %d register pins over %.0f x %.0f um, in %d groups" $name [llength $loads] \
+            [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double([$block getDbUnitsPerMicron])}] \
+            [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}] \
+            [llength $groups]]
+        set index 0
+        foreach group $groups {
+            set buffer [odb::dbInst_create $block $master clkleaf_${index}_$label]
+            set own [odb::dbNet_create $block clkleaf_net_${index}_$label]
+            $own setSigType CLOCK
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $group {
+                lassign $load iterm x y
+                $iterm disconnect
+                $iterm connect $own
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $own
+            $buffer setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+        incr buffers $index
+        incr split
+
+        # A leaf buffer left with dummy loads alone goes, with them.
+        if {$feed eq $net} continue
+        set dummies {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            foreach pin [$inst getITerms] {
+                if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} { set inst "" }
+            }
+            if {$inst eq ""} { set dummies {}; break }
+            lappend dummies $inst
+        }
+        if {![llength $dummies] && [llength [$net getITerms]] > 1} continue
+        foreach inst $dummies { odb::dbInst_destroy $inst }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+    puts "clock_tree: $split clock nets over $span um split, $buffers leaf buffers"
+}
+
+if {$clock_leaf_span ne ""} {
+    split_clock_leaves $block $clock_leaf_span
+    estimate_parasitics -placement
+}
+
+# ============================================================================
 # Slice clock pins on the tree
 # ============================================================================
 

@@ -6,6 +6,8 @@
 # Clock tree and hold repair (ps)
 set clock_tree_options {}
 set hold_margin       5
+# Widest spread of register clock pins on one leaf (um)
+set clock_leaf_span   30
 
 # Routing
 set clock_layers      M5-M6

@@ -8,6 +8,9 @@ set clock_tree_options {}
 # Hold is repaired to 10 ps: at 5 ps, six drain-port endpoints missed by up
 # to 1.4 ps at FF in sign-off (run R13).
 set hold_margin       10
+# Spread leaves are not split on the top until measured there; ring_leaves.tcl
+# halves the ring_clk ones.
+set clock_leaf_span   {}
 
 # Routing
 set clock_layers      M6-M7

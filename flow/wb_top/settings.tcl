@@ -16,7 +16,11 @@ set slice_channel     10.8
 # route had ended at a 5% adjustment; at the slice's 20% three extra passes
 # left 1,642 overflows with 30 um bands and 190 with 40 um (placed at 70%,
 # tree registers at 459.8 to 573.5 ps, scratch builds of run R12).
-set spine_band        40.0
+# With run R14's larger slices (189.2 x 135.5 um) and 40 um bands the
+# global route left 509 overflows after 15 passes, all within 30 um of the
+# north channel's mouth; a second relief box east of the mouth made it 4,030
+# there, as the placer packed the mouth itself. The bands grow to 50 um.
+set spine_band        50.0
 set drain_band        40.0
 # Soft placement blockages at the channel mouths (see the floorplan), by
 # spine edge, {x0 x1 y0 y1} in um from the channel's centre and the edge.
@@ -24,11 +28,7 @@ set drain_band        40.0
 # edge west of the channel and within 24 um of the south edge east of it.
 # On run R12's scratch builds three passes left 142 overflows without
 # them, 45 with these boxes and 68 with larger ones.
-# With the slices of run R14 (189.2 x 135.5 um) the global route left 509
-# overflows after 15 passes, all at the north channel's mouth and most of
-# them east of it (x 190 to 210 um, within 15 um of the spine's edge), so
-# the north mouth gets a box on its east side too.
-set routing_relief    {north {{-28 -6 0 28} {6 28 0 28}} south {{6 55 0 24}}}
+set routing_relief    {north {{-28 -6 0 28}} south {{6 55 0 24}}}
 set min_routing_layer M2
 set max_routing_layer M7
 set scan_chains       8

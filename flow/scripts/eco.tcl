@@ -14,12 +14,11 @@ set_thread_count $::env(FLOW_THREADS)
 set stage_dir $build/$level
 set report_dir $stage_dir/reports
 file mkdir $report_dir
+set stage_start [clock seconds]
 read_db $stage_dir/5_3_route.odb
 set block [ord::get_db_block]
 
-set ::flow_scan_free 1
 set ::clock_tree_built 1
-read_constraints $repository/flow/sdc/${level}_func.sdc
 source $kit/setRC.tcl
 set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
 
@@ -28,29 +27,81 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx
 # barred: on a long net it drove 127 ps of transition (run R13's slice).
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}]
 
-# The routed database stands as the stage's result until a round routes.
+# The routed database stands as the stage's result until a round is taken.
 write_db $stage_dir/5_4_eco.odb
-file delete $stage_dir/5_4_eco_before.spef
-read_extracted $stage_dir/5_3_route.odb $stage_dir/5_4_eco_before.spef
-# The port budgets follow the registers' mean clock arrival, which the
-# constraints measure when they are read: read before any parasitics, on run
-# R11's global route they took a skid register 97 ps after the mean as the
-# reference. They are read again on the stage's parasitics.
+file delete -force $stage_dir/5_4_eco.spef $report_dir/5_4_eco.rpt $report_dir/5_4_eco_drc.rpt
+
+# The round times the functional mode as sign-off does, with scan_en held at
+# 0 and the port budgets as the specification gives them: the placement's
+# view (flow_scan_free) tightens every port's hold by 40 ps and read -36 ps
+# on run R13's routed slice, where sign-off read +4 ps. The routed stage's
+# SPEF is the extraction of this very layout. The port budgets follow the
+# registers' mean clock arrival, which the constraints measure when they are
+# read, so they are read on the parasitics.
+read_parasitics $stage_dir/5_3_route.spef
 read_constraints $repository/flow/sdc/${level}_func.sdc
+
+proc elapsed {} {
+    return "[expr {[clock seconds] - $::stage_start}] s"
+}
+
+# Every outcome of the stage ends here with one line, and the routed
+# database stands unless a round was taken.
+proc finish {message} {
+    puts "eco: $message ([elapsed])"
+    set handle [open $::report_dir/5_4_eco.rpt a]
+    puts $handle "eco: $message"
+    close $handle
+    exit 0
+}
 
 # ============================================================================
 # Violations on the extracted layout
 # ============================================================================
 
+# Setup and hold in ps, the transition and capacitance misses and the worst
+# transition over its limit, and the clock gates over their own limit.
 proc eco_violations {} {
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
+    set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+    set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
+    set slew_limit [sta::max_slew_check_limit]
+    set worst_slew [expr {$slew_limit - [sta::max_slew_check_slack]}]
     set gates [llength [slow_clock_gates]]
-    puts [format "eco: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations, %d clock gates over %.0f ps" \
-        [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance $gates $::clock_gate_slew]
-    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || $gates > 0}]
+    return [dict create setup $setup hold $hold slew $slew worst_slew $worst_slew \
+        slew_limit $slew_limit capacitance $capacitance gates $gates]
+}
+
+proc report_violations {when violations} {
+    dict with violations {
+        set line [format "eco: %s: setup %.1f ps, hold %.1f ps, %d transition misses (worst %.1f ps against %.0f ps), %d capacitance misses, %d clock gates over %.0f ps" \
+            $when $setup $hold $slew $worst_slew $slew_limit $capacitance $gates $::clock_gate_slew]
+    }
+    puts $line
+    set handle [open $::report_dir/5_4_eco.rpt a]
+    puts $handle $line
+    close $handle
+}
+
+proc failing {violations} {
+    dict with violations {
+        return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || $gates > 0}]
+    }
+}
+
+# A round is worse where a failing check fails by more, or more pins miss
+# their transition or capacitance limit.
+proc worse {after before} {
+    set reasons {}
+    foreach check {setup hold} {
+        set now [dict get $after $check]
+        if {$now < 0 && $now < [dict get $before $check] - 0.5} { lappend reasons $check }
+    }
+    foreach check {slew capacitance gates} {
+        if {[dict get $after $check] > [dict get $before $check]} { lappend reasons $check }
+    }
+    return $reasons
 }
 
 # ============================================================================
@@ -138,7 +189,7 @@ proc remove_dead_cells {block} {
 }
 
 # ============================================================================
-# Repair round
+# Nets to reroute
 # ============================================================================
 
 # The pins of each routed signal net, by instance and pin name.
@@ -156,17 +207,100 @@ proc net_connections {block} {
     return $found
 }
 
-# Clears the guides of every net outside the round, so that the router
-# keeps its wires.
-proc keep_wires {block nets} {
-    set kept 0
-    foreach net [$block getNets] {
-        if {![dict exists $nets [$net getName]] && [llength [$net getGuides]]} {
-            $net clearGuides
-            incr kept
+# The kit's three flavours of a cell share one outline and one pin
+# geometry, so a cell that only changed flavour keeps its place and wires.
+proc same_footprint {old new} {
+    set pattern {^(.*)_ASAP7_75t_(R|L|SL)$}
+    return [expr {[regexp $pattern $old -> old_base] && [regexp $pattern $new -> new_base] && $old_base eq $new_base}]
+}
+
+# The nets with a wire or via on M1 or M2 over any of the given boxes,
+# grown by the margin. A cell that lands under another net's M1 or M2 wire
+# leaves the router a spacing marker that it cannot clear while that wire is
+# held: the round on run R10's slice stalled at 427 markers, all M1 and M2
+# spacing beside moved cells, with only the nets of neighbouring cells
+# rerouted.
+set footprint_margin 0.072
+proc nets_over {block boxes} {
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {int($::footprint_margin * $dbu)}]
+    set bucket [expr {2 * $dbu}]
+    set grid [dict create]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set grown [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        for {set i [expr {[lindex $grown 0] / $bucket}]} {$i <= [lindex $grown 2] / $bucket} {incr i} {
+            for {set j [expr {[lindex $grown 1] / $bucket}]} {$j <= [lindex $grown 3] / $bucket} {incr j} {
+                dict lappend grid $i,$j $grown
+            }
         }
     }
-    puts "eco: $kept nets keep their wires"
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+        $paths begin $wire
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
+            while {!$hit && [$paths getNextShape $item]} {
+                set shape [$item cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL" || [[$via getBottomLayer] getRoutingLevel] > 2} continue
+                } elseif {[[$item cget -layer] getRoutingLevel] > 2} {
+                    continue
+                }
+                set box [$shape getBox]
+                set x0 [$box xMin]
+                set y0 [$box yMin]
+                set x1 [$box xMax]
+                set y1 [$box yMax]
+                for {set i [expr {$x0 / $bucket}]} {!$hit && $i <= $x1 / $bucket} {incr i} {
+                    for {set j [expr {$y0 / $bucket}]} {!$hit && $j <= $y1 / $bucket} {incr j} {
+                        if {![dict exists $grid $i,$j]} continue
+                        foreach other [dict get $grid $i,$j] {
+                            lassign $other a0 b0 a1 b1
+                            if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} { lappend found $net }
+    }
+    return $found
+}
+
+proc instance_box {inst} {
+    set box [$inst getBBox]
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# The nets that the router's report names beside each marker left, and the
+# boxes of those markers.
+proc marker_report {block file} {
+    set nets [dict create]
+    set boxes {}
+    if {![file exists $file]} { return [list {} {}] }
+    set handle [open $file]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $name $net }
+            }
+        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {int(round($value * $dbu))} }]
+        }
+    }
+    close $handle
+    return [list [dict values $nets] $boxes]
 }
 
 # The nets that a failed detailed route names, by net or by a pin without
@@ -188,194 +322,328 @@ proc broken_nets {block text} {
     return [lsort -unique $names]
 }
 
-# The signal nets of the cells within a window around each changed cell,
-# other than clock nets and nets of more than neighbour_pins pins, which are
-# left out to keep the reroute local.
-set neighbour_window {1.08 0.27}
-set neighbour_pins 30
-proc neighbour_nets {block changed known} {
-    set dbu [$block getDbUnitsPerMicron]
-    set dx [expr {int([lindex $::neighbour_window 0] * $dbu)}]
-    set dy [expr {int([lindex $::neighbour_window 1] * $dbu)}]
-    set bucket [expr {5 * $dbu}]
-    set grid [dict create]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket} {incr i} {
-            for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
-                dict lappend grid $i,$j $inst
-            }
-        }
+# ============================================================================
+# Incremental routing
+# ============================================================================
+
+# Takes the wires off the given nets and gives them new guides, inside an
+# incremental global route. The routed database holds no guides, and the
+# global router guides only the nets that it marks itself, so each net is
+# handed to it.
+proc release_nets {block nets} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        grt::add_net_to_route $net
     }
-    set found [dict create]
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $dx}]
-        set x1 [expr {[$box xMax] + $dx}]
-        set y0 [expr {[$box yMin] - $dy}]
-        set y1 [expr {[$box yMax] + $dy}]
-        for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
-            for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-                if {![dict exists $grid $i,$j]} continue
-                foreach other [dict get $grid $i,$j] {
-                    set near [$other getBBox]
-                    if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} continue
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-                        set name [$net getName]
-                        if {[dict exists $known $name] || [dict exists $found $name]} continue
-                        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $::neighbour_pins} continue
-                        dict set found $name $net
-                    }
-                }
-            }
-        }
+    if {[catch {global_route -end_incremental} message]} {
+        finish "repair round not taken: global route of the round failed ($message), the routed database stands"
     }
-    return [dict values $found]
 }
 
-# The violations left in a detailed-route report of the router.
+# Clears the guides of every net outside the given ones, so that the router
+# keeps their wires. A given net with neither wire nor guide would be left
+# open.
+proc keep_wires {block nets} {
+    set kept 0
+    set unguided {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {![dict exists $nets [$net getName]]} {
+            if {[llength [$net getGuides]]} {
+                $net clearGuides
+                incr kept
+            }
+        } elseif {![llength [$net getGuides]] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unguided [$net getName]
+        }
+    }
+    puts "eco: $kept nets keep their wires"
+    if {[llength $unguided]} {
+        finish "repair round not taken: [llength $unguided] nets of the round have no guide, e.g. [lrange $unguided 0 4], the routed database stands"
+    }
+}
+
+# The violations left in the router's report.
 proc route_markers {file} {
-    if {![file exists $file]} { error "eco: no router report $file" }
+    if {![file exists $file]} { error "no router report $file" }
     set handle [open $file]
     set count [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
     return $count
 }
 
-# Only new and resized cells may move, so the rest are locked around the
-# legalization and the router rebuilds just the wires whose pins changed.
-set violations [eco_violations]
-if {$violations || [llength [dead_cells $block]]} {
-    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
-    global_route -start_incremental
-    set dead_nets [remove_dead_cells $block]
+# The router runs in sets of a few passes, and the marker count is read
+# after each set. Every call starts with three passes over the whole layout
+# however few nets it routes, each about as long as a pass of the routed
+# stage (10 to 20 minutes on run R13's slice at 3 threads, 1,555 nets), and
+# each later pass over a few hundred markers took 8 minutes. So the sets
+# are few, and the later ones route only the nets that the markers name. The router's
+# single-step mode, which would read the count after every pass, crashed
+# after its first pass on run R13's slice (checkConnectivity on nets that it
+# had not yet joined), and is not used.
+set first_set_passes 8
+set later_set_passes 5
+set route_sets       3
 
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    }
-    set connections_before [net_connections $block]
+# One set of passes; returns the markers left and logs the count after each
+# pass. A router error is raised with the router's output, so that the pins
+# that it names can be read.
+proc route_set {label passes} {
+    set started [clock seconds]
+    file delete -force $::report_dir/5_4_eco_drc.rpt
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $::report_dir/5_4_eco_drc.rpt -droute_end_iter $passes -verbose 1
+    } message]
+    set text [utl::teeStringEnd]
+    if {$failed} { error "$message\n$text" }
+    set counts {}
+    foreach {match count} [regexp -all -inline {Completing 100% with (\d+) violations} $text] { lappend counts $count }
+    set markers [route_markers $::report_dir/5_4_eco_drc.rpt]
+    puts "eco: $label: $passes passes, markers by pass [join $counts { }], $markers left ([expr {[clock seconds] - $started}] s)"
+    return $markers
+}
 
-    upsize_clock_gates
-    repair_design -slew_margin 5 -cap_margin 5 -max_wire_length $max_wire_length
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+# Routes the nets that have guides in sets and stops when a set leaves no
+# fewer markers than the one before. Between sets the nets that the markers
+# name are released and routed again, and no others: the router keeps no
+# guide once it has routed a net (DRT-0626 on run R13's slice when the
+# second set was given the marked nets' old guides). Returns the markers
+# left.
+proc route_in_sets {label} {
+    set markers [route_set "$label, set 1" $::first_set_passes]
+    set counts [list $markers]
+    for {set round 2} {$round <= $::route_sets && $markers > 0} {incr round} {
+        lassign [marker_report $::block $::report_dir/5_4_eco_drc.rpt] marked
+        if {![llength $marked]} break
+        set named [dict create]
+        foreach net $marked { dict set named [$net getName] $net }
+        global_route -start_incremental
+        release_nets $::block $marked
+        keep_wires $::block $named
+        set previous $markers
+        set markers [route_set "$label, set $round" $::later_set_passes]
+        lappend counts $markers
+        if {$markers >= $previous} break
+    }
+    puts "eco: $label: markers by set [join $counts { }]"
+    return $markers
+}
 
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-        } else {
-            lappend changed $inst
-        }
+# The router leaves no marker for a net that it did not route.
+proc open_nets {nets} {
+    set open {}
+    dict for {name net} $nets {
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend open $name }
     }
-    set_placement_padding -global -left $placement_padding -right $placement_padding
-    detailed_placement -max_displacement {50 20}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-    }
-
-    set nets {}
-    foreach net $dead_nets {
-        dict set nets [$net getName] $net
-    }
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
-        }
-    }
-    # A buffer that repair takes out merges two nets into one that keeps a
-    # wire to the removed cell's pins, so every net whose pins differ from
-    # before the round is rerouted as well.
-    set connections_after [net_connections $block]
-    dict for {name pins} $connections_after {
-        if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
-            dict set nets $name [$block findNet $name]
-        }
-    }
-    # The round on run R10's slice stalled at 427 markers, all M1 and M2
-    # spacing around moved cells, with the neighbours' wires held. The nets
-    # of the cells beside each changed cell are rerouted too.
-    set neighbour_nets [neighbour_nets $block $changed $nets]
-    foreach net $neighbour_nets { dict set nets [$net getName] $net }
-    puts "eco: [llength $neighbour_nets] nets of neighbouring cells rerouted"
-    foreach net [dict values $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [llength $changed] cells changed, [dict size $nets] nets rerouted"
-    global_route -end_incremental -congestion_report_file $report_dir/5_4_congestion.rpt
-
-    # The routed database keeps every net's guides, and the router reroutes
-    # each net that has one: on run R09's slice it rerouted all 35,786 nets
-    # over their old wires. Only the nets of this round keep their guides.
-    keep_wires $block $nets
-    write_db $stage_dir/5_4_eco_placed.odb
-
-    # A net that the router finds broken has its wire taken off and is
-    # routed again from a new guide, up to three times. If it still fails,
-    # the unchanged copy written above stands as the stage's database, and
-    # the stage ends there without reports.
-    # A net that the router finds broken (DRT-1231 on a pin that the round
-    # left alone, seen on run R09) loses its wire and is routed again from a
-    # new guide, up to three times. If it still fails, the unchanged copy
-    # written above stands as the stage's database.
-    # The router's passes are bounded: on run R10 they took about 12 minutes
-    # each at 8 threads and stalled from the sixth on.
-    set route_passes 12
-    set routed 0
-    for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
-            if {[check_antennas]} {
-                repair_antennas
-                detailed_route -output_drc $report_dir/5_4_eco_drc.rpt -droute_end_iter $route_passes -verbose 1
-            }
-        } message]
-        set text [utl::teeStringEnd]
-        if {!$failed} {
-            set routed 1
-            break
-        }
-        set broken [broken_nets $block "$text\n$message"]
-        puts "eco: detailed routing attempt $attempt failed ($message) on [llength $broken] nets: [lrange $broken 0 9]"
-        if {![llength $broken]} break
-        foreach name $broken {
-            set net [$block findNet $name]
-            if {$net eq "NULL"} continue
-            dict set nets $name $net
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        }
-        global_route -congestion_iterations 100
-        keep_wires $block $nets
-    }
-    if {!$routed} {
-        puts "eco: repair round failed in detailed routing, the routed database stands"
-        exit 0
-    }
-    # A round whose routing does not end clean is not taken.
-    set markers [route_markers $report_dir/5_4_eco_drc.rpt]
-    if {$markers > 0} {
-        puts "eco: repair round left $markers router markers after $route_passes passes, the routed database stands"
-        exit 0
-    }
-    write_db $stage_dir/5_4_eco.odb
-    annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_4_eco.spef
-    read_constraints $repository/flow/sdc/${level}_func.sdc
-    eco_violations
+    return $open
 }
 
 # ============================================================================
-# Reports
+# Round
 # ============================================================================
 
-utl::teeFileBegin $report_dir/5_4_eco.rpt
+set before [eco_violations]
+report_violations before $before
+if {![failing $before] && ![llength [dead_cells $block]]} {
+    finish "nothing to repair, the routed database stands"
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set fillers [lsearch -all -inline [lmap inst [$block getInsts] { [$inst getMaster] getType }] CORE_SPACER]
+if {[llength $fillers]} { remove_fillers }
+set antennas_before [check_antennas]
+
+# Repair
+global_route -start_incremental
+set dead_nets [remove_dead_cells $block]
+
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set connections_before [net_connections $block]
+
+# Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so
+# the slice keeps 10 ps, as the swaps of the routed stage do.
+set eco_hold_margin [expr {$level eq "wb_slice" ? 10 : $hold_margin}]
+upsize_clock_gates
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+
+# Legalization
+# Only new and resized cells may move. The rest are locked, and flavour
+# swaps with them, since they keep their outline and pins.
+set changed {}
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $placed $name]} {
+        lassign [dict get $placed $name] old_master location
+        if {$master eq $old_master || [same_footprint $old_master $master]} {
+            if {$master ne $old_master} { incr swapped }
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+            continue
+        }
+    }
+    lappend changed $inst
+}
+puts "eco: [llength $changed] cells new or resized, $swapped flavour swaps"
+
+foreach inst $changed {
+    dpl::set_padding_inst $inst $placement_padding $placement_padding
+}
+# A short reach first keeps each cell beside the wires it was sized for;
+# the wider one is the stage's earlier setting.
+set legal 0
+foreach reach {{5 1} {50 20}} {
+    if {![catch {detailed_placement -max_displacement $reach} message]} {
+        set legal 1
+        break
+    }
+    puts "eco: legalization within $reach um failed: $message"
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+}
+if {!$legal} {
+    finish "repair round not taken: the changed cells could not be legalized, the routed database stands"
+}
+if {[catch {check_placement -verbose} message]} {
+    finish "repair round not taken: $message, the routed database stands"
+}
+global_connect
+
+# Nets
+set nets [dict create]
+foreach net $dead_nets {
+    dict set nets [$net getName] $net
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+}
+# A buffer that repair takes out merges two nets into one that keeps a
+# wire to the removed cell's pins, so every net whose pins differ from
+# before the round is rerouted as well.
+set connections_after [net_connections $block]
+dict for {name pins} $connections_after {
+    if {![dict exists $connections_before $name] || [dict get $connections_before $name] ne $pins} {
+        dict set nets $name [$block findNet $name]
+    }
+}
+set own [dict size $nets]
+set covering [nets_over $block [lmap inst $changed { instance_box $inst }]]
+foreach net $covering { dict set nets [$net getName] $net }
+puts "eco: [dict size $nets] nets rerouted: $own of the changed cells, [expr {[dict size $nets] - $own}] more with M1 or M2 over them ([elapsed])"
+
+release_nets $block [dict values $nets]
+keep_wires $block $nets
+write_db $stage_dir/5_4_eco_placed.odb
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# A pin without an access point (DRT-1231, seen on run R09 on a net that
+# the round left alone) stops the router before its first pass. The nets
+# that it names lose their wires and the router starts again, once.
+proc route_round {label} {
+    for {set attempt 1} {$attempt <= 2} {incr attempt} {
+        if {![catch { route_in_sets $label } result]} { return $result }
+        set broken [broken_nets $::block $result]
+        puts "eco: $label: router stopped ([lindex [split $result \n] 0]) on [llength $broken] nets: [lrange $broken 0 9]"
+        if {$attempt == 2 || ![llength $broken]} { return -1 }
+        set more [lmap name $broken { $::block findNet $name }]
+        set more [lsearch -all -inline -not $more NULL]
+        foreach net $more { dict set ::nets [$net getName] $net }
+        global_route -start_incremental
+        release_nets $::block $more
+        keep_wires $::block $::nets
+    }
+}
+
+set markers [route_round route]
+if {$markers < 0} {
+    finish "repair round not taken: detailed routing failed, the routed database stands"
+}
+
+# Markers left after the sets stop falling: the nets at each marker and the
+# nets with M1 or M2 under it are released and routed once more.
+if {$markers > 0} {
+    lassign [marker_report $block $report_dir/5_4_eco_drc.rpt] marked boxes
+    set more [concat $marked [nets_over $block $boxes]]
+    foreach net $more { dict set nets [$net getName] $net }
+    puts "eco: $markers markers left, [llength [lsort -unique $more]] nets at them released ([elapsed])"
+    if {[llength $more]} {
+        global_route -start_incremental
+        release_nets $block $more
+        keep_wires $block $nets
+        set markers [route_round reroute]
+    }
+}
+set open [open_nets $nets]
+if {[llength $open]} {
+    finish "repair round not taken: [llength $open] nets of the round left unrouted, e.g. [lrange $open 0 4], the routed database stands"
+}
+if {$markers != 0} {
+    finish "repair round not taken: [expr {$markers < 0 ? {detailed routing failed} : "$markers router markers left"}], the routed database stands"
+}
+
+# Antennas
+# Long reroutes can break antenna rules that the routed stage met. The
+# repair's new cells and the nets that it leaves without a wire are routed
+# again, and nothing else.
+set antennas [check_antennas]
+if {$antennas > $antennas_before} {
+    puts "eco: $antennas antenna violations against $antennas_before before the round"
+    set present [dict create]
+    foreach inst [$block getInsts] { dict set present [$inst getName] 1 }
+    if {[catch {repair_antennas} message]} {
+        finish "repair round not taken: antenna repair failed ($message), the routed database stands"
+    }
+    set repaired [dict create]
+    foreach inst [$block getInsts] {
+        if {[dict exists $present [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set repaired [$net getName] $net }
+        }
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            dict set repaired [$net getName] $net
+        }
+    }
+    puts "eco: [dict size $repaired] nets routed again after antenna repair"
+    keep_wires $block $repaired
+    set markers [route_round antennas]
+    set antennas [check_antennas]
+    if {$markers != 0 || $antennas > $antennas_before} {
+        finish "repair round not taken: antenna repair left $markers markers and $antennas antenna violations, the routed database stands"
+    }
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+# Extraction drops the router's patches, so the round is written first and
+# copied over the stage's database only once its timing is measured.
+write_db $stage_dir/5_4_eco_routed.odb
+annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_4_eco_routed.spef
+read_constraints $repository/flow/sdc/${level}_func.sdc
+set after [eco_violations]
+report_violations after $after
+
+utl::teeFileBegin $report_dir/5_4_eco_timing.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -384,3 +652,11 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 report_grade_derates
 utl::teeFileEnd
+
+set reasons [worse $after $before]
+if {[llength $reasons]} {
+    finish "repair round not taken: worse on [join $reasons {, }] than the routed database, which stands"
+}
+file copy -force $stage_dir/5_4_eco_routed.odb $stage_dir/5_4_eco.odb
+file copy -force $stage_dir/5_4_eco_routed.spef $stage_dir/5_4_eco.spef
+finish "repair round taken: [llength $changed] cells changed, $swapped flavour swaps, [dict size $nets] nets rerouted, no router markers"

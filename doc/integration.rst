@@ -10,7 +10,7 @@ Write Buffer Integration Notes
 1 Block
 =======
 
-``wb_top`` is a hard block of 366 x 423 um on ASAP7 (layout of run R13),
+``wb_top`` is a hard block of 391.9 x 461.7 um on ASAP7 (floorplan of run R15),
 routed on M1 to M7 with its power mesh on M8 and M9. It holds four copies of
 the hardened ``wb_slice`` and 49 SRAM macros. These notes give what the
 controller must provide around it. The ports and their protocols are given in
@@ -28,7 +28,8 @@ Interface        Edge      Partner and budget
 store (st\_)     west      transaction layer, abutting; 450 ps of input delay
 drain (dr\_)     east      flash back end; 625 ps of output delay, 625 ps on dr_ready
 record (rec\_)   north     FTL, at the mouth of the north channel; 550 ps
-ring, scan       south     ring neighbours at 4 ns each way; scan at 60% of the period
+ring, scan       south     ring neighbours at 4 ns each way; scan at 60% of the shift period
+slice scan       west/east scan_in and scan_out 8 to 15 and 24 to 31 west, 16 to 23 and 32 to 39 east, at the spine's edges
 core_clk, reset  west      at the spine's mid-height
 ================ ========= ========================================================
 

@@ -318,9 +318,13 @@ reset the drained counter of its half in the right order.
 7 Clocks, resets and test
 =========================
 
-core_clk enters at the west edge and runs along the spine on M6 and M7 to the
-four slice clock pins, at the middle of each slice's spine edge, and to the
-spine's own clusters. Inside a slice the trunk runs on M5 and M6 to the clock
+core_clk enters at the west edge. A trunk of its own reaches the four slice
+clock pins, at the middle of each slice's spine edge: BUFx12f buffers at
+most 50 um apart run from the port along the spine's mid-line and round the
+staging row to a branch point at the mouth of the north and south channels,
+and an H of equal branches (BUFx16f at each branch point) ends 3.5 um from
+each pin, 10 to 11 buffers and 205 um from the branch point to every pin.
+The tree builder clocks the spine's own clusters from the same port. Inside a slice the trunk runs on M5 and M6 to the clock
 gates. The nets below the last gating level may use any signal layer; at
 the top they are routed as signal nets while the global route is made, and
 the top's clock nets route without the tree builder's double spacing (run
@@ -328,6 +332,24 @@ R12). There is no gate at the root of either level. At least 95% of flops
 sit behind ``wb_clock_gate`` instances, one per register group, with test
 enable on ``scan_en``. Every flop except those of the reset synchronizers has
 a synchronous reset, and every clock gate enable is ORed with the reset.
+
+The clock budget is measured at SS under the grade. A trunk segment of one
+BUFx12f and 38 to 42 um of wire takes 22.4 to 23.9 ps (0.55 to 0.60
+ps/um), a branch point 28 ps, the first segment from the port 27.4 ps and
+the last buffer before a pin 21 ps (placement estimates, run R14). The slice
+pins are aimed at the top registers' mean arrival less the slice's own mean
+register latency, 272.7 ps at SS (run R14's slice, whose sign-off reads
+308.7 ps of latency and 67.7 ps of skew). On run R14's first top the trunk
+reached the four pins at 268.1 to 269.1 ps for a target of 270.6 ps. The
+farthest pin is about 361 um of wire from the port, so the trunk alone
+takes some 250 ps, and with the slice's own 273 ps the flat insertion
+cannot come much under 525 ps. That leaves about 45 ps against the aim of
+570 ps and 70 ps against the 595 ps cap, provided the top's own registers
+are balanced to the same arrival.
+
+The slice's leaves are held to 30 um of spread: the tree builder's
+clustering bounds no leaf's span, and one leaf of 8 output registers 176 um
+apart read 70.1 ps at TT against 60 (run R14).
 
 ``core_rst_n`` and ``ring_rst_n`` are released through ``wb_reset_sync``.
 The top passes a registered synchronous reset to each slice. The core reset
@@ -384,26 +406,34 @@ the east edge, where the drain port's registers sit by their pins.
 9.1 Sizes
 ---------
 
-The slice's outline follows from its first synthesis (run R01). The
-standard cells take 3,397 um2 and the ten macros 7,710 um2, so a core at 52%
-utilization needs 21,360 um2. At 1.4:1 that is 172.9 x 123.5 um, which the
-floorplan rounds to whole rows and sites and widens for the macro halos to
-174.5 x 124.2 um (1.405:1).
+The slice's outline follows from its final cell area, since scan, the clock
+tree and hold repair grow the synthesized cells by half: 3,412 um2 from
+synthesis and 5,131 um2 of cells and taps in run R13's final database. With
+the ten macros' 7,876 um2, a core at 52% utilization needs 25,013 um2. At
+1.4:1, rounded to whole rows and sites, the core is 187.06 x 133.38 um and
+the die 189.22 x 135.54 um (25,647 um2). Run R14's final slice holds 4,958.5
+um2 of cells, 51.4% of that core. An outline sized from the first synthesis
+(174.3 x 124.2 um) ended at 60.1% (run R13).
 
-Scan, the clock tree and hold repair grow the slice well past its first
-count. Each slice holds 30,724 cells when placed with its scan chains and
-36,240 in its final database (run R11), so its utilization rises to about
-60%, and the whole design holds about 199,000 cells with the top's own
-48,319 placed and 54,077 in its final database (run R13), against the
-first estimate of 111,000.
+The bank row stands on the outer edge. On the spine edge, by the pins, it
+gave 8% more placed wire (296,862 against 273,928 um), 31 ps of setup slack
+against 154 ps after placement, and a global route that needed extra passes
+where the outer row routed with none (run R14).
+
+Each slice holds 30,095 cells when placed with its scan chains and
+34,398 in its final database (run R15), and the whole design holds about
+189,000 placed cells with the top's own, against the first estimate of
+111,000.
 
 The top's outline follows from the slice and the staging row. Two slices and
-a channel of 10.8 um give a core 360 um wide. The spine holds the 84 um high
-staging macros with their halos and a band of 40 um of rows above and below
-them, which gives 168.5 um. The die is 366 x 423 um with its margins. The
-top's own logic places as about 48,300 cells with its repair buffers, three
-times the first estimate, and the bands keep the spine at 70% (run R13).
-Narrower bands left too few tracks near the die's centre, where the slices'
+a channel of 10.8 um give a core 389.8 um wide. The spine holds the 84 um
+high staging macros with their halos and a band of 50 um of rows above and
+below them, which gives 188.5 um. The die is 391.9 x 461.7 um with its
+margins (run R15; 366 x 423 um with the slices of run R13). The top's own
+logic places as 51,658 cells with its repair buffers, three times the
+first estimate, and the bands keep the spine at 68%. With run R14's larger
+slices, 40 um bands left 509 overflows at the north channel's mouth after
+the global route's 15 extra passes, and 50 um bands none. Narrower bands left too few tracks near the die's centre, where the slices'
 response buses, the staging macros' read data and the drain's capture
 registers meet: with 20 um (die 366 x 383 um, 77%, run R10) the global
 route overflowed there, and with 30 um (366 x 403 um, 74%) it ended only at
@@ -426,7 +456,18 @@ macro. The top's run must carry the whole load of the four slices at their
 supply pins. The sign-off command loads each hardened block at the top with
 the power of the block's own run, which holds its ten macros at 1.5 mW and
 its cells at the workload's activity, so the slices' 60 mW of SRAM and their
-cells are counted in the top's 2.0%. The top is fed at its bump sites on M9.
+cells are counted in the top's 2.0%. The top is fed at its bump sites on M9,
+through an M8 and M9 mesh of 2.0 um straps on a 6 um pitch.
+
+The slice's 0.5% is held at the feed points that the top gives it, the
+M6 and M7 vias where the top's M7 straps cross the slice's M6 supply pins,
+with the slice's full vectorless load at SS, because that is how the slice
+is supplied in place. Sign-off feeds the slice over all its M6 pin shapes
+at the workload's power, which reads lower (0.238%, run R14). Fed at every
+M6 pin every 1.36 um, the slice still drops 0.53% on VDD (scratch study on
+run R14's slice), so the rest lies in the slice's own grid at its clock
+buffers, and the top's M7 pitch cannot meet the 0.5%. The whole design's
+2.5% per rail is the bar that the two shares serve.
 
 11 Verification
 ===============

@@ -57,6 +57,14 @@ R13   abba9ce  wb_top   clock tree +8.9      0         +4.2     n/a      n/a    
 R13   abba9ce  wb_top   global rt. -24.7     -1,185    +4.9     0        n/a    108,346   54,077   r13_top_route_signoff
 R13   abba9ce  wb_top   route      -48.1     -258      +20.8    0        0      108,346   54,077   r13_top_route_signoff
 R13   9795b48  wb_top   sign-off   -291.4    n/a       -1.4     0        0      108,346   54,077   r13_top_route_signoff
+R14   e54c1f2  wb_slice placement  +153.8    0         n/a      n/a      n/a    12,333    30,095   r14_outline_trunk
+R14   e89ec27  wb_slice swap       +3.1      0         +1.6     0        0      12,901    34,459   r14_outline_trunk
+R14   e89ec27  wb_slice sign-off   +4.1      n/a       +1.6     0        0      12,901    34,459   r14_outline_trunk
+R14   86b9ef0  wb_top   global rt. n/a       n/a       n/a      509      n/a    121,040   49,451   r14_outline_trunk
+R14   0b2d7e6  wb_top   global rt. n/a       n/a       n/a      4,030    n/a    121,058   49,531   r14_outline_trunk
+R15   f1a7163  wb_slice swap       +3.0      0         +0.2     0        0      12,895    34,398   r15_leaf_split_slice_pass
+R15   f1a7163  wb_slice sign-off   +5.1      n/a       +0.2     0        0      12,895    34,398   r15_leaf_split_slice_pass
+R15   006fe86  wb_top   placement  +14.2     0         n/a      n/a      n/a    121,264   51,658   r15_leaf_split_slice_pass
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the
@@ -66,5 +74,5 @@ synthesized count of the whole design.
 
 runs/signoff.csv holds the main figures of the last recorded full run of
 each level. It is written by ``signoff run CONFIG --record`` and is not
-edited by hand; the slice's rows come from run R12's routed database
-after the swap stage (repeated in run R13), the top's from run R13.
+edited by hand; the slice's rows come from run R15's final database, the
+top's from run R13.

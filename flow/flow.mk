@@ -243,8 +243,11 @@ check-gating: $(FLOW_BUILD)/wb_slice/5_place.odb
 
 # The checkers must fail on the planted faults under tests/cases.
 check-cases:
+	@mkdir -p $(FLOW_BUILD)
 	@if $(FLOW_PYTHON) scripts/check_grade.py tests/cases/grade_low_sram.tcl > $(FLOW_BUILD)/check_cases_grade.log 2>&1; then \
 	    echo "check-cases: check_grade.py passed a low SRAM derate"; exit 1; \
+	elif ! grep -q "^FAIL .*sram late derate" $(FLOW_BUILD)/check_cases_grade.log; then \
+	    echo "check-cases: check_grade.py stopped without judging, see $(FLOW_BUILD)/check_cases_grade.log"; exit 1; \
 	else echo "check-cases: check_grade.py fails on tests/cases/grade_low_sram.tcl, as it must"; fi
 	@if CHECK_LEVEL=wb_slice CHECK_DESIGN=tests/cases/floorplan_bad/wb_slice.def \
 	    CHECK_SETTINGS=tests/cases/floorplan_bad/settings.tcl $(FLOW_CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_cases_floorplan.log 2>&1; then \

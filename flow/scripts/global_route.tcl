@@ -145,7 +145,11 @@ global_route -end_incremental {*}$grt_allow -congestion_report_file $report_dir/
 # Antennas
 # ============================================================================
 
-repair_antennas -iterations 5 -ratio_margin 20
+# A level whose closure sets grt_antenna_repair to 0 leaves its antennas to
+# the route stage's repair.
+if {![info exists grt_antenna_repair] || $grt_antenna_repair} {
+    repair_antennas -iterations 5 -ratio_margin 20
+}
 check_placement -verbose
 
 # ============================================================================

@@ -37,3 +37,8 @@ set grt_residual_overflow 60
 # (11,226 violations after seven passes, mostly end-of-line keep-out and
 # shorts on M2 to M4, run R12), so the top takes the slice's 0.20.
 set layer_adjustments {M2-M7 0.20}
+# The incremental routes after repair end with some congestion on the top,
+# and repair_antennas then left no global route behind (EST-0005 at the
+# stage's reports, run R15). The kit has no diode cell, and the route stage
+# repairs antennas after the detailed route.
+set grt_antenna_repair 0

@@ -148,8 +148,19 @@ I5   The scan stage's output gates     high     The final stage renames a net th
      named after its port, and the              port; the scan stage itself is to   the scan stage not yet changed
      netlist then drives 32 top                 be mended
      ports twice
-I6   The top is placed and routed on   medium   The routed slice's abstract from    open (sign-off macros check,
-     the early abstract, whose                  placement on, or one obstruction    run R13)
-     obstructions stop 0.65 um short            over the whole outline in both
-     of the routed slice's                      abstracts
+I6   The top is placed and routed on   medium   One obstruction over the whole      runs R14 and R15 (placed and
+     the early abstract, whose                  outline on every used layer in      routed abstracts byte-
+     obstructions stop 0.65 um short            both abstracts                      identical); top sign-off to come
+     of the routed slice's
+I7   The spine's outermost rails lie   high     The macro grids' halo half a row    run R13's layout re-gridded
+     on the macro halo's edge, where            inside the placement halo           (scratch): VSS 10.62% to 1.04%
+     pdngen drops their via stacks:                                                 by sign-off's method
+     VSS drops 10.6%
+I8   The tree builder's clustering     medium   Register pins of each clock net     run R15 (sign-off: 46.3 ps at
+     bounds no leaf's span: 8 output            cut into groups of at most 30 um,   TT, the slice signed off)
+     registers 176 um apart on one              each on a buffer of its own
+     leaf, 70.1 ps at TT
+I9   The tree builder pads the top's   high     The SRAM clock pins to come off     open (top registers at 527 to
+     register branches with delay               the net before the tree, as the     700 ps, run R15)
+     chains of up to 27 buffers                 slice pins do
 ==== ================================= ======== =================================== ================================

@@ -82,3 +82,13 @@ is to be checked by the top's flat timing.
 The layout check passes the utilization (51.4%, 4,952.8 um2 of cells) and
 the SLVT share (11.9%) and fails the trunk layers: 22 nets run 298.0 of
 1,904.1 um off M5 and M6 beyond their pin stubs.
+
+5 Global route stage changed after sign-off
+===========================================
+
+Commit d736a42 lets a level leave its antenna repair to the route stage
+(the top's global route stage had stopped with EST-0005). The slice keeps
+its repair, and its global route stage, run again on the changed script at
+6 threads, wrote a byte-identical database, so every later stage's checksum
+and the signed-off slice stand unchanged.
+

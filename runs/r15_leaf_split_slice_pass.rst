@@ -92,3 +92,39 @@ its repair, and its global route stage, run again on the changed script at
 6 threads, wrote a byte-identical database, so every later stage's checksum
 and the signed-off slice stand unchanged.
 
+
+6 Top on the signed-off slice
+=============================
+
+The top ran from its floorplan on commit 006fe86 with 50 um spine bands
+(die 391.93 x 461.70 um), and from its tree stage again on commit d736a42.
+It placed 51,658 cells at 68% (+14.2 ps). The trunk put the slice pins at
+310.9 to 311.9 ps for a target of 311.5 ps (13 buffers, 214.9 um from the
+branch point), and the tree builder the top's registers at 527.0 to 695.8
+ps (mean 618.6 ps), so the slices' registers (pin plus 273.1 ps) run about
+34 ps ahead of the top's mean.
+
+The global route ended with no overflow after 15 passes. Repair on the
+guides then inserted 3,465 buffers in 1,925 nets for 1,974 transition
+misses (the 20% margin), 266 hold buffers for 292 endpoints, and a second
+round 434 buffers and 13 hold buffers. The incremental routes that follow
+ended with some congestion, and the first attempt of this stage stopped at
+its reports (EST-0005) after antenna repair; with antenna repair left to
+the route stage (commit d736a42) it ended in 3,114 s::
+
+    worst slack max -5.74
+    worst slack min 10.02
+    Design area 122472 um^2 68% utilization.
+
+with 62,001 cells and 70 pins over the transition limit in the stage's
+report (worst 231.3 ps). The detailed route started at the end of this
+session's work; its result, the top's final stage and sign-off run are not
+part of this record.
+
+A scratch study on this top's placement (commit d736a42's scripts, 4
+threads) took the SRAM clock pins off the net before the tree and hung
+them after it: the builder inserted 139 delay buffers instead of 201 and
+the top's registers came to 503.4 to 663.5 ps (mean 582.5 ps), setup -1.2
+ps and hold +8.5 ps after the stage's repair. Most chains remain, since the
+builder's macro tree also holds the 82 clock gates and pads every branch to
+the slowest gated bank (about 545 ps). That change is not yet in the flow.

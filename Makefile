@@ -14,7 +14,7 @@ all: final
 
 include flow/flow.mk
 -include model/model.mk
--include tb/scan.mk tb/xstate.mk scripts/timing.mk scripts/layout.mk scripts/power.mk scripts/scan_paths.mk
+-include tb/scan.mk tb/xstate.mk scripts/timing.mk scripts/layout.mk scripts/power.mk scripts/scan_paths.mk scripts/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -45,7 +45,7 @@ ci-early: ci-flow synth-top check-gating
 
 # Every level to GDS, both full runs, then the own checks. A failing step
 # does not stop the rest; the target fails at the end if any step failed.
-SIGNOFF_CHECKS := check-floorplan check-gating check-scan check-scan-paths check-xstate check-timing check-layout check-ir check-idle-power
+SIGNOFF_CHECKS := check-floorplan check-gating check-scan check-scan-paths check-xstate check-timing check-layout check-ir check-idle-power check-handoff-model
 
 signoff: final
 	@failed=""; \

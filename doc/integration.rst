@@ -60,10 +60,101 @@ The block's mesh is fed at its bump sites on M9. The static IR drop budget of
 slice, with 1.5 mW counted for each SRAM macro. The drop has not yet been
 measured (see the run log).
 
-5 Views
-=======
+5 Hand-off set
+==============
 
-The hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
-SDC) are built by ``make`` from the routed databases. At present the flow ends
-at placement, and only the slice's abstract LEF and its three Liberty views
-from the placed slice are written.
+The hand-off set is written to ``build/handoff/set`` by ``make handoff`` from
+the build folder of a full flow run. It is taken from the build as it
+stands, and nothing is rebuilt: the target stops on any missing view,
+database or report, and on a report that is older than a final database it
+judges. ``make handoff-slice`` writes the slice's part alone to
+``build/handoff/set_slice``.
+
+The set contains the files in the table below.
+
+====================================== =========================================================
+File                                   Contents
+====================================== =========================================================
+wb_slice/wb_slice.lef                  slice abstract, obstructions on M1 to M6 over the outline
+wb_slice/wb_slice_{ss,tt,ff}.lib       slice timing model at each corner, without derates
+wb_slice/wb_slice_latency_*.txt        mean register clock latency of the slice in ps
+wb_slice/wb_slice.v                    slice netlist, fillers and tap cells left out
+wb_slice/wb_slice.spef                 slice parasitics from the final database
+wb_slice/wb_slice_{func,shift}_*.sdc   slice constraints of each mode at SS, TT and FF
+wb_top/wb_top.gds                      top layout with the four slices merged
+grade/grade.py, grade/grade.tcl        grade set-up script and the derates that it wrote
+grade/kit_files.tsv                    every kit file that grade.py read, with size and SHA-256
+reports/\*.txt                         reports of the own checks (timing, layout, model, others)
+MANIFEST.tsv, MANIFEST.sha256          SHA-256, size, source and generator of every file
+====================================== =========================================================
+
+Each view names its source database with its SHA-256, its generator and the
+commit at which the set was collected in a comment header (``#`` in LEF and
+SDC, ``/* */`` in Liberty, ``//`` in Verilog and SPEF). The GDS, the latency
+files and the reports carry no header, so the manifest alone gives their
+provenance. The manifest also records whether the flow's checksum of each
+stage that wrote a view (``views.sum``, ``6_final.sum``) matches its inputs
+at that commit. ``sha256sum -c MANIFEST.sha256`` checks the set.
+
+The SDC files are written by sta from the mode files on the final netlist and
+SPEF, with the grade's derates. The port budgets are set against a reference
+register chosen at each corner, so each corner has its own file.
+
+The top's GDS is streamed with the slice's GDS among its inputs, and the
+collection checks that the ``wb_slice`` cell in it holds the same shapes as
+the slice's own GDS. The SRAM macros have no layout in the kit and are empty
+cells in both levels' GDS.
+
+5.1 Slice timing model
+----------------------
+
+``make check-handoff-model`` sets the slice's SS and FF models against sta
+runs of the slice's final netlist and SPEF with the views' own SDC (no
+driver on the clock port, ``scan_en`` free) and no derates. Each arc is
+judged against the bound in the table below.
+
+==================== ===============================================================
+Arc                  Bound
+==================== ===============================================================
+setup, hold          between the flat values with the SDC's driving cell and with an
+                     ideal input, within 0.5 ps
+clock-to-output      the flat delay of the slice's wire from its driver to the pin,
+                     plus 0.5 ps, with the model read at the SDC's 5 fF plus the pin's
+                     own capacitance
+clock tree latency   0.5 ps
+==================== ===============================================================
+
+The setup and hold values are scalars, evaluated by ``write_timing_model`` at
+an input transition of its own, so they are bracketed by the two input
+conditions. The clock-to-output table takes the load as one lumped
+capacitance at the driver, so it cannot show the slice's own wire to the
+pin. ``make cases-handoff`` shows that the check fails on a model with one
+setup arc raised by 20 ps, one clock-to-output arc raised by 3 ps and a
+truncated model.
+
+The figures of the signed-off slice (run R15) are given in the table below,
+in ps.
+
+========================================= ============ ============
+Figure                                    SS           FF
+========================================= ============ ============
+setup and hold arcs compared              2,372        2,372
+worst setup, model less flat (SDC drive)  -16.2        -6.6
+worst hold, model less flat (SDC drive)   +16.2        +6.6
+bracket width                             15.5 to 27.5 7.2 to 11.3
+least room inside the bracket             3.4          1.8
+clock-to-output arcs compared             1,290        1,290
+worst clock-to-output, model less flat    -1.5         -1.4
+least room to the clock-to-output bound   0.7          0.7
+clock tree latency, model less flat       0.0          0.0
+latest less earliest output arrival       27.8         14.0
+========================================= ============ ============
+
+Three limits of the model must be allowed for at the top. The model carries
+no derate, so the grade reaches the slice's setup and hold values only in
+flat timing. The model holds the latest clock-to-output arrival alone, up to
+27.8 ps after the earliest at SS, so hold at the slice's outputs must come
+from flat timing. Its setup values hold for a faster input than the SDC's
+driving cell gives, and lie 12 to 16 ps (SS) below the flat values with that
+cell, its hold values as much above. The eight combinational arcs from
+``scan_en`` to ``scan_out`` are not checked.

@@ -83,6 +83,7 @@ for `make model`.
 | `make eco-slice`, `make eco-top` | the repair round on a level's routed database; `FLOW_ECO=1` makes the final stage take its result |
 | `make signoff` | `make`, then `signoff run` on signoff/wb_slice.toml and signoff/wb_top.toml, then the own checks below |
 | `make model` | the two Murphi models (about 13 minutes) |
+| `make handoff` | the hand-off set of the built levels in build/handoff/set, with its manifest (doc/integration.rst, section 5); `make handoff-slice` writes the slice's part alone |
 
 The own checks cover what the sign-off command does not measure. Each
 fails on a planted input under tests/cases (the `cases-*` targets, run in
@@ -97,6 +98,7 @@ CI).
 | `check-layout` | scripts/check_layout.tcl | SLVT share, slice utilization, clock-net layers above the last gate |
 | `check-ir` | scripts/check_ir.tcl | IR drop shares at the planned feed points |
 | `check-idle-power` | scripts/check_idle_power.tcl | idle against full-load cell power from windows of the workload |
+| `check-handoff-model` | scripts/handoff/check_model.py | the slice's SS and FF timing models against the flat timing of its final netlist and SPEF; `cases-handoff` judges altered models against the figures of the last run and is not in CI |
 | `check-gating`, `check-floorplan` | scripts/check_gated_flops.tcl, scripts/check_floorplan.tcl | flops behind clock gates, floorplan and scan settings |
 
 Results go to `build/`, which is not committed.

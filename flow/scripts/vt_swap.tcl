@@ -98,20 +98,26 @@ puts [format "vt_swap: before: setup %.1f ps, hold %.1f ps, %d transition misses
 # worst path has no cell left to try.
 set stuck ""
 for {set round 0} {$round < $vt_rounds && [setup_ps] < $vt_setup_margin} {incr round} {
+    # The path's points are freed by the first swap's timing update, so
+    # their cells are named before any swap. Reading them afterwards
+    # aborted the timer on run R15's top.
     set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-    set kept 0
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set names {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output"} continue
         set cell [get_cells -of_objects $pin]
-        if {$cell eq ""} continue
-        set name [get_full_name $cell]
+        if {$cell ne ""} { lappend names [get_full_name $cell] }
+    }
+    set kept 0
+    foreach name $names {
         if {[dict exists $vt_tried $name]} continue
         dict set vt_tried $name 1
         incr kept [try_swap $name]
     }
     if {!$kept} {
-        set stuck [get_full_name [get_property $path endpoint]]
+        set stuck $endpoint
         break
     }
 }

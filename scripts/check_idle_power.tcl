@@ -96,6 +96,9 @@ if {[info exists ::env(POWER_PART)]} {
     } else {
         set wires "none"
     }
+    # A routed tree's buffers are costed at their own transitions. With ideal
+    # clocks run R15's slice read 23.3% idle, and 24.4% propagated (scratch run).
+    if {$wires eq "extracted"} { set_propagated_clock [all_clocks] }
     puts "LEVEL $level design $design wires {$wires} corner $corner"
 
     set scopes [list $scope]

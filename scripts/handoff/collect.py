@@ -143,7 +143,7 @@ def report_verdict(path):
     for line in path.read_text(errors="replace").splitlines():
         if line.startswith("Verdict: "):
             verdict = line.split()[1].rstrip(",")
-        elif line.startswith(("PASS check_", "FAIL check_")):
+        elif line.startswith(("PASS check_", "FAIL check_", "PASS idle cell power", "FAIL idle cell power")):
             verdict = line.split()[0]
     return verdict
 

@@ -52,15 +52,90 @@ therefore share ``core_rst_n`` with the block, so that they drop the partial
 PU and the records of its lines together with it. A ring reset alone leaves
 the core and its configuration running.
 
+Both clock ports stand on the west edge at the spine's mid-height and are
+timed with a BUFx4 driving them. Each must be driven from a buffer of that
+strength or stronger placed at the pin, since the block's own tree starts at
+the port. The clock figures of run R16 at SS under the grade (extracted,
+derated late arrivals) are given in the table below.
+
+==================================================== ==========================
+Figure                                               Value
+==================================================== ==========================
+core_clk mean arrival at the top's port registers    599.2 ps (453.7 TT, 376.2 FF)
+core_clk arrival at the slice clock pins             about 328 ps
+core_clk mean register latency inside a slice        273.1 ps from its pin (views, no derate)
+core_clk insertion, flat, latest sink                723.5 ps (target 595 ps, missed)
+core_clk skew, flat, every register and macro        168.0 ps (target 100 ps, missed)
+ring_clk mean arrival at its port registers          355.8 ps
+==================================================== ==========================
+
+The port budgets count from the mean arrival at the port registers, so a
+partner that launches or captures at the clock port must allow 599 ps of
+clock insertion at SS.
+
 4 Power
 =======
 
-The block's mesh is fed at its bump sites on M9. The static IR drop budget of
+The block's mesh is fed at its bump sites on M9: a square array for each
+rail at a 50 um pitch with 16 um pads, the VSS array shifted by half a pitch
+both ways, 63 sites a rail on the die of run R16. The static IR drop budget of
 2.5% per rail is shared out as 2.0% for the top's grid and 0.5% inside each
-slice, with 1.5 mW counted for each SRAM macro. The drop has not yet been
-measured (see the run log).
+slice, with 1.5 mW counted for each SRAM macro. The measured figures of run
+R16 are given in the table below (SS, 0.63 V).
 
-5 Hand-off set
+======================================== ============ ==============
+Figure                                   wb_slice     wb_top
+======================================== ============ ==============
+power, sign-off workload                 44.1 mW      250.0 mW
+current at 0.63 V                        70 mA        397 mA
+static drop, sign-off                    0.224%       1.19%
+static drop, fed at its real feed points 0.57%        1.62%
+======================================== ============ ==============
+
+The top's figure holds the four slices. Inside a slice the drop at the
+top grid's 558 crossings misses the slice's 0.5% share (see section 7).
+
+6 Scan
+======
+
+The block has 40 scan chains, each held to one clock, so no chain needs a
+lock-up element. Chains 0 to 7 are the top's and chains 8 to 39 are the
+slices' (8 to 15 in ``u_slice0``, and so on), as given in the table below.
+``scan_en`` at 1 selects shift in both clocks at 100 MHz. ASAP7's scan flop
+has only an inverted output, so a chain's output is either true or
+inverted, as the table of the scan check gives for each chain.
+
+================= =========== ============ ==============================
+Chains            Clock       Flops each   Ports
+================= =========== ============ ==============================
+0 to 6            core_clk    1,036-1,037  south edge
+7                 ring_clk    190          south edge, 6 ns each way
+8 to 39           core_clk    679-680      west and east edges (section 2)
+================= =========== ============ ==============================
+
+Every chain of both final netlists of run R16 shifts its own length with the
+polarity listed (29,184 flops).
+
+7 Open misses
+=============
+
+The open misses of run R16 are given in the table below, each with its
+figure. The top's sign-off and the flat timing are the sources.
+
+=================================== ========================== =============
+Item                                Figure                     Target
+=================================== ========================== =============
+data transition at the top          158 pins, worst 187.4 ps   110 ps
+clock pin transition at TT          88.5 ps (1 pin)            60 ps
+port register skew at SS            72.3 ps (1 register)       62.5 ps
+core_clk insertion, flat            723.5 ps                   595 ps
+core_clk skew, flat                 168.0 ps                   100 ps
+store data into the slices, flat    -14.2 ps setup (6 paths)   0
+slice drop at the top's crossings   0.57% on both rails        0.5%
+clock nets off their layer pair     22 slice, 30 top nets      none
+=================================== ========================== =============
+
+8 Hand-off set
 ==============
 
 The hand-off set is written to ``build/handoff/set`` by ``make handoff`` from
@@ -105,7 +180,7 @@ collection checks that the ``wb_slice`` cell in it holds the same shapes as
 the slice's own GDS. The SRAM macros have no layout in the kit and are empty
 cells in both levels' GDS.
 
-5.1 Slice timing model
+8.1 Slice timing model
 ----------------------
 
 ``make check-handoff-model`` sets the slice's SS and FF models against sta

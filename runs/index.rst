@@ -65,6 +65,9 @@ R14   0b2d7e6  wb_top   global rt. n/a       n/a       n/a      4,030    n/a    
 R15   f1a7163  wb_slice swap       +3.0      0         +0.2     0        0      12,895    34,398   r15_leaf_split_slice_pass
 R15   f1a7163  wb_slice sign-off   +5.1      n/a       +0.2     0        0      12,895    34,398   r15_leaf_split_slice_pass
 R15   006fe86  wb_top   placement  +14.2     0         n/a      n/a      n/a    121,264   51,658   r15_leaf_split_slice_pass
+R16   32d9622  wb_top   route      -59.5     -293      +4.4     n/a      0      122,472   62,001   r16_top_signoff
+R16   32d9622  wb_top   swap       +10.2     0         +4.4     n/a      0      122,472   62,001   r16_top_signoff
+R16   32d9622  wb_top   sign-off   +10.2     n/a       +4.4     n/a      0      122,472   62,001   r16_top_signoff
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the
@@ -75,4 +78,4 @@ synthesized count of the whole design.
 runs/signoff.csv holds the main figures of the last recorded full run of
 each level. It is written by ``signoff run CONFIG --record`` and is not
 edited by hand; the slice's rows come from run R15's final database, the
-top's from run R13.
+top's from run R16.

@@ -9,25 +9,23 @@ levels: `wb_slice`, hardened once and placed four times, and `wb_top`, which
 holds the spine, the staging buffer, the record FIFO and the configuration
 ring. The design has 49 SRAM macros.
 
-![wb_slice routed and filled (run R15)](runs/images/wb_slice_final_r15.png) ![wb_top routed and filled (run R13)](runs/images/wb_top_final_r13.png)
+![wb_slice routed and filled (run R15)](runs/images/wb_slice_final_r15.png) ![wb_top routed and filled (run R16)](runs/images/wb_top_final_r16.png)
 
 **Status: the slice is signed off, the top is not.** The slice (run R15,
 commit f1a7163) says SIGNOFF PASS in its full `signoff run`: setup +5.1 ps
 at SS, hold +0.2 ps at FF, clock skew 64.4 ps, clock-pin transition 46.3 ps
 at TT, DRC, LVS and the rest, on an outline sized at 52% of its final cell
-area (189.22 x 135.54 um). The top's last full sign-off run (run R13, on the
-earlier slice) says FAIL; every miss is listed in signoff/pending with its
-figure, and most have a fix committed that waits for the top's next
-sign-off run: the scan inputs' functional timing (now eight core periods,
-with a netlist proof), the ring chain's shift budget, the early slice
-abstract (now byte-identical to the routed one), the VSS grid fault (the
-spine's edge rails had no via stacks), the drain port's hot flag and the
-ring clock's spread leaves. The top of run R15 is being built on the signed-
-off slice with a balanced trunk to the slice clock pins and 50 um spine
-bands; its global route ended with no overflow. Flat timing (run R13) put
-core_clk's insertion delay at 765.9 ps and its skew at 288.0 ps, against
-595 and 100 ps; the top's register tree, padded by the tree builder's delay
-chains, is the main cause left.
+area (189.22 x 135.54 um). The top, routed on that slice (run R16, commit
+32d9622), says FAIL in its full run, and every item that still fails is in
+signoff/pending: 158 data pins over the 110 ps transition limit at SS, one
+clock pin at 88.5 ps at TT against 60 ps, and one port register 72.3 ps
+from the port registers' mean against 62.5 ps. Its setup (+10.2 ps at SS),
+hold (+4.4 ps at FF), IR drop, DRC, LVS and the slice's own verdict pass.
+Flat timing across both levels misses: core_clk's insertion delay is 723.5
+ps and its skew 168.0 ps against 595 and 100 ps, set by the top's own
+register tree, and store data into the slices misses setup by 14.2 ps,
+which the slice's timing model, carrying no derates, hides from the top's
+sign-off.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
@@ -46,28 +44,28 @@ The table gives each target of the specification against the latest
 measured figure, with the run that made it. runs/index.rst gives each run's
 commit and record. Figures marked "signoff" come from the full `signoff run`
 of each level on its final database (the slice of run R15 on commit
-f1a7163; the top of run R13 on commit 9795b48; extracted, propagated
+f1a7163; the top of run R16 on commit 32d9622; extracted, propagated
 clocks, SS, TT and FF); "flow" figures come from the flow's own timing;
 "own" figures from the project's checks below, on the same databases.
 Scratch figures come from a stage run on a copy of a named database.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | +5.1 ps (signoff) | -291.4 ps on scan inputs, -47.2 ps on the drain port's outputs (signoff) | R15, R13 |
-| hold, SS / FF | >= 0 | +25.6 ps / +0.2 ps (signoff) | passes at SS / -1.4 ps at FF (signoff) | R15, R13 |
-| flat setup / hold, both netlists, func, SS | >= 0 | -402.4 ps on scan inputs / +25.6 ps (own) | -153.2 ps on scan inputs / +20.8 ps (own) | R13 |
-| max transition, data / clock | 110 / 70 ps | no data pin over; clock pins 46.3 ps at TT against 60 (signoff) | 398 data pins over at SS, worst 266.3 ps (signoff); clock 136.5 ps at the port's first buffer (own) | R15, R13 |
-| clock nets above the last gate on M5-M6 / M6-M7 | yes | 22 trunk nets, 298.0 of 1,904.1 um off M5-M6 (own, fails) | 40 trunk nets, 796.7 of 3,246.7 um off M6-M7 (own, fails) | R15, R13 |
-| insertion delay / skew (flat) | 595 / 100 ps | 308.7 ps latency, 64.4 ps skew in the slice alone (signoff) | 765.9 ps / 288.0 ps over the flat design (own) | R15, R13 |
-| idle power / full load | <= 15% | 12.9% for the whole design at TT (own, passes); slices alone 22.0% | 6.1% own logic | R13 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | +5.1 ps (signoff) | +10.2 ps, u_slice0/dr_rsp_data[133] to u_drain.capture_data[133] (signoff) | R15, R16 |
+| hold, SS / FF | >= 0 | +25.6 ps / +0.2 ps (signoff) | +24.3 ps / +4.4 ps (signoff) | R15, R16 |
+| flat setup / hold, both netlists, func, SS / FF | >= 0 | -14.2 ps top to slice (u_ingress.spine_data to u_skid, 6 endpoints) / +0.20 ps at FF (own) | +2.3 ps / +4.4 ps at FF (own) | R16 |
+| max transition, data / clock | 110 / 70 ps | no data pin over; clock pins 46.3 ps at TT against 60 (signoff) | 158 data pins over at SS, worst 187.4 ps (signoff); one clock pin 88.5 ps at TT against 60 (signoff) | R15, R16 |
+| clock nets above the last gate on M5-M6 / M6-M7 | yes | 22 trunk nets, 298.0 of 1,904.1 um off M5-M6 (own, fails) | 30 trunk nets, 433.8 of 4,326.9 um off M6-M7 (own, fails) | R15, R16 |
+| insertion delay / skew (flat) | 595 / 100 ps | 308.7 ps latency, 64.4 ps skew in the slice alone (signoff); 682.9 ps and 106.5 ps over the four slices in place (own) | 723.5 ps / 168.0 ps over the flat design (own); port skew 72.3 ps against 62.5 ps (signoff) | R15, R16 |
+| idle power / full load | <= 15% | 14.2% for the whole design at TT (own, passes; 64.4 mW full, 9.1 mW idle); slices alone 24.3% | 7.6% own logic | R16 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
-| SLVT share | <= 35% | 11.9% (own) | 9.7% (own) | R15, R13 |
+| SLVT share | <= 35% | 11.9% (own) | 8.5% (own) | R15, R16 |
 | slice utilization | 52% | 51.4% on the final database (own) | n/a | R15 |
 | slice outline (goal) | 24,500 to 26,800 um2 | 25,646 um2 (signoff) | n/a | R15 |
-| static IR drop | 0.5% slice, 2.0% top | 0.224% (signoff); 0.65% VDD, 0.52% VSS at the top grid's crossings (own, run R13's slice, fails) | VDD within 2.0%, VSS 10.6% (signoff); 4.11% VDD, 20.79% VSS at the planned feed points (own); 1.30% VDD, 1.13% VSS on run R13's layout with run R14's grid (scratch) | R15, R13, R14 |
+| static IR drop | 0.5% slice, 2.0% top | 0.224% (signoff); 0.57% on both rails at the top grid's 558 crossings (own, fails) | 1.19% (signoff); 1.62% on both rails at the 63 planned bumps (own) | R15, R16 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 30,095 placed, 34,398 final | 51,658 placed (run R15, 50 um bands); 54,077 final (run R13) | R15, R13 |
+| placed cells | about 111,000 | 30,095 placed, 34,398 final | 51,658 placed, 62,001 final; 112,813 over both levels as sign-off counts them | R15, R16 |
 
 ## Building
 
@@ -83,7 +81,7 @@ for `make model`.
 | `make eco-slice`, `make eco-top` | the repair round on a level's routed database; `FLOW_ECO=1` makes the final stage take its result |
 | `make signoff` | `make`, then `signoff run` on signoff/wb_slice.toml and signoff/wb_top.toml, then the own checks below |
 | `make model` | the two Murphi models (about 13 minutes) |
-| `make handoff` | the hand-off set of the built levels in build/handoff/set, with its manifest (doc/integration.rst, section 5); `make handoff-slice` writes the slice's part alone |
+| `make handoff` | the hand-off set of the built levels in build/handoff/set, with its manifest (doc/integration.rst, section 8); `make handoff-slice` writes the slice's part alone |
 
 The own checks cover what the sign-off command does not measure. Each
 fails on a planted input under tests/cases (the `cases-*` targets, run in
@@ -115,21 +113,27 @@ Results go to `build/`, which is not committed.
 ## Open items
 
 signoff/pending lists every miss of both levels' full sign-off runs and of
-the own checks with its figure. The top's next sign-off run (run R15, on
-the signed-off slice) is to show whether the fixes of runs R14 and R15
-close its rows. The flat insertion delay and skew wait for the top's
-register tree: the tree builder pads its branches with delay chains
-against the SRAMs' macro tree and puts the top's registers at 527 to 700
-ps, so the SRAM clock pins are to come off the tree before it is built, as
-the slice clock pins do. The slice pins' trunk runs at 0.55 to 0.60 ps/um
-and arrives within 1 ps of its target at placement (runs R14, R15). 22 of
-the slice's trunk nets and 40 of the top's leave their layer pair.
+the own checks with its figure; run R16's record gives the causes. The top's
+remaining sign-off misses (data transition, one clock pin's transition, one
+early port register) need repair on the routed database. The repair round
+still stalls on the slice; its stall is M1 and M2 spacing on kept clock
+wires under the tree builder's non-default rules, and a round that holds
+those rules off routed clean in 30 um windows (scratch, not in the flow).
 
-The repair round on the routed database still stalls at 381 markers on the
-slice (run R14, scratch), so the final stage takes the swap stage, which
-routes nothing, by default (`FLOW_ECO=0`).
+Flat insertion and skew are set by the top's register tree, which the tree
+builder pads with delay chains against its macro tree (top registers at 555
+to 724 ps). A scratch tree with the SRAM clock pins hung after the tree,
+gated groups levelled after repair, the slice trunk laid last and the macro
+clusters held to 50 um reached 607.8 ps and 114.5 ps flat on placement
+estimates (run R16), not yet routed. In the slice, clock gates for the
+registers that run every cycle cut the idle cell power at the tree stage
+from 1,318 to 565 uW and the register clock arrival by about 52 ps (run R16,
+scratch); that RTL change is not yet in the repository. The slice's drop at
+the top's crossings (0.57%) is set by its own M5 and M6 straps. 22 of the
+slice's trunk nets and 30 of the top's leave their layer pair.
 
 The placed cell count is above the plan's 111,000: each slice has 30,095
 cells placed and 34,398 in its final database, so the four slices alone
 hold 137,592, and with the top's 51,658 placed cells the design holds about
-189,000 (run R15, `SKID_DEPTH` = 4).
+189,000 (run R15, `SKID_DEPTH` = 4). Sign-off's figure of cells over both
+levels (`all_levels_cells`) reads 112,813 (run R16).

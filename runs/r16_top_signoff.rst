@@ -163,7 +163,19 @@ rules held off the kept wires during the round, five 30 um windows that
 hold 149 of the round's 195 changed cells routed clean (scratch). The whole
 round has not run with that change, which is not in the flow.
 
-7 Not done
+7 Release bars
+==============
+
+The release run (``signoff run CONFIG --release``, which allows no open
+item) of the slice on its final database of run R15 says::
+
+    SIGNOFF PASS wb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the slice's figures with runs/signoff.csv and
+passed. The top's release run cannot pass while its three sign-off misses
+stay open, since the release allows no pending row.
+
+8 Not done
 ==========
 
 The top's repair round was not run, so its transition misses, the clock

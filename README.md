@@ -15,7 +15,8 @@ ring. The design has 49 SRAM macros.
 commit f1a7163) says SIGNOFF PASS in its full `signoff run`: setup +5.1 ps
 at SS, hold +0.2 ps at FF, clock skew 64.4 ps, clock-pin transition 46.3 ps
 at TT, DRC, LVS and the rest, on an outline sized at 52% of its final cell
-area (189.22 x 135.54 um). The top, routed on that slice (run R16, commit
+area (189.22 x 135.54 um), and its release run (`signoff run --release`)
+passes as well (run R16). The top, routed on that slice (run R16, commit
 32d9622), says FAIL in its full run, and every item that still fails is in
 signoff/pending: 158 data pins over the 110 ps transition limit at SS, one
 clock pin at 88.5 ps at TT against 60 ps, and one port register 72.3 ps

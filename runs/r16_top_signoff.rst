@@ -172,8 +172,15 @@ item) of the slice on its final database of run R15 says::
     SIGNOFF PASS wb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its record check compared the slice's figures with runs/signoff.csv and
-passed. The top's release run cannot pass while its three sign-off misses
-stay open, since the release allows no pending row.
+passed. The top's release run, on the pending list of this record, says::
+
+    SIGNOFF FAIL wb_top (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Every item that it fails is one of the three misses of section 3, each
+marked as under its pending row, and the slack, sdc, macros, ir, levels and
+record groups pass, so a full run on this list reads OPEN. The release bars
+allow no open item, so the top cannot be released until the three misses
+are repaired.
 
 8 Not done
 ==========

@@ -152,8 +152,25 @@ gated, took the slice's idle cell power at the tree stage from 1,318 to 565
 uW, its delay buffers from 83 to 30 and its register clock arrival from
 295.7-364.4 ps to 226.6-302.6 ps. A slice with that RTL change routed
 globally with no overflow at +2.8 ps setup and -1.1 ps hold (R15: -1.5 and
--6.0 ps); its detailed route was stopped for memory in its third pass, so it
-has no sign-off. The change is not in the repository.
+-6.0 ps). Routed to its final database and views at 6 threads (scratch,
+with the wider derate sample below), its full sign-off run failed only its
+record check, on the power figure that the change was made to lower, as
+given in the table below.
+
+=========================== ============ =================
+Sign-off figure             run R15      idle gates (scratch)
+=========================== ============ =================
+setup, SS                   +5.1 ps      +8.1 ps
+hold, FF                    +0.2 ps      +3.5 ps
+clock skew                  64.4 ps      69.6 ps
+clock latency, SS           308.7 ps     262.2 ps
+static drop                 0.224%       0.156%
+power, workload             44.1 mW      33.2 mW
+final cells                 34,398       34,613
+=========================== ============ =================
+
+The RTL change and the derate sample are not in the repository, since both
+levels must be rebuilt on them and the top has not been.
 
 On run R13's routed slice, rerouting 20 unchanged signal nets in one window
 left the same 7 M1 and M2 spacing markers as the repair round's stall: the
@@ -162,6 +179,13 @@ router checks kept clock wires against the tree builder's non-default rules
 rules held off the kept wires during the round, five 30 um windows that
 hold 149 of the round's 195 changed cells routed clean (scratch). The whole
 round has not run with that change, which is not in the flow.
+
+The derate sample of the stage logs holds no early net arc on the top and
+no early cell arc in the slice's global placement, because the four worst
+hold paths of a group join neighbouring cells by wires of under 1 ps. A
+wider sample taken only for a missing kind (64, then 1,024, then 16,384
+paths) found both, and left every line of a kind already measured as it
+was (scratch, on run R15's placement and the planted timing cases).
 
 7 Release bars
 ==============

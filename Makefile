@@ -7,6 +7,9 @@ SHELL      := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 THREADS    ?= 8
 SIGNOFF    ?= signoff
+# Flags of the two full sign-off runs of 'make signoff', such as --release
+# and --record for a release.
+SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-function ci-layout ci-early ci-checks model signoff clean
 
@@ -50,7 +53,7 @@ SIGNOFF_CHECKS := check-floorplan check-gating check-scan check-scan-paths check
 signoff: final
 	@failed=""; \
 	for config in wb_slice wb_top; do \
-	    $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) || failed="$$failed $$config"; \
+	    $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -106,14 +106,19 @@ endef
 
 FLOW_REPAIR_CORNERS := FLOW_CORNERS="SS FF"
 
-# The repair round on the routed database (5_4_eco) feeds the final stage
-# with FLOW_ECO=1. Run R10's round on the slice did not converge, so by
-# default the final stage takes the routed database after threshold-voltage
-# swaps alone (5_4_swap), which route nothing, and the round runs on its own
-# with 'make eco-slice' or 'make eco-top'.
-FLOW_ECO ?= 0
-FLOW_FINAL_wb_slice := $(if $(filter 1,$(FLOW_ECO)),5_4_eco,5_4_swap)
-FLOW_FINAL_wb_top   := $(if $(filter 1,$(FLOW_ECO)),5_4_eco,5_4_swap)
+# The repair round (5_5_eco) takes the swap stage's database, repairs what
+# the swaps left, legalizes and reroutes only what it changed. Each level's
+# final stage takes the round's database where FLOW_ECO_<level> is 1; a
+# round that does not converge leaves the swap stage's database there
+# unchanged. The top takes the round: its swap stage left 158 transition
+# misses, a clock pin over its limit and an early port register (run R16).
+# The slice's final stays on the swap stage, which its sign-off passed on
+# (run R15); its round runs on its own with 'make eco-slice'.
+FLOW_ECO_wb_slice ?= 0
+FLOW_ECO_wb_top   ?= 1
+export FLOW_ECO_wb_slice FLOW_ECO_wb_top
+FLOW_FINAL_wb_slice := $(if $(filter 1,$(FLOW_ECO_wb_slice)),5_5_eco,5_4_swap)
+FLOW_FINAL_wb_top   := $(if $(filter 1,$(FLOW_ECO_wb_top)),5_5_eco,5_4_swap)
 
 $(eval $(call flow_stage,wb_slice,2_floorplan,flow/scripts/wb_slice_floorplan.tcl,$(FLOW_BUILD)/wb_slice/1_synth.v $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,3_pdn,flow/scripts/wb_slice_pdn.tcl,$(FLOW_BUILD)/wb_slice/2_floorplan.odb))
@@ -123,7 +128,7 @@ $(eval $(call flow_stage,wb_slice,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_sl
 $(eval $(call flow_stage,wb_slice,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_1_cts.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,5_3_route,flow/scripts/detail_route.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_2_grt.odb $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_slice,5_4_eco,flow/scripts/eco.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_slice,5_5_eco,flow/scripts/eco.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_4_swap.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/$(FLOW_FINAL_wb_slice).odb $(FLOW_GRADE),FLOW_SOURCE=$(FLOW_FINAL_wb_slice)))
 
 # The stitch writes the chain list beside the slice's placed database.
@@ -145,7 +150,7 @@ $(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/scripts
 $(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_1_cts.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_3_route,flow/scripts/detail_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_2_grt.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
 $(eval $(call flow_stage,wb_top,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_top,5_4_eco,flow/scripts/eco.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_top,5_5_eco,flow/scripts/eco.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_4_swap.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,6_final,flow/scripts/final.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/$(FLOW_FINAL_wb_top).odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),FLOW_SOURCE=$(FLOW_FINAL_wb_top)))
 
 # ============================================================================
@@ -201,7 +206,7 @@ place-slice:     $(FLOW_BUILD)/wb_slice/5_place.odb
 cts-slice:       $(FLOW_BUILD)/wb_slice/5_1_cts.odb
 grt-slice:       $(FLOW_BUILD)/wb_slice/5_2_grt.odb
 route-slice:     $(FLOW_BUILD)/wb_slice/5_3_route.odb
-eco-slice:       $(FLOW_BUILD)/wb_slice/5_4_eco.odb
+eco-slice:       $(FLOW_BUILD)/wb_slice/5_5_eco.odb
 final-slice:     $(FLOW_BUILD)/wb_slice/6_final.odb $(FLOW_BUILD)/wb_slice/6_final.gds
 abstract-slice:  $(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib $(FLOW_BUILD)/wb_slice/wb_slice_tt.lib $(FLOW_BUILD)/wb_slice/wb_slice_ff.lib
 floorplan-top:   $(FLOW_BUILD)/wb_top/2_floorplan.odb
@@ -211,7 +216,7 @@ place-top:       $(FLOW_BUILD)/wb_top/5_place.odb
 cts-top:         $(FLOW_BUILD)/wb_top/5_1_cts.odb
 grt-top:         $(FLOW_BUILD)/wb_top/5_2_grt.odb
 route-top:       $(FLOW_BUILD)/wb_top/5_3_route.odb
-eco-top:         $(FLOW_BUILD)/wb_top/5_4_eco.odb
+eco-top:         $(FLOW_BUILD)/wb_top/5_5_eco.odb
 final-top:       $(FLOW_BUILD)/wb_top/6_final.odb $(FLOW_BUILD)/wb_top/6_final.gds
 
 place: place-slice place-top

@@ -6,6 +6,7 @@
 set level $::env(FLOW_LEVEL)
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
 source $repository/scripts/timing/derates.tcl
 source $repository/flow/$level/settings.tcl
 source $repository/flow/$level/closure.tcl
@@ -15,7 +16,10 @@ set stage_dir $build/$level
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 set stage_start [clock seconds]
-read_db $stage_dir/5_3_route.odb
+# The round follows the swap stage, whose flavour swaps keep every cell's
+# outline, pins and wires, so the routed stage's SPEF is still this
+# layout's extraction.
+read_db $stage_dir/5_4_swap.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -27,9 +31,14 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx
 # barred: on a long net it drove 127 ps of transition (run R13's slice).
 unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}]
 
+# A level whose global route may end with some overflow (the top, see its
+# closure) lets the round's incremental routes end so too; the detailed
+# router resolves them or the round is not taken.
+set grt_allow [expr {[info exists grt_residual_overflow] && $grt_residual_overflow > 0 ? "-allow_congestion" : ""}]
+
 # The routed database stands as the stage's result until a round is taken.
-write_db $stage_dir/5_4_eco.odb
-file delete -force $stage_dir/5_4_eco.spef $report_dir/5_4_eco.rpt $report_dir/5_4_eco_drc.rpt
+write_db $stage_dir/5_5_eco.odb
+file delete -force $stage_dir/5_5_eco.spef $report_dir/5_5_eco.rpt $report_dir/5_5_eco_drc.rpt
 
 # The round times the functional mode as sign-off does, with scan_en held at
 # 0 and the port budgets as the specification gives them: the placement's
@@ -49,7 +58,7 @@ proc elapsed {} {
 # database stands unless a round was taken.
 proc finish {message} {
     puts "eco: $message ([elapsed])"
-    set handle [open $::report_dir/5_4_eco.rpt a]
+    set handle [open $::report_dir/5_5_eco.rpt a]
     puts $handle "eco: $message"
     close $handle
     exit 0
@@ -79,7 +88,7 @@ proc report_violations {when violations} {
             $when $setup $hold $slew $worst_slew $slew_limit $capacitance $gates $::clock_gate_slew]
     }
     puts $line
-    set handle [open $::report_dir/5_4_eco.rpt a]
+    set handle [open $::report_dir/5_5_eco.rpt a]
     puts $handle $line
     close $handle
 }
@@ -138,6 +147,116 @@ proc upsize_clock_gates {} {
         puts [format "eco: %s is %s at %.1f ps" [get_full_name $cell] [get_property $cell ref_name] [get_property $pin slew_max]]
     }
     puts "eco: $swapped clock gate size steps"
+}
+
+# ============================================================================
+# Clock sinks
+# ============================================================================
+
+# Clock buffers for sinks, sized for one leaf of a few registers.
+set sink_buffer     BUFx4f_ASAP7_75t_SL
+# Port registers may lie 5% of their clock's period (62.5 ps at 1.25 ns)
+# from the registers' mean clock arrival in sign-off. The round delays those
+# that lie more than port_arrival_aim of the period before it (50 ps for
+# core_clk), so that the new route keeps some room.
+set port_arrival_aim 0.04
+
+# The output of a buffer, inverter or clock gate drives a loaded net.
+proc drives_branch {inst} {
+    if {![regexp {^(BUF|INV|CKINV|ICG|HB)} [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { return 1 }
+    }
+    return 0
+}
+
+# Register clock pins on a clock net that also drives a loaded buffer or
+# clock gate sit one level above their leaf: on run R16's routed top,
+# u_drain.capture_live hung on a branch net of the capture_data tree beside
+# six leaf buffers and read 88.5 ps of clock transition at TT, against the
+# sign-off's 60 ps. Such pins get a leaf buffer of their own. Macro and
+# slice clock pins are left where the tree put them. Returns
+# {net {pins}}, pins as timer objects.
+proc branch_sinks {} {
+    set found [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set name [$net getName]
+        if {![dict exists $found $name]} {
+            set branch 0
+            foreach other [$net getITerms] {
+                if {[$other isInputSignal] && [drives_branch [$other getInst]]} { set branch 1; break }
+            }
+            dict set found $name [expr {$branch ? {} : "leaf"}]
+        }
+        if {[dict get $found $name] ne "leaf"} { dict lappend found $name $pin }
+    }
+    return [dict filter $found script {name pins} { expr {$pins ne "leaf"} }]
+}
+
+# The registers on a path from an input port or to an output port.
+proc port_registers {} {
+    set found [dict create]
+    foreach port [all_inputs -no_clocks] {
+        foreach cell [get_fanout -from $port -endpoints_only -only_cells] { dict set found [get_full_name $cell] 1 }
+    }
+    foreach port [all_outputs] {
+        foreach cell [get_fanin -to $port -startpoints_only -only_cells] { dict set found [get_full_name $cell] 1 }
+    }
+    return $found
+}
+
+# Port registers whose clock arrives more than the aim before the mean of
+# every register of the clock at the first corner, which the port budgets
+# count from. Returns {net {pins}} and logs each pin.
+proc early_port_registers {clock} {
+    set ports [port_registers]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean [expr {[lindex [dict values $means] 0] * 1e12}]
+    set aim [expr {$::port_arrival_aim * [get_property [get_clocks $clock] period]}]
+    set found [dict create]
+    set count 0
+    dict for {pin corners} $pins {
+        if {![dict exists $ports [get_full_name [$pin instance]]]} continue
+        incr count
+        set arrival [expr {[lindex [dict values $corners] 0] * 1e12}]
+        if {$mean - $arrival <= $aim} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend found [[$iterm getNet] getName] $pin
+        puts [format "eco: port register %s clocked at %.1f ps, %.1f ps before the mean of %.1f ps" \
+            [get_full_name $pin] $arrival [expr {$mean - $arrival}] $mean]
+    }
+    puts [format "eco: %d port registers of %s, mean register arrival %.1f ps, %d nets with registers more than %.1f ps early" \
+        $count $clock $mean [dict size $found] $aim]
+    return $found
+}
+
+# One buffer for the given pins of each net, beside their centre.
+proc buffer_clock_sinks {groups label} {
+    set inserted 0
+    dict for {name pins} $groups {
+        set x 0
+        set y 0
+        foreach pin $pins {
+            set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+            incr x [lindex $location 0]
+            incr y [lindex $location 1]
+        }
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set centre [list [expr {double($x) / [llength $pins] / $dbu}] [expr {double($y) / [llength $pins] / $dbu}]]
+        # Without a name the command stops in the database (segmentation
+        # fault in makeNewInstName on run R16's top); it numbers the names.
+        insert_buffer -buffer_cell $::sink_buffer -load_pins $pins -location $centre \
+            -buffer_name eco_clkbuf -net_name eco_clknet
+        puts "eco: $label: [llength $pins] clock pins of $name behind a $::sink_buffer"
+        incr inserted
+    }
+    return $inserted
 }
 
 # ============================================================================
@@ -217,9 +336,7 @@ proc same_footprint {old new} {
 # The nets with a wire or via on M1 or M2 over any of the given boxes,
 # grown by the margin. A cell that lands under another net's M1 or M2 wire
 # leaves the router a spacing marker that it cannot clear while that wire is
-# held: the round on run R10's slice stalled at 427 markers, all M1 and M2
-# spacing beside moved cells, with only the nets of neighbouring cells
-# rerouted.
+# held.
 set footprint_margin 0.072
 proc nets_over {block boxes} {
     set dbu [$block getDbUnitsPerMicron]
@@ -281,28 +398,6 @@ proc instance_box {inst} {
     return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# The nets that the router's report names beside each marker left, and the
-# boxes of those markers.
-proc marker_report {block file} {
-    set nets [dict create]
-    set boxes {}
-    if {![file exists $file]} { return [list {} {}] }
-    set handle [open $file]
-    set dbu [$block getDbUnitsPerMicron]
-    foreach line [split [read $handle] \n] {
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-                set net [$block findNet $name]
-                if {$net ne "NULL" && ![$net isSpecial]} { dict set nets $name $net }
-            }
-        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {int(round($value * $dbu))} }]
-        }
-    }
-    close $handle
-    return [list [dict values $nets] $boxes]
-}
-
 # The nets that a failed detailed route names, by net or by a pin without
 # an access point (DRT-1231), whose name the router prints escaped.
 proc broken_nets {block text} {
@@ -333,11 +428,47 @@ proc broken_nets {block text} {
 proc release_nets {block nets} {
     foreach net $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        give_back_rule $net
         grt::add_net_to_route $net
     }
-    if {[catch {global_route -end_incremental} message]} {
+    if {[catch {global_route -end_incremental {*}$::grt_allow} message]} {
         finish "repair round not taken: global route of the round failed ($message), the routed database stands"
     }
+}
+
+# Non-default rules of kept wires
+# The router checks a kept wire against its net's non-default rule but has
+# no guide by which to move it. On run R13's routed slice, unchanged, clock
+# wires under the tree builder's rules (CTS_NDR_36, CTS_NDR_104) ran closer
+# than the rule to the rails, an ICG pin and a neighbour, and gave M1 and M2
+# spacing markers that no pass cleared, so the rule is held off the kept
+# nets while the router runs.
+set held_rules [dict create]
+
+proc hold_rules {block} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL"} continue
+        dict set ::held_rules [$net getName] $rule
+        $net setNonDefaultRule NULL
+    }
+    puts "eco: non-default rule held off [dict size $::held_rules] nets that keep their wires"
+}
+
+proc give_back_rule {net} {
+    set name [$net getName]
+    if {![dict exists $::held_rules $name]} return
+    $net setNonDefaultRule [dict get $::held_rules $name]
+    dict unset ::held_rules $name
+}
+
+proc give_back_rules {block} {
+    dict for {name rule} $::held_rules {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { $net setNonDefaultRule $rule }
+    }
+    set ::held_rules [dict create]
 }
 
 # Clears the guides of every net outside the given ones, so that the router
@@ -372,61 +503,28 @@ proc route_markers {file} {
     return $count
 }
 
-# The router runs in sets of a few passes, and the marker count is read
-# after each set. Every call starts with three passes over the whole layout
-# however few nets it routes, each about as long as a pass of the routed
-# stage (10 to 20 minutes on run R13's slice at 3 threads, 1,555 nets), and
-# each later pass over a few hundred markers took 8 minutes. So the sets
-# are few, and the later ones route only the nets that the markers name. The router's
-# single-step mode, which would read the count after every pass, crashed
-# after its first pass on run R13's slice (checkConnectivity on nets that it
-# had not yet joined), and is not used.
-set first_set_passes 8
-set later_set_passes 5
-set route_sets       3
+# The router is called once and stops by itself when no marker is left. A
+# second call in the same session drops the wires of the nets that the
+# first one routed, and single-step mode stops on checkConnectivity after
+# its first pass.
+set route_passes 12
 
-# One set of passes; returns the markers left and logs the count after each
-# pass. A router error is raised with the router's output, so that the pins
-# that it names can be read.
-proc route_set {label passes} {
+# Returns the markers left and logs the count after each pass. A router
+# error is raised with the router's output, so that the pins that it names
+# can be read.
+proc route_once {label} {
     set started [clock seconds]
-    file delete -force $::report_dir/5_4_eco_drc.rpt
+    file delete -force $::report_dir/5_5_eco_drc.rpt
     utl::teeStringBegin
     set failed [catch {
-        detailed_route -output_drc $::report_dir/5_4_eco_drc.rpt -droute_end_iter $passes -verbose 1
+        detailed_route -output_drc $::report_dir/5_5_eco_drc.rpt -droute_end_iter $::route_passes -verbose 1
     } message]
     set text [utl::teeStringEnd]
     if {$failed} { error "$message\n$text" }
     set counts {}
     foreach {match count} [regexp -all -inline {Completing 100% with (\d+) violations} $text] { lappend counts $count }
-    set markers [route_markers $::report_dir/5_4_eco_drc.rpt]
-    puts "eco: $label: $passes passes, markers by pass [join $counts { }], $markers left ([expr {[clock seconds] - $started}] s)"
-    return $markers
-}
-
-# Routes the nets that have guides in sets and stops when a set leaves no
-# fewer markers than the one before. Between sets the nets that the markers
-# name are released and routed again, and no others: the router keeps no
-# guide once it has routed a net (DRT-0626 on run R13's slice when the
-# second set was given the marked nets' old guides). Returns the markers
-# left.
-proc route_in_sets {label} {
-    set markers [route_set "$label, set 1" $::first_set_passes]
-    set counts [list $markers]
-    for {set round 2} {$round <= $::route_sets && $markers > 0} {incr round} {
-        lassign [marker_report $::block $::report_dir/5_4_eco_drc.rpt] marked
-        if {![llength $marked]} break
-        set named [dict create]
-        foreach net $marked { dict set named [$net getName] $net }
-        global_route -start_incremental
-        release_nets $::block $marked
-        keep_wires $::block $named
-        set previous $markers
-        set markers [route_set "$label, set $round" $::later_set_passes]
-        lappend counts $markers
-        if {$markers >= $previous} break
-    }
-    puts "eco: $label: markers by set [join $counts { }]"
+    set markers [route_markers $::report_dir/5_5_eco_drc.rpt]
+    puts "eco: $label: markers by pass [join $counts { }], $markers left ([expr {[clock seconds] - $started}] s)"
     return $markers
 }
 
@@ -445,6 +543,9 @@ proc open_nets {nets} {
 
 set before [eco_violations]
 report_violations before $before
+# The grade's derates as the session measures them, logged by every round
+# whether or not it is taken.
+report_grade_derates
 if {![failing $before] && ![llength [dead_cells $block]]} {
     finish "nothing to repair, the routed database stands"
 }
@@ -453,8 +554,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 foreach {layers adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-set fillers [lsearch -all -inline [lmap inst [$block getInsts] { [$inst getMaster] getType }] CORE_SPACER]
-if {[llength $fillers]} { remove_fillers }
+# As in the global route stage, a level whose closure names
+# below_gate_layers routes the clock nets below its gates as signal nets.
+set below_gate_nets {}
+if {[info exists below_gate_layers] && $below_gate_layers eq "signal"} {
+    set below_gate_nets [route_below_gates_as_signals]
+}
+set filler_masters {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { lappend filler_masters [[$inst getMaster] getName] }
+}
+set filler_masters [lsort -unique $filler_masters]
+if {[llength $filler_masters]} { remove_fillers }
 set antennas_before [check_antennas]
 
 # Repair
@@ -471,6 +582,17 @@ set connections_before [net_connections $block]
 # the slice keeps 10 ps, as the swaps of the routed stage do.
 set eco_hold_margin [expr {$level eq "wb_slice" ? 10 : $hold_margin}]
 upsize_clock_gates
+buffer_clock_sinks [branch_sinks] "branch net"
+foreach clock [lmap clock [sta::all_clocks] { get_name $clock }] {
+    buffer_clock_sinks [early_port_registers $clock] "early port registers"
+}
+# The routed top's misses were repeaters about 90 um apart on M3, which
+# the global route stage's estimate, at a 20% margin, had put under the
+# limit (run R16). On the extracted wires a split net's halves carry a
+# quarter of its wire delay, so the round keeps 5%: at 20% it found 1,702
+# pins, inserted 1,670 buffers and rerouted 9,287 nets, and the router's
+# first pass had 51,042 violations at 80%, against 23,583 for the whole
+# route of run R16 (stopped, run R17).
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
@@ -479,6 +601,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 # Only new and resized cells may move. The rest are locked, and flavour
 # swaps with them, since they keep their outline and pins.
 set changed {}
+set locked {}
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -487,7 +610,10 @@ foreach inst [$block getInsts] {
         lassign [dict get $placed $name] old_master location
         if {$master eq $old_master || [same_footprint $old_master $master]} {
             if {$master ne $old_master} { incr swapped }
-            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
             continue
         }
     }
@@ -508,8 +634,9 @@ foreach reach {{5 1} {50 20}} {
     }
     puts "eco: legalization within $reach um failed: $message"
 }
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+# The taps were locked before the round and stay so.
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 if {!$legal} {
     finish "repair round not taken: the changed cells could not be legalized, the routed database stands"
@@ -517,6 +644,7 @@ if {!$legal} {
 if {[catch {check_placement -verbose} message]} {
     finish "repair round not taken: $message, the routed database stands"
 }
+if {[llength $filler_masters]} { filler_placement $filler_masters }
 global_connect
 
 # Nets
@@ -546,7 +674,8 @@ puts "eco: [dict size $nets] nets rerouted: $own of the changed cells, [expr {[d
 
 release_nets $block [dict values $nets]
 keep_wires $block $nets
-write_db $stage_dir/5_4_eco_placed.odb
+write_db $stage_dir/5_5_eco_placed.odb
+hold_rules $block
 
 # ============================================================================
 # Routing
@@ -557,7 +686,7 @@ write_db $stage_dir/5_4_eco_placed.odb
 # that it names lose their wires and the router starts again, once.
 proc route_round {label} {
     for {set attempt 1} {$attempt <= 2} {incr attempt} {
-        if {![catch { route_in_sets $label } result]} { return $result }
+        if {![catch { route_once $label } result]} { return $result }
         set broken [broken_nets $::block $result]
         puts "eco: $label: router stopped ([lindex [split $result \n] 0]) on [llength $broken] nets: [lrange $broken 0 9]"
         if {$attempt == 2 || ![llength $broken]} { return -1 }
@@ -575,60 +704,20 @@ if {$markers < 0} {
     finish "repair round not taken: detailed routing failed, the routed database stands"
 }
 
-# Markers left after the sets stop falling: the nets at each marker and the
-# nets with M1 or M2 under it are released and routed once more.
-if {$markers > 0} {
-    lassign [marker_report $block $report_dir/5_4_eco_drc.rpt] marked boxes
-    set more [concat $marked [nets_over $block $boxes]]
-    foreach net $more { dict set nets [$net getName] $net }
-    puts "eco: $markers markers left, [llength [lsort -unique $more]] nets at them released ([elapsed])"
-    if {[llength $more]} {
-        global_route -start_incremental
-        release_nets $block $more
-        keep_wires $block $nets
-        set markers [route_round reroute]
-    }
-}
 set open [open_nets $nets]
 if {[llength $open]} {
     finish "repair round not taken: [llength $open] nets of the round left unrouted, e.g. [lrange $open 0 4], the routed database stands"
 }
 if {$markers != 0} {
-    finish "repair round not taken: [expr {$markers < 0 ? {detailed routing failed} : "$markers router markers left"}], the routed database stands"
+    finish "repair round not taken: $markers router markers left after $route_passes passes, the routed database stands"
 }
 
 # Antennas
-# Long reroutes can break antenna rules that the routed stage met. The
-# repair's new cells and the nets that it leaves without a wire are routed
-# again, and nothing else.
+# Repair would need a second router call, so a round that adds antenna
+# violations is not taken.
 set antennas [check_antennas]
 if {$antennas > $antennas_before} {
-    puts "eco: $antennas antenna violations against $antennas_before before the round"
-    set present [dict create]
-    foreach inst [$block getInsts] { dict set present [$inst getName] 1 }
-    if {[catch {repair_antennas} message]} {
-        finish "repair round not taken: antenna repair failed ($message), the routed database stands"
-    }
-    set repaired [dict create]
-    foreach inst [$block getInsts] {
-        if {[dict exists $present [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set repaired [$net getName] $net }
-        }
-    }
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-            dict set repaired [$net getName] $net
-        }
-    }
-    puts "eco: [dict size $repaired] nets routed again after antenna repair"
-    keep_wires $block $repaired
-    set markers [route_round antennas]
-    set antennas [check_antennas]
-    if {$markers != 0 || $antennas > $antennas_before} {
-        finish "repair round not taken: antenna repair left $markers markers and $antennas antenna violations, the routed database stands"
-    }
+    finish "repair round not taken: $antennas antenna violations against $antennas_before before the round, the routed database stands"
 }
 
 # ============================================================================
@@ -637,13 +726,15 @@ if {$antennas > $antennas_before} {
 
 # Extraction drops the router's patches, so the round is written first and
 # copied over the stage's database only once its timing is measured.
-write_db $stage_dir/5_4_eco_routed.odb
-annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_4_eco_routed.spef
+give_back_rules $block
+restore_clock_nets $below_gate_nets
+write_db $stage_dir/5_5_eco_routed.odb
+annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_5_eco_routed.spef
 read_constraints $repository/flow/sdc/${level}_func.sdc
 set after [eco_violations]
 report_violations after $after
 
-utl::teeFileBegin $report_dir/5_4_eco_timing.rpt
+utl::teeFileBegin $report_dir/5_5_eco_timing.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -657,6 +748,6 @@ set reasons [worse $after $before]
 if {[llength $reasons]} {
     finish "repair round not taken: worse on [join $reasons {, }] than the routed database, which stands"
 }
-file copy -force $stage_dir/5_4_eco_routed.odb $stage_dir/5_4_eco.odb
-file copy -force $stage_dir/5_4_eco_routed.spef $stage_dir/5_4_eco.spef
+file copy -force $stage_dir/5_5_eco_routed.odb $stage_dir/5_5_eco.odb
+file copy -force $stage_dir/5_5_eco_routed.spef $stage_dir/5_5_eco.spef
 finish "repair round taken: [llength $changed] cells changed, $swapped flavour swaps, [dict size $nets] nets rerouted, no router markers"

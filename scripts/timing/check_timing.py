@@ -27,11 +27,18 @@ INPUTS = ["top_netlist", "slice_netlist", "grade", "sdc", "top_spef",
 CROSSINGS = ["top", "top_to_slice", "slice_to_top", "slice", "slice_to_slice"]
 DERATES = [(kind, side) for kind in ("cell", "sram", "net") for side in ("late", "early")]
 # Stages that time paths. The slice's views are left out, because
-# write_timing_model writes delays without derates, whatever is set. The
-# final stage takes the repair round (5_4_eco) only with FLOW_ECO=1, as in
-# the flow, and the swap stage otherwise.
-FINAL_SOURCE = "5_4_eco" if os.environ.get("FLOW_ECO") == "1" else "5_4_swap"
-STAGES = ["4_gpl", "5_place", "5_1_cts", "5_2_grt", "5_3_route", FINAL_SOURCE, "6_final"]
+# write_timing_model writes delays without derates, whatever is set. A
+# level's final stage takes the repair round (5_5_eco) where the flow's
+# FLOW_ECO_<level> is 1 (flow/flow.mk sets and exports it: the top takes
+# the round, the slice the swap stage), and the swap stage otherwise.
+ECO_DEFAULTS = {"wb_slice": "0", "wb_top": "1"}
+
+
+def stages(level):
+    eco = os.environ.get(f"FLOW_ECO_{level}", ECO_DEFAULTS[level]) == "1"
+    return ["4_gpl", "5_place", "5_1_cts", "5_2_grt", "5_3_route", "5_4_swap"] + \
+        (["5_5_eco"] if eco else []) + ["6_final"]
+
 
 NUMBER = r"(-?[0-9.]+(?:e[-+]?[0-9]+)?)"
 SLACK_LINE = re.compile(rf"^slack (setup|hold) (\S+) wns {NUMBER} tns {NUMBER} violators (\d+) endpoint (\S+)$")
@@ -283,7 +290,7 @@ def flow_logs():
         return [Path(path) for path in os.environ["TIMING_FLOW_LOGS"].split()], set()
     logs, later = [], set()
     for level in ("wb_slice", "wb_top"):
-        for stage in STAGES:
+        for stage in stages(level):
             path = Path("build") / level / "logs" / f"{stage}.log"
             logs.append(path)
             if stage not in ("4_gpl", "5_place"):

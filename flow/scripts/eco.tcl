@@ -506,8 +506,12 @@ proc route_markers {file} {
 # The router is called once and stops by itself when no marker is left. A
 # second call in the same session drops the wires of the nets that the
 # first one routed, and single-step mode stops on checkConnectivity after
-# its first pass.
-set route_passes 12
+# its first pass. On run R16's top the first round's markers fell by pass
+# as 18407 1414 757 291 194 108 90 82 82 45 43 43 37, all 37 left in one
+# 10 um box at the mouth of the channel between the northern slices, and
+# the later passes took 0.5 to 4 minutes each (run R17), so the router
+# gets 24.
+set route_passes 24
 
 # Returns the markers left and logs the count after each pass. A router
 # error is raised with the router's output, so that the pins that it names
@@ -621,8 +625,13 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells new or resized, $swapped flavour swaps"
 
+# The round's cells keep a site free on each side, whatever the level's
+# padding: on run R16's top nine new repeaters at the mouth of the channel
+# between the northern slices, unpadded among 975 cells in 20 by 16 um,
+# left the 37 markers that the router did not clear (run R17).
+set eco_padding [expr {max($placement_padding, 1)}]
 foreach inst $changed {
-    dpl::set_padding_inst $inst $placement_padding $placement_padding
+    dpl::set_padding_inst $inst $eco_padding $eco_padding
 }
 # A short reach first keeps each cell beside the wires it was sized for;
 # the wider one is the stage's earlier setting.
@@ -709,7 +718,11 @@ if {[llength $open]} {
     finish "repair round not taken: [llength $open] nets of the round left unrouted, e.g. [lrange $open 0 4], the routed database stands"
 }
 if {$markers != 0} {
-    finish "repair round not taken: $markers router markers left after $route_passes passes, the routed database stands"
+    # Kept for study: the round's layout with the markers it left.
+    give_back_rules $block
+    restore_clock_nets $below_gate_nets
+    write_db $stage_dir/5_5_eco_markers.odb
+    finish "repair round not taken: $markers router markers left after $route_passes passes, the routed database stands (the round's layout is 5_5_eco_markers.odb)"
 }
 
 # Antennas

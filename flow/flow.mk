@@ -117,8 +117,11 @@ FLOW_REPAIR_CORNERS := FLOW_CORNERS="SS FF"
 FLOW_ECO_wb_slice ?= 0
 FLOW_ECO_wb_top   ?= 1
 export FLOW_ECO_wb_slice FLOW_ECO_wb_top
-FLOW_FINAL_wb_slice := $(if $(filter 1,$(FLOW_ECO_wb_slice)),5_5_eco,5_4_swap)
-FLOW_FINAL_wb_top   := $(if $(filter 1,$(FLOW_ECO_wb_top)),5_5_eco,5_4_swap)
+# A round that ends with router markers keeps its layout, and the clean-up
+# stage (5_6_clean) routes the nets at the markers again in a session of
+# its own; it passes the round's database through otherwise.
+FLOW_FINAL_wb_slice := $(if $(filter 1,$(FLOW_ECO_wb_slice)),5_6_clean,5_4_swap)
+FLOW_FINAL_wb_top   := $(if $(filter 1,$(FLOW_ECO_wb_top)),5_6_clean,5_4_swap)
 
 $(eval $(call flow_stage,wb_slice,2_floorplan,flow/scripts/wb_slice_floorplan.tcl,$(FLOW_BUILD)/wb_slice/1_synth.v $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,3_pdn,flow/scripts/wb_slice_pdn.tcl,$(FLOW_BUILD)/wb_slice/2_floorplan.odb))
@@ -129,7 +132,12 @@ $(eval $(call flow_stage,wb_slice,5_2_grt,flow/scripts/global_route.tcl,flow/scr
 $(eval $(call flow_stage,wb_slice,5_3_route,flow/scripts/detail_route.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_2_grt.odb $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,5_5_eco,flow/scripts/eco.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_4_swap.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_slice,5_6_clean,flow/scripts/eco_clean.tcl,flow/scripts/eco.tcl flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_5_eco.odb $(FLOW_BUILD)/wb_slice/reports/5_5_eco.rpt $(wildcard $(FLOW_BUILD)/wb_slice/5_5_eco_markers.odb) $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/$(FLOW_FINAL_wb_slice).odb $(FLOW_GRADE),FLOW_SOURCE=$(FLOW_FINAL_wb_slice)))
+
+# The repair round writes its report beside its database.
+$(FLOW_BUILD)/wb_slice/reports/5_5_eco.rpt: $(FLOW_BUILD)/wb_slice/5_5_eco.odb ;
+$(FLOW_BUILD)/wb_top/reports/5_5_eco.rpt: $(FLOW_BUILD)/wb_top/5_5_eco.odb ;
 
 # The stitch writes the chain list beside the slice's placed database.
 $(FLOW_BUILD)/wb_slice/scan_chains.txt: $(FLOW_BUILD)/wb_slice/4_gpl.odb ;
@@ -151,6 +159,7 @@ $(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/scrip
 $(eval $(call flow_stage,wb_top,5_3_route,flow/scripts/detail_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_2_grt.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
 $(eval $(call flow_stage,wb_top,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_5_eco,flow/scripts/eco.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_4_swap.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_top,5_6_clean,flow/scripts/eco_clean.tcl,flow/scripts/eco.tcl flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_5_eco.odb $(FLOW_BUILD)/wb_top/reports/5_5_eco.rpt $(wildcard $(FLOW_BUILD)/wb_top/5_5_eco_markers.odb) $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,6_final,flow/scripts/final.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/$(FLOW_FINAL_wb_top).odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),FLOW_SOURCE=$(FLOW_FINAL_wb_top)))
 
 # ============================================================================
@@ -206,7 +215,7 @@ place-slice:     $(FLOW_BUILD)/wb_slice/5_place.odb
 cts-slice:       $(FLOW_BUILD)/wb_slice/5_1_cts.odb
 grt-slice:       $(FLOW_BUILD)/wb_slice/5_2_grt.odb
 route-slice:     $(FLOW_BUILD)/wb_slice/5_3_route.odb
-eco-slice:       $(FLOW_BUILD)/wb_slice/5_5_eco.odb
+eco-slice:       $(FLOW_BUILD)/wb_slice/5_6_clean.odb
 final-slice:     $(FLOW_BUILD)/wb_slice/6_final.odb $(FLOW_BUILD)/wb_slice/6_final.gds
 abstract-slice:  $(FLOW_BUILD)/wb_slice/wb_slice.lef $(FLOW_BUILD)/wb_slice/wb_slice_ss.lib $(FLOW_BUILD)/wb_slice/wb_slice_tt.lib $(FLOW_BUILD)/wb_slice/wb_slice_ff.lib
 floorplan-top:   $(FLOW_BUILD)/wb_top/2_floorplan.odb
@@ -216,7 +225,7 @@ place-top:       $(FLOW_BUILD)/wb_top/5_place.odb
 cts-top:         $(FLOW_BUILD)/wb_top/5_1_cts.odb
 grt-top:         $(FLOW_BUILD)/wb_top/5_2_grt.odb
 route-top:       $(FLOW_BUILD)/wb_top/5_3_route.odb
-eco-top:         $(FLOW_BUILD)/wb_top/5_5_eco.odb
+eco-top:         $(FLOW_BUILD)/wb_top/5_6_clean.odb
 final-top:       $(FLOW_BUILD)/wb_top/6_final.odb $(FLOW_BUILD)/wb_top/6_final.gds
 
 place: place-slice place-top

@@ -28,7 +28,8 @@ CROSSINGS = ["top", "top_to_slice", "slice_to_top", "slice", "slice_to_slice"]
 DERATES = [(kind, side) for kind in ("cell", "sram", "net") for side in ("late", "early")]
 # Stages that time paths. The slice's views are left out, because
 # write_timing_model writes delays without derates, whatever is set. A
-# level's final stage takes the repair round (5_5_eco) where the flow's
+# level's final stage takes the repair round (5_5_eco and its clean-up
+# 5_6_clean) where the flow's
 # FLOW_ECO_<level> is 1 (flow/flow.mk sets and exports it: the top takes
 # the round, the slice the swap stage), and the swap stage otherwise.
 ECO_DEFAULTS = {"wb_slice": "0", "wb_top": "1"}
@@ -37,7 +38,7 @@ ECO_DEFAULTS = {"wb_slice": "0", "wb_top": "1"}
 def stages(level):
     eco = os.environ.get(f"FLOW_ECO_{level}", ECO_DEFAULTS[level]) == "1"
     return ["4_gpl", "5_place", "5_1_cts", "5_2_grt", "5_3_route", "5_4_swap"] + \
-        (["5_5_eco"] if eco else []) + ["6_final"]
+        (["5_5_eco", "5_6_clean"] if eco else []) + ["6_final"]
 
 
 NUMBER = r"(-?[0-9.]+(?:e[-+]?[0-9]+)?)"

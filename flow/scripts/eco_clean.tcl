@@ -1,0 +1,251 @@
+# ============================================================================
+# eco_clean.tcl
+# Clears the router markers that a repair round left
+# ============================================================================
+
+# A repair round that ends with router markers keeps its layout as
+# 5_5_eco_markers.odb and leaves the swap stage's database as 5_5_eco.odb.
+# On run R16's top the round's markers all lay in one 10 um box at the
+# mouth of the channel between the northern slices (run R17). This stage
+# reads that layout in a session of its own, releases the nets that each
+# marker names and every net with a wire within a micron of one, and routes
+# them again. Its result is taken once no marker is left and its timing is
+# no worse than the round's starting point; otherwise the round's database
+# stands. A round that was taken, or none that left markers, passes through.
+
+set level $::env(FLOW_LEVEL)
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] clock_nets.tcl]
+source $repository/scripts/timing/derates.tcl
+source $repository/flow/$level/settings.tcl
+source $repository/flow/$level/closure.tcl
+set_thread_count $::env(FLOW_THREADS)
+
+set stage_dir $build/$level
+set report_dir $stage_dir/reports
+set stage_start [clock seconds]
+
+# The round's procedures, without its top-level code.
+set handle [open [file join [file dirname [info script]] eco.tcl]]
+set command ""
+foreach line [split [read $handle] \n] {
+    append command $line \n
+    if {![info complete $command]} continue
+    if {[regexp {^\s*proc\s} $command]} { eval $command }
+    set command ""
+}
+close $handle
+
+set round_report [file join $report_dir 5_5_eco.rpt]
+set marker_report [file join $report_dir 5_6_clean_markers.rpt]
+file delete -force $report_dir/5_6_clean.rpt $stage_dir/5_6_clean.spef
+
+proc finish {message} {
+    puts "eco_clean: $message ([elapsed])"
+    set handle [open $::report_dir/5_6_clean.rpt a]
+    puts $handle "eco_clean: $message"
+    close $handle
+    exit 0
+}
+
+proc pass_through {message} {
+    file copy -force $::stage_dir/5_5_eco.odb $::stage_dir/5_6_clean.odb
+    if {[file exists $::stage_dir/5_5_eco.spef]} {
+        file copy -force $::stage_dir/5_5_eco.spef $::stage_dir/5_6_clean.spef
+    }
+    finish $message
+}
+
+if {![file exists $round_report]} { error "eco_clean: no report of the repair round at $round_report" }
+set handle [open $round_report]
+set round [read $handle]
+close $handle
+if {![regexp {repair round not taken: (\d+) router markers left} $round -> left]} {
+    pass_through "the repair round left no router marker to clear, its database stands"
+}
+if {![file exists $stage_dir/5_5_eco_markers.odb]} {
+    error "eco_clean: the round left $left markers but no layout 5_5_eco_markers.odb"
+}
+if {![regexp {eco: before: setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps, (\d+) transition misses \(worst (-?[0-9.]+) ps against [0-9.]+ ps\), (\d+) capacitance misses, (\d+) clock gates} \
+        $round -> setup hold slew worst_slew capacitance gates]} {
+    error "eco_clean: no starting figures in $round_report"
+}
+set before [dict create setup $setup hold $hold slew $slew worst_slew $worst_slew capacitance $capacitance gates $gates]
+
+# The round's marker report is kept under this stage's name before the
+# router writes its own.
+file copy -force $report_dir/5_5_eco_drc.rpt $marker_report
+read_db $stage_dir/5_5_eco_markers.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $kit/setRC.tcl
+set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4*}]
+set grt_allow [expr {[info exists grt_residual_overflow] && $grt_residual_overflow > 0 ? "-allow_congestion" : ""}]
+set held_rules [dict create]
+# As in the round (eco.tcl).
+set route_passes 24
+
+# The timer and the resizer's view of the design are set up before the
+# incremental global route, as in the round: without them the global
+# router guided none of the released nets (run R17). The grade's derates
+# are logged here on placement estimates, so that every outcome of the
+# stage leaves its sample.
+read_constraints $repository/flow/sdc/${level}_func.sdc
+estimate_parasitics -placement
+report_grade_derates
+
+# ============================================================================
+# Nets at the markers
+# ============================================================================
+
+# The nets that each marker names, and the boxes of the markers.
+proc marker_nets {block file} {
+    set nets [dict create]
+    set boxes {}
+    set handle [open $file]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+            }
+        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {int(round($value * $dbu))} }]
+        }
+    }
+    close $handle
+    return [list $nets $boxes]
+}
+
+# Signal nets with a wire or via within the reach of any box, on any layer.
+set marker_reach 1.0
+proc nets_near {block boxes} {
+    set reach [expr {int($::marker_reach * [$block getDbUnitsPerMicron])}]
+    set grown [lmap box $boxes {
+        lassign $box x0 y0 x1 y1
+        list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]
+    }]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    set found [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+        $paths begin $wire
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
+            while {!$hit && [$paths getNextShape $item]} {
+                set box [[$item cget -shape] getBox]
+                foreach other $grown {
+                    lassign $other a0 b0 a1 b1
+                    if {[$box xMax] > $a0 && [$box xMin] < $a1 && [$box yMax] > $b0 && [$box yMin] < $b1} {
+                        set hit 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$hit} { dict set found [$net getName] $net }
+    }
+    return $found
+}
+
+lassign [marker_nets $block $marker_report] nets boxes
+if {[llength $boxes] != $left} {
+    error "eco_clean: [llength $boxes] markers in $marker_report, the round reported $left"
+}
+set named [dict size $nets]
+set nets [dict merge $nets [nets_near $block $boxes]]
+puts "eco_clean: $left markers, [dict size $nets] nets released: $named named by the markers, [expr {[dict size $nets] - $named}] more within $marker_reach um"
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+}
+set below_gate_nets {}
+if {[info exists below_gate_layers] && $below_gate_layers eq "signal"} {
+    set below_gate_nets [route_below_gates_as_signals]
+}
+set antennas_before [check_antennas]
+# The round's layout still holds the guides of the nets that the round
+# routed. The incremental global route guided none of the released nets in
+# a session of their own (run R17, with and without those guides, and with
+# their pins taken off and put back), so the released nets keep the
+# round's guides and lose their wires, and only nets that have guides are
+# released; every other net keeps its wire and loses any guide.
+set guided [dict create]
+dict for {name net} $nets {
+    if {[llength [$net getGuides]]} { dict set guided $name $net }
+}
+puts "eco_clean: [dict size $guided] of the [dict size $nets] nets have the round's guides and are routed again"
+if {![dict size $guided]} {
+    pass_through "markers not cleared: no net at the markers has a guide, the round's database stands"
+}
+set nets $guided
+dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+keep_wires $block $nets
+set markers [route_round clean]
+# The router writes its report under the round's name: it is kept under
+# this stage's, and the round's is put back.
+if {[file exists $report_dir/5_5_eco_drc.rpt]} {
+    file copy -force $report_dir/5_5_eco_drc.rpt $report_dir/5_6_clean_drc.rpt
+}
+file copy -force $marker_report $report_dir/5_5_eco_drc.rpt
+restore_clock_nets $below_gate_nets
+if {$markers < 0} {
+    pass_through "markers not cleared: detailed routing failed, the round's database stands"
+}
+set open [open_nets $nets]
+if {[llength $open]} {
+    pass_through "markers not cleared: [llength $open] nets left unrouted, e.g. [lrange $open 0 4], the round's database stands"
+}
+if {$markers != 0} {
+    pass_through "markers not cleared: $markers router markers left after $route_passes passes, the round's database stands"
+}
+set antennas [check_antennas]
+if {$antennas > $antennas_before} {
+    pass_through "markers not cleared: $antennas antenna violations against $antennas_before, the round's database stands"
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+write_db $stage_dir/5_6_clean_routed.odb
+annotate_parasitics $kit/rcx_patterns.rules $stage_dir/5_6_clean_routed.spef
+read_constraints $repository/flow/sdc/${level}_func.sdc
+set after [eco_violations]
+dict with before {
+    puts [format "eco_clean: round's start: setup %.1f ps, hold %.1f ps, %d transition misses" $setup $hold $slew]
+}
+set line [dict with after { format "eco_clean: after: setup %.1f ps, hold %.1f ps, %d transition misses (worst %.1f ps), %d capacitance misses, %d clock gates over the limit" $setup $hold $slew $worst_slew $capacitance $gates }]
+puts $line
+set handle [open $report_dir/5_6_clean.rpt a]
+puts $handle $line
+close $handle
+
+utl::teeFileBegin $report_dir/5_6_clean_timing.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+report_grade_derates
+utl::teeFileEnd
+
+set reasons [worse $after $before]
+if {[llength $reasons]} {
+    pass_through "markers cleared but the layout is worse on [join $reasons {, }] than the swap stage's, the round's database stands"
+}
+file copy -force $stage_dir/5_6_clean_routed.odb $stage_dir/5_6_clean.odb
+file copy -force $stage_dir/5_6_clean_routed.spef $stage_dir/5_6_clean.spef
+finish "markers cleared: $left markers, [dict size $nets] nets rerouted, no router marker left; the round's layout is taken"

@@ -135,6 +135,13 @@ slice drop at the top's crossings   0.57% on both rails        0.5%
 clock nets off their layer pair     22 slice, 30 top nets      none
 =================================== ========================== =============
 
+The slice's timing views carry no derates, since write_timing_model writes
+underated delays. On the worst store data path into the slices the top's
+own timing reads +50.3 ps at SS where flat timing reads -14.2 ps (run
+R17), so a top timed on these views needs up to 65 ps more setup margin at
+the slice pins than the views show; flat timing with both netlists is the
+reference.
+
 8 Hand-off set
 ==============
 

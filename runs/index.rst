@@ -12,7 +12,9 @@ Timing is at SS under the grade set-up with 38 ps of setup uncertainty.
 Clocks are ideal up to placement and propagated from the clock tree on.
 Overflow and DRC count are those of global and detailed routing; the DRC
 count of R12's top route is what was left when the route, not converging,
-was stopped after seven passes.
+was stopped after seven passes. R17's rows give the router markers that
+each repair round left; a round with markers is neither extracted nor
+taken, so it has no timing.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -68,6 +70,8 @@ R15   006fe86  wb_top   placement  +14.2     0         n/a      n/a      n/a    
 R16   32d9622  wb_top   route      -59.5     -293      +4.4     n/a      0      122,472   62,001   r16_top_signoff
 R16   32d9622  wb_top   swap       +10.2     0         +4.4     n/a      0      122,472   62,001   r16_top_signoff
 R16   32d9622  wb_top   sign-off   +10.2     n/a       +4.4     n/a      0      122,472   62,001   r16_top_signoff
+R17   50beb3f  wb_top   eco try 2  n/a       n/a       n/a      n/a      37     n/a       n/a      r17_top_repair_round
+R17   5119edf  wb_top   eco try 3  n/a       n/a       n/a      n/a      11     n/a       n/a      r17_top_repair_round
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

@@ -26,7 +26,8 @@ Flat timing across both levels misses: core_clk's insertion delay is 723.5
 ps and its skew 168.0 ps against 595 and 100 ps, set by the top's own
 register tree, and store data into the slices misses setup by 14.2 ps,
 which the slice's timing model, carrying no derates, hides from the top's
-sign-off.
+sign-off. The repair round on the routed top (run R17) left 11 router
+shorts and is not taken, so these figures stand.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
@@ -117,9 +118,15 @@ signoff/pending lists every miss of both levels' full sign-off runs and of
 the own checks with its figure; run R16's record gives the causes. The top's
 remaining sign-off misses (data transition, one clock pin's transition, one
 early port register) need repair on the routed database. The repair round
-still stalls on the slice; its stall is M1 and M2 spacing on kept clock
-wires under the tree builder's non-default rules, and a round that holds
-those rules off routed clean in 30 um windows (scratch, not in the flow).
+now runs after the swap stage and buffers the clock pins that run R16
+flagged; on the routed top it rerouted 2,161 nets and left 11 router shorts
+at `u_slice0`'s south-east corner after 24 passes, so it is not taken and
+the top's final stage keeps the swap stage's layout (run R17). A clean-up
+stage that routes the nets at the markers again is in the flow, and its
+incremental global route guided none of them in a session of its own (run
+R17). The flat setup miss into the slices comes from the slice's timing
+view, which carries no derates: the top's own timing reads +50.3 ps on the
+path that misses by 14.2 ps flat (run R17).
 
 Flat insertion and skew are set by the top's register tree, which the tree
 builder pads with delay chains against its macro tree (top registers at 555

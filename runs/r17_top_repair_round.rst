@@ -17,7 +17,8 @@ later) on the last round's layout. The slice is run R15's, unchanged. The
 aim was the three items that fail the top's sign-off in run R16: 158 data
 pins over 110 ps at SS, one clock pin over 60 ps at TT and one port
 register 72.3 ps before the registers' mean clock arrival.
-No round converged, so the top's final database and sign-off stay run R16's.
+No round converged, and neither did the clean-up, so the top's final
+database and sign-off stay run R16's.
 
 2 Changes to the round
 ======================
@@ -96,8 +97,16 @@ incremental mode needs the changes that repair makes within the session;
 the cause was not found further. The stage now routes again, on the
 round's own guides, the 68 of those nets that the round had routed, and
 keeps every other net's wire.
-Its first route on those guides reached 1,132 violations at 80% of its
-first pass; its outcome is added to this record once the route ends.
+That route left 16 markers after 24 passes (3,403 s at 8 threads), 9
+shorts, 3 metal spacing and 4 end-of-line markers, so the stage passed the
+round's database through (``5_6_clean.odb`` is byte-identical to the swap
+stage's)::
+
+    eco: clean: markers by pass 1440 273 181 101 56 51 51 37 32 32 32 22 22 21 21 21 20 19 17 17 17 16 16 16 16, 16 left (3403 s)
+    eco_clean: markers not cleared: 16 router markers left after 24 passes, the round's database stands (3438 s)
+
+With most neighbours' wires held, the router had less room than in the
+round, and cleared fewer markers than it made.
 
 5 Flat timing at the slice edge
 ===============================

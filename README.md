@@ -122,9 +122,8 @@ now runs after the swap stage and buffers the clock pins that run R16
 flagged; on the routed top it rerouted 2,161 nets and left 11 router shorts
 at `u_slice0`'s south-east corner after 24 passes, so it is not taken and
 the top's final stage keeps the swap stage's layout (run R17). A clean-up
-stage that routes the nets at the markers again is in the flow, and its
-incremental global route guided none of them in a session of its own (run
-R17). The flat setup miss into the slices comes from the slice's timing
+stage that routes the nets at the markers again is in the flow; on the
+round's guides it left 16 markers after 24 passes (run R17). The flat setup miss into the slices comes from the slice's timing
 view, which carries no derates: the top's own timing reads +50.3 ps on the
 path that misses by 14.2 ps flat (run R17).
 

@@ -128,7 +128,9 @@ neither is done.
 
 The top's final database stays run R16's (the swap stage's layout), and
 so do its sign-off verdict and figures: the three misses above stay under
-their pending rows. The round's layout is kept in the build folder for
+their pending rows. The final stage now takes 5_6_clean, whose content
+equals the swap stage's database, so its input checksum is unchanged and
+``make`` keeps run R16's final database without running the stage again. The round's layout is kept in the build folder for
 study (5_5_eco_markers.odb).
 
 The result section of the clean-up stage repeats twelve lines of the

@@ -11,7 +11,7 @@ SIGNOFF    ?= signoff
 # and --record for a release.
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci ci-function ci-layout ci-early ci-checks model signoff clean
+.PHONY: all ci ci-function ci-layout ci-early ci-checks model signoff signoff-wb_slice signoff-wb_top clean
 
 all: final
 
@@ -46,20 +46,41 @@ ci-early: ci-flow synth-top check-gating
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every level to GDS, both full runs, then the own checks. A failing step
-# does not stop the rest; the target fails at the end if any step failed.
+# Every level to GDS, then both full runs and the own checks side by side,
+# SIGNOFF_JOBS at a time: the slice's run on 4 threads, the top's on
+# THREADS, each own check on the one or two threads it takes. In sequence
+# they took about 2 h 50 min (run R16); the top's run alone takes about
+# 80 min of it. A failing step does not stop the rest: each step's verdict
+# is kept in build/signoff/steps, its output is shown whole when it ends,
+# and the target fails at the end if any step failed or left no verdict.
 SIGNOFF_CHECKS := check-floorplan check-gating check-scan check-scan-paths check-xstate check-timing check-layout check-ir check-idle-power check-handoff-model
+SIGNOFF_STEPS  := signoff-wb_top signoff-wb_slice $(SIGNOFF_CHECKS)
+SIGNOFF_JOBS   ?= 3
+SIGNOFF_THREADS_wb_slice ?= 4
+SIGNOFF_THREADS_wb_top   ?= $(THREADS)
 
 signoff: final
-	@failed=""; \
-	for config in wb_slice wb_top; do \
-	    $(SIGNOFF) run signoff/$$config.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $$config"; \
+	@rm -rf build/signoff/steps && mkdir -p build/signoff/steps
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff-step-,$(SIGNOFF_STEPS)) || true; \
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    verdict=$$(cat build/signoff/steps/$$step 2>/dev/null || echo "no verdict"); \
+	    echo "signoff: $$step: $$verdict"; \
+	    [ "$$verdict" = pass ] || failed="$$failed $$step"; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	echo "signoff: the steps took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+signoff-step-%:
+	@echo "signoff: step $* started $$(date -u +%H:%M:%S)"; \
+	if $(MAKE) --no-print-directory $*; then echo pass > build/signoff/steps/$*; else echo fail > build/signoff/steps/$*; fi; \
+	echo "signoff: step $* ended $$(date -u +%H:%M:%S): $$(cat build/signoff/steps/$*)"
+
+# One level's full sign-off run
+signoff-wb_slice signoff-wb_top: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_THREADS_$*) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf build/wb_slice build/wb_top build/grade build/signoff

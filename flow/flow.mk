@@ -34,10 +34,12 @@ define flow_run
 endef
 
 # Writes the checksum of a list of files, touching the file only on change.
+# Each make writes its own candidate, so that the steps of 'make signoff',
+# which run side by side, never read each other's half-written file.
 define flow_sum
 	@mkdir -p $(dir $(1))
-	@cat /dev/null $(2) | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; cat /dev/null $(2) | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 .PHONY: grade check-grade synth-slice synth-top floorplan-slice pdn-slice gpl-slice place-slice \
@@ -110,12 +112,15 @@ FLOW_REPAIR_CORNERS := FLOW_CORNERS="SS FF"
 # the swaps left, legalizes and reroutes only what it changed. Each level's
 # final stage takes the round's database where FLOW_ECO_<level> is 1; a
 # round that does not converge leaves the swap stage's database there
-# unchanged. The top takes the round: its swap stage left 158 transition
-# misses, a clock pin over its limit and an early port register (run R16).
-# The slice's final stays on the swap stage, which its sign-off passed on
-# (run R15); its round runs on its own with 'make eco-slice'.
+# unchanged. The final stage takes the round once it converges to a layout
+# that is no worse; until then both levels' finals stay on the swap stage,
+# and each round runs on its own with 'make eco-slice' or 'make eco-top'.
+# The slice's sign-off passes on its swap stage (run R15). On the top, the
+# round and its clean-up reached a routed layout without markers, but its
+# timing read setup -182.7 ps and 473 transition misses against the swap
+# stage's +10.2 ps and 158 (run R18), so it was not taken.
 FLOW_ECO_wb_slice ?= 0
-FLOW_ECO_wb_top   ?= 1
+FLOW_ECO_wb_top   ?= 0
 export FLOW_ECO_wb_slice FLOW_ECO_wb_top
 # A round that ends with router markers keeps its layout, and the clean-up
 # stage (5_6_clean) routes the nets at the markers again in a session of

@@ -8,8 +8,8 @@
 # On run R16's top the round's markers all lay in one 10 um box at the
 # mouth of the channel between the northern slices (run R17). This stage
 # reads that layout in a session of its own, releases the nets that each
-# marker names and every net with a wire within a micron of one, and routes
-# them again. Its result is taken once no marker is left and its timing is
+# marker names and every net with a wire within two microns of one, and
+# routes them again on fresh guides. Its result is taken once no marker is left and its timing is
 # no worse than the round's starting point; otherwise the round's database
 # stands. A round that was taken, or none that left markers, passes through.
 
@@ -26,13 +26,14 @@ set stage_dir $build/$level
 set report_dir $stage_dir/reports
 set stage_start [clock seconds]
 
-# The round's procedures, without its top-level code.
+# The round's procedures, without its top-level code, and the clock gates'
+# limit that its violation count reads.
 set handle [open [file join [file dirname [info script]] eco.tcl]]
 set command ""
 foreach line [split [read $handle] \n] {
     append command $line \n
     if {![info complete $command]} continue
-    if {[regexp {^\s*proc\s} $command]} { eval $command }
+    if {[regexp {^\s*proc\s} $command] || [regexp {^set clock_gate_(slew|sizes) } $command]} { eval $command }
     set command ""
 }
 close $handle
@@ -120,7 +121,9 @@ proc marker_nets {block file} {
 }
 
 # Signal nets with a wire or via within the reach of any box, on any layer.
-set marker_reach 1.0
+# Two microns, twice the first clean-up's reach (run R17), so that the
+# nets beside each short can make room as well.
+set marker_reach 2.0
 proc nets_near {block boxes} {
     set reach [expr {int($::marker_reach * [$block getDbUnitsPerMicron])}]
     set grown [lmap box $boxes {
@@ -173,24 +176,45 @@ if {[info exists below_gate_layers] && $below_gate_layers eq "signal"} {
     set below_gate_nets [route_below_gates_as_signals]
 }
 set antennas_before [check_antennas]
-# The round's layout still holds the guides of the nets that the round
-# routed. The incremental global route guided none of the released nets in
-# a session of their own (run R17, with and without those guides, and with
-# their pins taken off and put back), so the released nets keep the
-# round's guides and lose their wires, and only nets that have guides are
-# released; every other net keeps its wire and loses any guide.
-set guided [dict create]
-dict for {name net} $nets {
-    if {[llength [$net getGuides]]} { dict set guided $name $net }
-}
-puts "eco_clean: [dict size $guided] of the [dict size $nets] nets have the round's guides and are routed again"
-if {![dict size $guided]} {
-    pass_through "markers not cleared: no net at the markers has a guide, the round's database stands"
-}
-set nets $guided
+# The incremental global route guided none of the released nets in a
+# session of their own (run R17, with and without the round's guides, and
+# with their pins taken off and put back), and a reroute of only the 68
+# nets that kept the round's guides, among 488 released nets that kept
+# their wires, left 16 markers after 24 passes (run R17). A full global
+# route guides only the nets without a wire and counts every kept wire as
+# taken resources (10 s for 22 nets on the round's top layout, scratch
+# probe). So the released nets lose their wires first, every guide is
+# cleared, and the global route gives the released nets fresh guides
+# around the wires that stay.
 dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+# A net of the round's layout without a wire would be guided as well and
+# then left open, so it is routed with them and named.
+set bare {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $nets [$net getName]]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    dict set nets [$net getName] $net
+    lappend bare [$net getName]
+}
+puts "eco_clean: [llength $bare] more nets without a wire in the round's layout: [lrange $bare 0 9]"
+foreach net [$block getNets] {
+    if {![$net isSpecial]} { $net clearGuides }
+}
+if {$grt_allow ne ""} {
+    global_route -congestion_iterations $grt_iterations -allow_congestion
+} else {
+    global_route -congestion_iterations 100
+}
+set unguided {}
+dict for {name net} $nets {
+    if {![llength [$net getGuides]]} { lappend unguided $name }
+}
+if {[llength $unguided]} {
+    pass_through "markers not cleared: the global route guided [expr {[dict size $nets] - [llength $unguided]}] of [dict size $nets] released nets, not e.g. [lrange $unguided 0 4], the round's database stands"
+}
+puts "eco_clean: [dict size $nets] released nets guided by a global route around the kept wires ([elapsed])"
 keep_wires $block $nets
 set markers [route_round clean]
 # The router writes its report under the round's name: it is kept under

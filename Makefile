@@ -7,8 +7,10 @@ SHELL      := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 THREADS    ?= 8
 SIGNOFF    ?= signoff
-# Flags of the two full sign-off runs of 'make signoff', such as --release
-# and --record for a release.
+# Flags of the two full sign-off runs of 'make signoff': --release for a
+# release, or --record to write runs/signoff.csv. The sign-off takes only
+# one of them in a run, since a release compares its figures with the
+# record.
 SIGNOFF_FLAGS ?=
 
 .PHONY: all ci ci-function ci-layout ci-early ci-checks model signoff signoff-wb_slice signoff-wb_top clean

@@ -14,7 +14,10 @@ Overflow and DRC count are those of global and detailed routing; the DRC
 count of R12's top route is what was left when the route, not converging,
 was stopped after seven passes. R17's rows give the router markers that
 each repair round left; a round with markers is neither extracted nor
-taken, so it has no timing.
+taken, so it has no timing. R18's clean-up row is the round's layout once
+its markers were cleared, measured in scratch and not taken; its release
+rows are the release runs of both levels on their unchanged final
+databases.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -72,6 +75,9 @@ R16   32d9622  wb_top   swap       +10.2     0         +4.4     n/a      0      
 R16   32d9622  wb_top   sign-off   +10.2     n/a       +4.4     n/a      0      122,472   62,001   r16_top_signoff
 R17   50beb3f  wb_top   eco try 2  n/a       n/a       n/a      n/a      37     n/a       n/a      r17_top_repair_round
 R17   5119edf  wb_top   eco try 3  n/a       n/a       n/a      n/a      11     n/a       n/a      r17_top_repair_round
+R18   af36791  wb_top   clean-up   -182.7    -5,423    +25.0    n/a      0      n/a       n/a      r18_clean_up_release
+R18   d94b922  wb_slice release   +5.1      n/a       +0.2     n/a      0      12,895    34,398   r18_clean_up_release
+R18   d94b922  wb_top   release   +10.2     n/a       +4.4     n/a      0      122,472   62,001   r18_clean_up_release
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

@@ -26,8 +26,16 @@ Flat timing across both levels misses: core_clk's insertion delay is 723.5
 ps and its skew 168.0 ps against 595 and 100 ps, set by the top's own
 register tree, and store data into the slices misses setup by 14.2 ps,
 which the slice's timing model, carrying no derates, hides from the top's
-sign-off. The repair round on the routed top (run R17) left 11 router
-shorts and is not taken, so these figures stand.
+sign-off. The repair round on the routed top left 11 router shorts (run
+R17); once the clean-up had cleared them, its layout read setup -182.7 ps
+(run R18), so it is not taken and these figures stand.
+
+**Release 1.0** (doc/release.rst) is made on commit d94b922: `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout (run R18, 4,778 s) repeats
+these verdicts: the slice's release run says SIGNOFF PASS, the top's says
+SIGNOFF FAIL on the three misses above, and the own checks check-timing,
+check-layout and check-ir fail as listed below. `signoff`, the machine's
+sign-off command, judges the project; only its SIGNOFF PASS is signed off.
 
 **RTL freeze.** The RTL was frozen at commit bc97586. Run R10 changed the
 port queue (`wb_port_queue`) twice after freeze, with reasons from the top's
@@ -110,6 +118,7 @@ Results go to `build/`, which is not committed.
 - doc/integration.rst: what the controller must provide around the block
 - doc/models.rst: the protocol models and what they found
 - doc/design_review.rst: faults found in the plan and their fixes
+- doc/release.rst: the release notes of release 1.0, its sign-off verdicts, hand-off set and known limitations
 - runs/index.rst: the runs and their records
 
 ## Open items
@@ -123,7 +132,16 @@ flagged; on the routed top it rerouted 2,161 nets and left 11 router shorts
 at `u_slice0`'s south-east corner after 24 passes, so it is not taken and
 the top's final stage keeps the swap stage's layout (run R17). A clean-up
 stage that routes the nets at the markers again is in the flow; on the
-round's guides it left 16 markers after 24 passes (run R17). The flat setup miss into the slices comes from the slice's timing
+round's guides it left 16 markers after 24 passes (run R17). On fresh
+guides for every net within 2 um of a marker it cleared all 11 in 11
+passes, but the cleared layout read setup -182.7 ps and 473 transition
+misses: the round's transition repair took the delay cells that it frees
+for hold repair as repeaters, on a timer that sees no wire on the nets it
+makes (run R18). So neither level's final stage takes a round
+(`FLOW_ECO_<level>` is 0); a round that frees the delay cells for hold
+repair only ran in scratch (run R18). The round also leaves open both nets
+of a cell whose flavour it swaps; the clean-up routes them, the round
+itself is not yet mended (run R18). The flat setup miss into the slices comes from the slice's timing
 view, which carries no derates: the top's own timing reads +50.3 ps on the
 path that misses by 14.2 ps flat (run R17).
 

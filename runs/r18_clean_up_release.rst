@@ -103,7 +103,8 @@ database and its sign-off stay run R16's.
 ================================================
 
 A second round ran in a scratch build on run R16's swap stage, with
-eco.tcl changed in three places:
+eco.tcl changed in three places, which the repository takes after the
+release (so ``make eco-top`` runs this round):
 
 - the delay cells are freed only around the hold repair, so that the
   transition repair never takes them;
@@ -123,7 +124,44 @@ The round ran three times. The first two were stopped by the kernel's
 memory limit in the router's first pass (after 1,039 and 1,111 s), while
 the release run's top sign-off (13.5 GB) and its checks shared the
 machine's 47 GB with the router (25 GB); the third ran alone after the
-release run. RESULT_V2_END
+release run::
+
+    eco: 313 cells new or resized, 0 flavour swaps
+    eco: route: markers by pass 16629 1232 657 230 133 115 58 47 47 19 19 14 10 10 8 8 7 7 7 7 7 7 7 7, 7 left (3490 s)
+    eco: repair round not taken: 7 router markers left after 24 passes, the routed database stands (3594 s)
+
+Six of the seven markers are shorts at ``u_slice0``'s south-east corner
+again (x 190.3 to 190.8 um, y 323.7 to 325.1 um, M2 to M6, three of them
+with ``slice_rsp_data`` nets), the seventh a short to VSS on M3 at
+(196.9, 317.5). The clean-up, with the stage's script of section 2::
+
+    eco_clean: 7 markers, 614 nets released: 12 named by the markers, 602 more within 2.0 um
+    eco_clean: 614 released nets guided by a global route around the kept wires (96 s)
+    eco: clean: markers by pass 6965 519 248 74 23 11 11 6 6 6 6 5 5 5 5 5 5 5 5 5 5 5 5, 5 left (3164 s)
+    eco_clean: markers not cleared: 5 router markers left after 24 passes, the round's database stands (3261 s)
+
+Its five markers lie in two spots: an end-of-line spacing on M4 between
+``net84043`` and ``net84848`` at (190.0, 320.5), which the router reports
+four times, and a short on M3 at (210.7, 317.4).
+
+The round's layout with its seven markers was extracted in scratch and
+timed by the stage's result section::
+
+    eco_clean: round's start: setup 10.2 ps, hold 4.4 ps, 158 transition misses
+    eco_clean: after: setup -32.8 ps, hold 21.1 ps, 224 transition misses (worst 246.5 ps), 0 capacitance misses, 0 clock gates over the limit
+
+So this round, routed clean, would not be taken either. Its worst path
+runs from ``u_slice0/dr_rsp_live`` to ``u_drain.capture_live``, whose new
+leaf buffer (``eco_clkbuf94782``) now clocks it 48.8 ps later; on the data
+side the round's repeaters ``wire94919`` and ``wire94810`` are BUFx2 of
+the slow flavour (53.9 and 55.0 ps). The worst transitions are on nets
+that the round split or made (``place62924/A`` at 246.5 ps). The cause is
+the one of section 3 without the delay cells: the round's timer reads the
+routed stage's SPEF, which has no wire for a net that the round makes or
+splits, so it chose weak repeaters and judged setup and transition on
+nets that it saw as unloaded. The next round has to time its changes on
+estimated wires (global-route estimates for the nets it reroutes) or
+repair again on the extracted layout.
 
 5 Release run
 =============
@@ -197,7 +235,7 @@ their run's times.
 The final databases are unchanged: the slice's of run R15 and the top's
 of run R16, with their sign-off verdicts, which the release run repeats.
 Release 1.0 (doc/release.rst) is made on commit d94b922 with the slice
-signed off and the top's three misses open. The round with the delay
-cells freed for hold only is in scratch; eco.tcl in the repository is
-unchanged, so its two faults (delay cells as repeaters, open nets of a
-swapped cell) stand, listed under the pending row slice_repair_round.
+signed off and the top's three misses open. After the release, eco.tcl
+frees the delay cells for hold repair only and routes the nets that lose
+their wires, as in section 4; release 1.0's eco.tcl has both faults. Both
+finals still take the swap stage's database.

@@ -29,7 +29,10 @@ set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx
 # Hold repair may use the kit's delay cells, which the kit's list bars,
 # because a chain of plain buffers took one cell for every 10 ps. HB1 stays
 # barred: on a long net it drove 127 ps of transition (run R13's slice).
-unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}]
+# They are freed only for the hold repair: freed for the whole round, the
+# transition repair took HB2xp67 as repeaters on the routed top, one of
+# them before 90 um of M5 at 414 ps, and setup fell to -182.7 ps (run R18).
+set hold_delay_cells {*/HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}
 
 # A level whose global route may end with some overflow (the top, see its
 # closure) lets the round's incremental routes end so too; the detailed
@@ -474,21 +477,34 @@ proc give_back_rules {block} {
 # Clears the guides of every net outside the given ones, so that the router
 # keeps their wires. A given net with neither wire nor guide would be left
 # open.
+set joined {}
 proc keep_wires {block nets} {
     set kept 0
     set unguided {}
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         if {![dict exists $nets [$net getName]]} {
-            if {[llength [$net getGuides]]} {
+            if {[$net getWire] eq "NULL" && [llength [$net getGuides]]} {
+                # The incremental global route took this net's wire with
+                # it, as it did for both nets of a flavour-swapped cell
+                # on the routed top (run R18): it is routed with the round.
+                dict set ::nets [$net getName] $net
+                lappend ::joined [$net getName]
+            } elseif {[llength [$net getGuides]]} {
                 $net clearGuides
                 incr kept
+            } elseif {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                lappend unguided [$net getName]
             }
         } elseif {![llength [$net getGuides]] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             lappend unguided [$net getName]
         }
     }
     puts "eco: $kept nets keep their wires"
+    if {[info exists ::joined] && [llength $::joined]} {
+        puts "eco: [llength $::joined] nets that lost their wires are routed with the round: [lrange $::joined 0 9]"
+        set ::joined {}
+    }
     if {[llength $unguided]} {
         finish "repair round not taken: [llength $unguided] nets of the round have no guide, e.g. [lrange $unguided 0 4], the routed database stands"
     }
@@ -584,7 +600,10 @@ set connections_before [net_connections $block]
 
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so
 # the slice keeps 10 ps, as the swaps of the routed stage do.
-set eco_hold_margin [expr {$level eq "wb_slice" ? 10 : $hold_margin}]
+# The top's round reads hold on the extracted layout, as sign-off does
+# (+4.4 ps at FF both, run R16), so it repairs to 5 ps: at the stage's
+# 10 ps it placed 74 hold buffers on a top whose hold passed (run R17).
+set eco_hold_margin [expr {$level eq "wb_slice" ? 10 : min($hold_margin, 5)}]
 upsize_clock_gates
 buffer_clock_sinks [branch_sinks] "branch net"
 foreach clock [lmap clock [sta::all_clocks] { get_name $clock }] {
@@ -599,7 +618,9 @@ foreach clock [lmap clock [sta::all_clocks] { get_name $clock }] {
 # route of run R16 (stopped, run R17).
 repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0 -repair_tns 100
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+set_dont_use [get_lib_cells $hold_delay_cells]
 
 # Legalization
 # Only new and resized cells may move. The rest are locked, and flavour

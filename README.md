@@ -138,10 +138,13 @@ passes, but the cleared layout read setup -182.7 ps and 473 transition
 misses: the round's transition repair took the delay cells that it frees
 for hold repair as repeaters, on a timer that sees no wire on the nets it
 makes (run R18). So neither level's final stage takes a round
-(`FLOW_ECO_<level>` is 0); a round that frees the delay cells for hold
-repair only ran in scratch (run R18). The round also leaves open both nets
-of a cell whose flavour it swaps; the clean-up routes them, the round
-itself is not yet mended (run R18). The flat setup miss into the slices comes from the slice's timing
+(`FLOW_ECO_<level>` is 0). The round now frees the delay cells for hold
+repair only and routes the nets that lose their wires in its incremental
+global route (both nets of a flavour-swapped cell did, run R18); so
+changed, it ran in scratch and left 5 markers after its clean-up; its
+layout, extracted with its markers, read setup -32.8 ps and 224 transition
+misses, since its timer sees no wire on the nets it makes (run R18). The
+next round has to time its changes on estimated wires. The flat setup miss into the slices comes from the slice's timing
 view, which carries no derates: the top's own timing reads +50.3 ps on the
 path that misses by 14.2 ps flat (run R17).
 

@@ -17,7 +17,8 @@ each repair round left; a round with markers is neither extracted nor
 taken, so it has no timing. R18's clean-up row is the round's layout once
 its markers were cleared, measured in scratch and not taken; its release
 rows are the release runs of both levels on their unchanged final
-databases.
+databases; its eco v2 row is the changed round's layout, extracted and
+timed in scratch with its 7 markers, and not taken.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -78,6 +79,7 @@ R17   5119edf  wb_top   eco try 3  n/a       n/a       n/a      n/a      11     
 R18   af36791  wb_top   clean-up   -182.7    -5,423    +25.0    n/a      0      n/a       n/a      r18_clean_up_release
 R18   d94b922  wb_slice release   +5.1      n/a       +0.2     n/a      0      12,895    34,398   r18_clean_up_release
 R18   d94b922  wb_top   release   +10.2     n/a       +4.4     n/a      0      122,472   62,001   r18_clean_up_release
+R18   9c67a46  wb_top   eco v2     -32.8     n/a       +21.1    n/a      7      n/a       n/a      r18_clean_up_release
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

@@ -49,8 +49,8 @@ took their wires and gave them guides, and the round then cleared those
 guides, since they are not among the nets of its changed cells. Had the
 round ended without markers, both nets would have stayed open. The
 clean-up routes every such net with the released ones and names it; the
-round itself (flow/scripts/eco.tcl) still has the fault, since a change to
-it reruns its stage (see section 5).
+round itself (flow/scripts/eco.tcl) routes such nets since commit 9c67a46
+(section 4), after the release.
 
 Route
 -----
@@ -104,7 +104,7 @@ database and its sign-off stay run R16's.
 
 A second round ran in a scratch build on run R16's swap stage, with
 eco.tcl changed in three places, which the repository takes after the
-release (so ``make eco-top`` runs this round):
+release (commit 9c67a46, so ``make eco-top`` runs this round):
 
 - the delay cells are freed only around the hold repair, so that the
   transition repair never takes them;

@@ -125,6 +125,20 @@ export FLOW_ECO_wb_slice FLOW_ECO_wb_top
 # A round that ends with router markers keeps its layout, and the clean-up
 # stage (5_6_clean) routes the nets at the markers again in a session of
 # its own; it passes the round's database through otherwise.
+# The clean-up runs in up to FLOW_CLEAN_CYCLES sessions; each one that
+# leaves fewer markers than it found hands its layout to the next.
+FLOW_CLEAN_CYCLES ?= 3
+
+# flow_clean level, inputs
+define flow_clean
+$(FLOW_BUILD)/$(1)/5_6_clean.sum: $(2) FORCE
+	$$(call flow_sum,$$@,flow/scripts/eco_clean.tcl flow/scripts/eco_clean_cycles.sh $(2) $(FLOW_COMMON) $(FLOW_SDC_$(1)) flow/$(1)/settings.tcl)
+
+$(FLOW_BUILD)/$(1)/5_6_clean.odb: $(FLOW_BUILD)/$(1)/5_6_clean.sum
+	$$(call flow_run,$(FLOW_REPAIR_CORNERS) flow/scripts/eco_clean_cycles.sh $(FLOW_CLEAN_CYCLES) $(FLOW_BUILD)/$(1)/reports/5_6_clean.rpt \
+	    $$(call FLOW_OPENROAD,$(1)) flow/scripts/eco_clean.tcl,$(FLOW_BUILD)/$(1)/logs/5_6_clean.log,$(1) 5_6_clean)
+endef
+
 FLOW_FINAL_wb_slice := $(if $(filter 1,$(FLOW_ECO_wb_slice)),5_6_clean,5_4_swap)
 FLOW_FINAL_wb_top   := $(if $(filter 1,$(FLOW_ECO_wb_top)),5_6_clean,5_4_swap)
 
@@ -132,12 +146,12 @@ $(eval $(call flow_stage,wb_slice,2_floorplan,flow/scripts/wb_slice_floorplan.tc
 $(eval $(call flow_stage,wb_slice,3_pdn,flow/scripts/wb_slice_pdn.tcl,$(FLOW_BUILD)/wb_slice/2_floorplan.odb))
 $(eval $(call flow_stage,wb_slice,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_slice/3_pdn.odb $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUILD)/wb_slice/4_gpl.odb $(FLOW_GRADE)))
-$(eval $(call flow_stage,wb_slice,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_place.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_slice,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_1_cts.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_slice,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_place.odb $(FLOW_GRADE)))
+$(eval $(call flow_stage,wb_slice,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_1_cts.odb $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,5_3_route,flow/scripts/detail_route.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_2_grt.odb $(FLOW_GRADE)))
-$(eval $(call flow_stage,wb_slice,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_slice,5_5_eco,flow/scripts/eco.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_4_swap.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_slice,5_6_clean,flow/scripts/eco_clean.tcl,flow/scripts/eco.tcl flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_5_eco.odb $(FLOW_BUILD)/wb_slice/reports/5_5_eco.rpt $(wildcard $(FLOW_BUILD)/wb_slice/5_5_eco_markers.odb) $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_slice,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE)))
+$(eval $(call flow_stage,wb_slice,5_5_eco,flow/scripts/eco.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_4_swap.odb $(FLOW_GRADE)))
+$(eval $(call flow_clean,wb_slice,flow/scripts/eco.tcl flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_5_eco.odb $(FLOW_BUILD)/wb_slice/reports/5_5_eco.rpt $(wildcard $(FLOW_BUILD)/wb_slice/5_5_eco_markers.odb) $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/$(FLOW_FINAL_wb_slice).odb $(FLOW_GRADE),FLOW_SOURCE=$(FLOW_FINAL_wb_slice)))
 
 # The repair round writes its report beside its database.
@@ -159,12 +173,12 @@ $(eval $(call flow_stage,wb_top,2_floorplan,flow/scripts/wb_top_floorplan.tcl,$(
 $(eval $(call flow_stage,wb_top,3_pdn,flow/scripts/wb_top_pdn.tcl,$(FLOW_BUILD)/wb_top/2_floorplan.odb,$(FLOW_EARLY_SLICE)))
 $(eval $(call flow_stage,wb_top,4_gpl,flow/scripts/global_place.tcl,$(FLOW_BUILD)/wb_top/3_pdn.odb $(FLOW_GRADE) $(FLOW_EARLY_VIEWS) $(FLOW_BUILD)/wb_slice/scan_chains.txt,$(FLOW_EARLY_SLICE)))
 $(eval $(call flow_stage,wb_top,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUILD)/wb_top/4_gpl.odb $(FLOW_GRADE) $(FLOW_EARLY_VIEWS),$(FLOW_EARLY_SLICE)))
-$(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/scripts/slice_trunk.tcl flow/scripts/ring_leaves.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_place.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_1_cts.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/scripts/slice_trunk.tcl flow/scripts/ring_leaves.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_place.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
+$(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_1_cts.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
 $(eval $(call flow_stage,wb_top,5_3_route,flow/scripts/detail_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_2_grt.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
-$(eval $(call flow_stage,wb_top,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_top,5_5_eco,flow/scripts/eco.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_4_swap.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_top,5_6_clean,flow/scripts/eco_clean.tcl,flow/scripts/eco.tcl flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_5_eco.odb $(FLOW_BUILD)/wb_top/reports/5_5_eco.rpt $(wildcard $(FLOW_BUILD)/wb_top/5_5_eco_markers.odb) $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_top,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
+$(eval $(call flow_stage,wb_top,5_5_eco,flow/scripts/eco.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_4_swap.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
+$(eval $(call flow_clean,wb_top,flow/scripts/eco.tcl flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_5_eco.odb $(FLOW_BUILD)/wb_top/reports/5_5_eco.rpt $(wildcard $(FLOW_BUILD)/wb_top/5_5_eco_markers.odb) $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
 $(eval $(call flow_stage,wb_top,6_final,flow/scripts/final.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/$(FLOW_FINAL_wb_top).odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),FLOW_SOURCE=$(FLOW_FINAL_wb_top)))
 
 # ============================================================================

@@ -263,6 +263,95 @@ proc buffer_clock_sinks {groups label} {
 }
 
 # ============================================================================
+# Split nets
+# ============================================================================
+
+# The top splits nets; the slice runs repair_design. The settings stand
+# here, not in the level's closure, which the earlier stages read too.
+set eco_transition_repair [expr {$level eq "wb_top" ? "split" : "repair_design"}]
+set eco_split_aim         105
+
+# On run R16's routed top, 129 nets held the 158 transition misses: each is
+# driven by a repeater and runs about 93 um, 2.97 kohm and 20 fF on its
+# extracted wire (net79221), so that even a BUFx24 in the driver's place
+# left 100 to 147 ps at their loads (scratch probe on the extracted layout).
+# The wire itself sets the transition; half its length carries a quarter of
+# its wire delay. So a level whose eco_transition_repair is split gets one
+# repeater on each such net, halfway between the driver and the loads over
+# eco_split_aim, which it then drives. The aim lies 5 ps under the 110 ps
+# limit, for the neighbours that the round reroutes: at 99 ps it listed 608
+# nets. The nets are listed on the extracted layout before the round
+# changes anything, since the timer sees no wire on a net that the round
+# makes (run R18).
+set split_buffer BUFx6f_ASAP7_75t_SL
+
+# The data pins over the aim (ps), read from the timer's report with the
+# data transition limit set to the aim; the constraints are read again
+# afterwards. A line of the report that does not parse stops the stage.
+proc split_nets_list {aim} {
+    set_max_transition $aim [current_design]
+    set_max_transition -data_path $aim [all_clocks]
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    read_constraints $::repository/flow/sdc/${::level}_func.sdc
+    set found [dict create]
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line eq "" || [regexp {^(max slew|Pin +Limit|-+$)} $line]} continue
+        if {![regexp {^(\S+) +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+            error "eco: unparsed line in the transition report: $line"
+        }
+        # The report lists driver outputs too; their loads are listed
+        # with them. A port stays as it is.
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            puts "eco: port $name is not split"
+            continue
+        }
+        if {[get_property $pin direction] ne "input"} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getSigType] eq "CLOCK"} continue
+        set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            puts "eco: $name is not driven by one cell pin and is not split"
+            continue
+        }
+        set key [$net getName]
+        if {![dict exists $found $key]} { dict set found $key [list $drivers {}] }
+        lassign [dict get $found $key] driver loads
+        dict set found $key [list $driver [concat $loads [list $pin]]]
+    }
+    puts "eco: [dict size $found] nets with data pins over $aim ps to split"
+    return $found
+}
+
+# One repeater for each listed net, halfway between its driver and the
+# centre of the loads that it takes over.
+proc split_nets {groups} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set inserted 0
+    dict for {name entry} $groups {
+        lassign $entry driver loads
+        lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
+        set x 0
+        set y 0
+        foreach pin $loads {
+            set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+            incr x [lindex $location 0]
+            incr y [lindex $location 1]
+        }
+        set count [llength $loads]
+        set middle [list [expr {($dx + double($x) / $count) / 2.0 / $dbu}] [expr {($dy + double($y) / $count) / 2.0 / $dbu}]]
+        insert_buffer -buffer_cell $::split_buffer -load_pins $loads -location $middle \
+            -buffer_name eco_split -net_name eco_splitnet
+        incr inserted
+    }
+    puts "eco: $inserted nets split by a $::split_buffer"
+    return $inserted
+}
+
+# ============================================================================
 # Dead buffers
 # ============================================================================
 
@@ -588,6 +677,11 @@ set filler_masters [lsort -unique $filler_masters]
 if {[llength $filler_masters]} { remove_fillers }
 set antennas_before [check_antennas]
 
+# Nets to split are read on the extracted layout before any change.
+if {$eco_transition_repair eq "split"} {
+    set split_groups [split_nets_list $eco_split_aim]
+}
+
 # Repair
 global_route -start_incremental
 set dead_nets [remove_dead_cells $block]
@@ -616,11 +710,18 @@ foreach clock [lmap clock [sta::all_clocks] { get_name $clock }] {
 # pins, inserted 1,670 buffers and rerouted 9,287 nets, and the router's
 # first pass had 51,042 violations at 80%, against 23,583 for the whole
 # route of run R16 (stopped, run R17).
-repair_design -slew_margin 5 -cap_margin 5
+# A level that splits its nets does so last, after the setup and hold
+# repair, which would otherwise time the new nets without wire.
+if {$eco_transition_repair eq "repair_design"} {
+    repair_design -slew_margin 5 -cap_margin 5
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells $hold_delay_cells]
+if {$eco_transition_repair eq "split"} {
+    split_nets $split_groups
+}
 
 # Legalization
 # Only new and resized cells may move. The rest are locked, and flavour

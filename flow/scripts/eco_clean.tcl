@@ -40,9 +40,23 @@ close $handle
 
 set round_report [file join $report_dir 5_5_eco.rpt]
 set marker_report [file join $report_dir 5_6_clean_markers.rpt]
-file delete -force $report_dir/5_6_clean.rpt $stage_dir/5_6_clean.spef
+
+# The stage runs in cycles, each a session of its own, since a second
+# detailed route in one session drops the wires of the first one's nets.
+# A cycle that leaves fewer markers than it found, and is not the last of
+# FLOW_CLEAN_CYCLES, keeps its layout and markers for the next
+# (5_6_clean_left.odb and .rpt). On the split round's top the first
+# cycle found 24 markers in one 11 by 7 um box at u_slice0's south-east
+# corner (run R19).
+set cycle [expr {[info exists ::env(FLOW_CLEAN_CYCLE)] ? $::env(FLOW_CLEAN_CYCLE) : 1}]
+set cycles [expr {[info exists ::env(FLOW_CLEAN_CYCLES)] ? $::env(FLOW_CLEAN_CYCLES) : 1}]
+if {$cycle == 1} {
+    file delete -force $report_dir/5_6_clean.rpt $stage_dir/5_6_clean_left.odb $report_dir/5_6_clean_left.rpt
+}
+file delete -force $stage_dir/5_6_clean.spef
 
 proc finish {message} {
+    set message "cycle $::cycle: $message"
     puts "eco_clean: $message ([elapsed])"
     set handle [open $::report_dir/5_6_clean.rpt a]
     puts $handle "eco_clean: $message"
@@ -75,9 +89,19 @@ if {![regexp {eco: before: setup (-?[0-9.]+) ps, hold (-?[0-9.]+) ps, (\d+) tran
 set before [dict create setup $setup hold $hold slew $slew worst_slew $worst_slew capacitance $capacitance gates $gates]
 
 # The round's marker report is kept under this stage's name before the
-# router writes its own.
-file copy -force $report_dir/5_5_eco_drc.rpt $marker_report
-read_db $stage_dir/5_5_eco_markers.odb
+# router writes its own. A later cycle starts from the layout and markers
+# that the cycle before it kept.
+if {$cycle == 1} {
+    file copy -force $report_dir/5_5_eco_drc.rpt $marker_report
+    read_db $stage_dir/5_5_eco_markers.odb
+} else {
+    foreach file [list $stage_dir/5_6_clean_left.odb $report_dir/5_6_clean_left.rpt] {
+        if {![file exists $file]} { error "eco_clean: cycle $cycle has no $file from the cycle before" }
+    }
+    set marker_report $report_dir/5_6_clean_left.rpt
+    set left [route_markers $marker_report]
+    read_db $stage_dir/5_6_clean_left.odb
+}
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $kit/setRC.tcl
@@ -222,7 +246,7 @@ set markers [route_round clean]
 if {[file exists $report_dir/5_5_eco_drc.rpt]} {
     file copy -force $report_dir/5_5_eco_drc.rpt $report_dir/5_6_clean_drc.rpt
 }
-file copy -force $marker_report $report_dir/5_5_eco_drc.rpt
+file copy -force $report_dir/5_6_clean_markers.rpt $report_dir/5_5_eco_drc.rpt
 restore_clock_nets $below_gate_nets
 if {$markers < 0} {
     pass_through "markers not cleared: detailed routing failed, the round's database stands"
@@ -230,6 +254,11 @@ if {$markers < 0} {
 set open [open_nets $nets]
 if {[llength $open]} {
     pass_through "markers not cleared: [llength $open] nets left unrouted, e.g. [lrange $open 0 4], the round's database stands"
+}
+if {$markers != 0 && $markers < $left && $cycle < $cycles} {
+    write_db $stage_dir/5_6_clean_left.odb
+    file copy -force $report_dir/5_6_clean_drc.rpt $report_dir/5_6_clean_left.rpt
+    pass_through "$markers router markers left of $left, next cycle"
 }
 if {$markers != 0} {
     pass_through "markers not cleared: $markers router markers left after $route_passes passes, the round's database stands"

@@ -266,9 +266,19 @@ proc buffer_clock_sinks {groups label} {
 # Split nets
 # ============================================================================
 
-# The top splits nets; the slice runs repair_design. The settings stand
-# here, not in the level's closure, which the earlier stages read too.
-set eco_transition_repair [expr {$level eq "wb_top" ? "split" : "repair_design"}]
+# The slice runs repair_design; the top repairs no data transition in the
+# round (none). The settings stand here, not in the level's closure, which
+# the earlier stages read too.
+#
+# The top's 158 misses of run R16 are wires that cross the drain's staging
+# macros (y 188.9 to 272.9 um, eight in a row from x 193 to 351 um) between
+# repeaters at the macros' two edges: 84 um of macro, about 93 um of wire on
+# M3 in the channels. A split's middle lies inside a macro, so the placer
+# put the split repeaters up to 50 um aside, where their loads read up to
+# 260 ps; a probe found no free site within 20 um of two such middles
+# (run R19, split mode, see below). These nets need an upper-layer
+# crossing or sites in the macro row, which the round cannot give.
+set eco_transition_repair [expr {$level eq "wb_top" ? "none" : "repair_design"}]
 set eco_split_aim         105
 
 # On run R16's routed top, 129 nets held the 158 transition misses: each is
@@ -282,7 +292,9 @@ set eco_split_aim         105
 # limit, for the neighbours that the round reroutes: at 99 ps it listed 608
 # nets. The nets are listed on the extracted layout before the round
 # changes anything, since the timer sees no wire on a net that the round
-# makes (run R18).
+# makes (run R18). On run R16's top it split 287 nets, left 24 router
+# markers, and its layout read setup -48.8 ps and 47 transition misses
+# (run R19).
 set split_buffer BUFx6f_ASAP7_75t_SL
 
 # The data pins over the aim (ps), read from the timer's report with the

@@ -116,11 +116,12 @@ FLOW_REPAIR_CORNERS := FLOW_CORNERS="SS FF"
 # that is no worse; until then both levels' finals stay on the swap stage,
 # and each round runs on its own with 'make eco-slice' or 'make eco-top'.
 # The slice's sign-off passes on its swap stage (run R15). On the top, the
-# round and its clean-up reached a routed layout without markers, but its
-# timing read setup -182.7 ps and 473 transition misses against the swap
-# stage's +10.2 ps and 158 (run R18), so it was not taken.
+# round buffers the clock pin on a branch net and the early port registers
+# and repairs hold: 12 cells, 76 nets rerouted, no router marker, setup
+# +10.9 ps and hold +3.5 ps on its extraction (run R19), so the top's final
+# stage takes it.
 FLOW_ECO_wb_slice ?= 0
-FLOW_ECO_wb_top   ?= 0
+FLOW_ECO_wb_top   ?= 1
 export FLOW_ECO_wb_slice FLOW_ECO_wb_top
 # A round that ends with router markers keeps its layout, and the clean-up
 # stage (5_6_clean) routes the nets at the markers again in a session of

@@ -18,7 +18,11 @@ taken, so it has no timing. R18's clean-up row is the round's layout once
 its markers were cleared, measured in scratch and not taken; its release
 rows are the release runs of both levels on their unchanged final
 databases; its eco v2 row is the changed round's layout, extracted and
-timed in scratch with its 7 markers, and not taken.
+timed in scratch with its 7 markers, and not taken. R19's eco split row is
+the split round's layout, extracted and timed in scratch with its 24
+markers, and not taken; its eco clock row is the round that the top's
+final stage takes; its sign-off rows are ``make signoff`` on both levels
+(the slice unchanged from run R15).
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -80,6 +84,10 @@ R18   af36791  wb_top   clean-up   -182.7    -5,423    +25.0    n/a      0      
 R18   d94b922  wb_slice release   +5.1      n/a       +0.2     n/a      0      12,895    34,398   r18_clean_up_release
 R18   d94b922  wb_top   release   +10.2     n/a       +4.4     n/a      0      122,472   62,001   r18_clean_up_release
 R18   9c67a46  wb_top   eco v2     -32.8     n/a       +21.1    n/a      7      n/a       n/a      r18_clean_up_release
+R19   c01aea6  wb_top   eco split  -48.8     -302      +3.4     n/a      24     n/a       n/a      r19_macro_crossing
+R19   ef64369  wb_top   eco clock  +10.9     n/a       +3.5     n/a      0      n/a       n/a      r19_macro_crossing
+R19   230df66  wb_slice sign-off   +5.1      n/a       +0.2     n/a      0      12,895    34,398   r19_macro_crossing
+R19   230df66  wb_top   sign-off   +10.9     n/a       +3.5     n/a      0      122,473   62,013   r19_macro_crossing
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

@@ -64,10 +64,15 @@ proc finish {message} {
     exit 0
 }
 
+# The copies take the time of their writing: a copy keeps its source's
+# date, which is older than the stage's checksum, so that make ran the
+# stage again at every call (run R19).
 proc pass_through {message} {
     file copy -force $::stage_dir/5_5_eco.odb $::stage_dir/5_6_clean.odb
+    file mtime $::stage_dir/5_6_clean.odb [clock seconds]
     if {[file exists $::stage_dir/5_5_eco.spef]} {
         file copy -force $::stage_dir/5_5_eco.spef $::stage_dir/5_6_clean.spef
+        file mtime $::stage_dir/5_6_clean.spef [clock seconds]
     }
     finish $message
 }

@@ -9,31 +9,37 @@ levels: `wb_slice`, hardened once and placed four times, and `wb_top`, which
 holds the spine, the staging buffer, the record FIFO and the configuration
 ring. The design has 49 SRAM macros.
 
-![wb_slice routed and filled (run R15)](runs/images/wb_slice_final_r15.png) ![wb_top routed and filled (run R16)](runs/images/wb_top_final_r16.png)
+![wb_slice routed and filled (run R15)](runs/images/wb_slice_final_r15.png) ![wb_top routed and filled (run R19)](runs/images/wb_top_final_r19.png)
 
 **Status: the slice is signed off, the top is not.** The slice (run R15,
 commit f1a7163) says SIGNOFF PASS in its full `signoff run`: setup +5.1 ps
 at SS, hold +0.2 ps at FF, clock skew 64.4 ps, clock-pin transition 46.3 ps
 at TT, DRC, LVS and the rest, on an outline sized at 52% of its final cell
 area (189.22 x 135.54 um), and its release run (`signoff run --release`)
-passes as well (run R16). The top, routed on that slice (run R16, commit
-32d9622), says FAIL in its full run, and every item that still fails is in
-signoff/pending: 158 data pins over the 110 ps transition limit at SS, one
-clock pin at 88.5 ps at TT against 60 ps, and one port register 72.3 ps
-from the port registers' mean against 62.5 ps. Its setup (+10.2 ps at SS),
-hold (+4.4 ps at FF), IR drop, DRC, LVS and the slice's own verdict pass.
-Flat timing across both levels misses: core_clk's insertion delay is 723.5
-ps and its skew 168.0 ps against 595 and 100 ps, set by the top's own
-register tree, and store data into the slices misses setup by 14.2 ps,
-which the slice's timing model, carrying no derates, hides from the top's
-sign-off. The repair round on the routed top left 11 router shorts (run
-R17); once the clean-up had cleared them, its layout read setup -182.7 ps
-(run R18), so it is not taken and these figures stand.
+passes as well (run R16). The top, routed on that slice (run R16) and
+finished by a repair round on its routed database (run R19, commit
+230df66), fails one item of its full run, which is in signoff/pending: 158
+data pins over the 110 ps transition limit at SS (worst 187.4 ps). They
+lie on 129 nets that cross the drain's row of eight staging macros on M3
+through the narrow channels between them, so that no driver and no
+repeater placed by a round on the routed database can bring them under the
+limit (run R19); the crossing needs upper layers or repeater sites in the
+macro row, from the top's global route or floorplan on. The round moved
+the clock pin and the early port register that run R16 failed behind leaf
+buffers, and both now pass. The top's setup (+10.9 ps at SS), hold (+3.5
+ps at FF), clock-pin transition, port skew, IR drop, DRC, LVS and the
+slice's own verdict pass. The run said FAIL only because the two clock
+rows, under which nothing failed any more, were still pending; with them
+removed the top's verdict is open on the transition row. Flat timing
+across both levels misses: core_clk's insertion delay is 723.5 ps and its
+skew 151.3 ps against 595 and 100 ps, set by the top's own register tree,
+and store data into the slices misses setup by 14.2 ps, which the slice's
+timing model, carrying no derates, hides from the top's sign-off.
 
 **Release 1.0** (doc/release.rst) is made on commit d94b922: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout (run R18, 4,778 s) repeats
-these verdicts: the slice's release run says SIGNOFF PASS, the top's says
-SIGNOFF FAIL on the three misses above, and the own checks check-timing,
+the verdicts of that time: the slice's release run says SIGNOFF PASS, the
+top's says SIGNOFF FAIL on run R16's three misses, and the own checks check-timing,
 check-layout and check-ir fail as listed below. `signoff`, the machine's
 sign-off command, judges the project; only its SIGNOFF PASS is signed off.
 
@@ -54,28 +60,28 @@ The table gives each target of the specification against the latest
 measured figure, with the run that made it. runs/index.rst gives each run's
 commit and record. Figures marked "signoff" come from the full `signoff run`
 of each level on its final database (the slice of run R15 on commit
-f1a7163; the top of run R16 on commit 32d9622; extracted, propagated
+f1a7163; the top of run R19 on commit 230df66; extracted, propagated
 clocks, SS, TT and FF); "flow" figures come from the flow's own timing;
 "own" figures from the project's checks below, on the same databases.
 Scratch figures come from a stage run on a copy of a named database.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | +5.1 ps (signoff) | +10.2 ps, u_slice0/dr_rsp_data[133] to u_drain.capture_data[133] (signoff) | R15, R16 |
-| hold, SS / FF | >= 0 | +25.6 ps / +0.2 ps (signoff) | +24.3 ps / +4.4 ps (signoff) | R15, R16 |
-| flat setup / hold, both netlists, func, SS / FF | >= 0 | -14.2 ps top to slice (u_ingress.spine_data to u_skid, 6 endpoints) / +0.20 ps at FF (own) | +2.3 ps / +4.4 ps at FF (own) | R16 |
-| max transition, data / clock | 110 / 70 ps | no data pin over; clock pins 46.3 ps at TT against 60 (signoff) | 158 data pins over at SS, worst 187.4 ps (signoff); one clock pin 88.5 ps at TT against 60 (signoff) | R15, R16 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | +5.1 ps (signoff) | +10.9 ps (signoff) | R15, R19 |
+| hold, SS / FF | >= 0 | +25.6 ps / +0.2 ps (signoff) | +21.1 ps / +3.5 ps (signoff) | R15, R19 |
+| flat setup / hold, both netlists, func, SS / FF | >= 0 | -14.2 ps top to slice (u_ingress.spine_data to u_skid, 6 endpoints) / +0.20 ps at FF (own) | +2.5 ps / +3.45 ps at FF (own) | R19 |
+| max transition, data / clock | 110 / 70 ps | no data pin over; clock pins 46.3 ps at TT against 60 (signoff) | 158 data pins over at SS, worst 187.4 ps (signoff); clock pins pass, 53.0 ps (signoff); 98.1 ps at SS at the input of a leaf buffer on a branch net (own) | R15, R19 |
 | clock nets above the last gate on M5-M6 / M6-M7 | yes | 22 trunk nets, 298.0 of 1,904.1 um off M5-M6 (own, fails) | 30 trunk nets, 433.8 of 4,326.9 um off M6-M7 (own, fails) | R15, R16 |
-| insertion delay / skew (flat) | 595 / 100 ps | 308.7 ps latency, 64.4 ps skew in the slice alone (signoff); 682.9 ps and 106.5 ps over the four slices in place (own) | 723.5 ps / 168.0 ps over the flat design (own); port skew 72.3 ps against 62.5 ps (signoff) | R15, R16 |
+| insertion delay / skew (flat) | 595 / 100 ps | 308.7 ps latency, 64.4 ps skew in the slice alone (signoff); 682.9 ps and 106.5 ps over the four slices in place (own) | 723.5 ps / 151.3 ps over the flat design (own); port skew passes (signoff) | R15, R19 |
 | idle power / full load | <= 15% | 14.2% for the whole design at TT (own, passes; 64.4 mW full, 9.1 mW idle); slices alone 24.3% | 7.6% own logic | R16 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
 | SLVT share | <= 35% | 11.9% (own) | 8.5% (own) | R15, R16 |
 | slice utilization | 52% | 51.4% on the final database (own) | n/a | R15 |
 | slice outline (goal) | 24,500 to 26,800 um2 | 25,646 um2 (signoff) | n/a | R15 |
-| static IR drop | 0.5% slice, 2.0% top | 0.224% (signoff); 0.57% on both rails at the top grid's 558 crossings (own, fails) | 1.19% (signoff); 1.62% on both rails at the 63 planned bumps (own) | R15, R16 |
+| static IR drop | 0.5% slice, 2.0% top | 0.224% (signoff); 0.57% on both rails at the top grid's 558 crossings (own, fails) | 1.19% (signoff); 1.62% on both rails at the 63 planned bumps (own) | R15, R19 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 30,095 placed, 34,398 final | 51,658 placed, 62,001 final; 112,813 over both levels as sign-off counts them | R15, R16 |
+| placed cells | about 111,000 | 30,095 placed, 34,398 final | 51,658 placed, 62,013 final; 112,813 over both levels as sign-off counts them | R15, R19 |
 
 ## Building
 
@@ -88,7 +94,7 @@ for `make model`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels; slice synthesis to global placement with the floorplan and grade checks; the early sign-off of both levels; the flops behind clock gates; every own check on its planted bad input; the four-state simulation |
 | `make` | both levels to GDS with the slice's views (`make final`); each level's final stage takes its routed database |
-| `make eco-slice`, `make eco-top` | the repair round on a level's routed database after the swap stage and the clean-up of the router markers it leaves; the final stage takes its result where `FLOW_ECO_<level>` is 1 (neither level by default: no round has yet given a better layout) |
+| `make eco-slice`, `make eco-top` | the repair round on a level's routed database after the swap stage and the clean-up of the router markers it leaves (in up to `FLOW_CLEAN_CYCLES` sessions); the final stage takes its result where `FLOW_ECO_<level>` is 1 (the top by default; the slice's final takes its swap stage) |
 | `make signoff` | `make`, then `signoff run` on signoff/wb_slice.toml and signoff/wb_top.toml (with `SIGNOFF_FLAGS`: `--release` for a release, or `--record` in a run of its own) and the own checks below, `SIGNOFF_JOBS` (3) at a time; each step's verdict is printed at the end and kept in build/signoff/steps |
 | `make model` | the two Murphi models (about 13 minutes) |
 | `make handoff` | the hand-off set of the built levels in build/handoff/set, with its manifest (doc/integration.rst, section 8); `make handoff-slice` writes the slice's part alone |
@@ -124,29 +130,26 @@ Results go to `build/`, which is not committed.
 ## Open items
 
 signoff/pending lists every miss of both levels' full sign-off runs and of
-the own checks with its figure; run R16's record gives the causes. The top's
-remaining sign-off misses (data transition, one clock pin's transition, one
-early port register) need repair on the routed database. The repair round
-now runs after the swap stage and buffers the clock pins that run R16
-flagged; on the routed top it rerouted 2,161 nets and left 11 router shorts
-at `u_slice0`'s south-east corner after 24 passes, so it is not taken and
-the top's final stage keeps the swap stage's layout (run R17). A clean-up
-stage that routes the nets at the markers again is in the flow; on the
-round's guides it left 16 markers after 24 passes (run R17). On fresh
-guides for every net within 2 um of a marker it cleared all 11 in 11
-passes, but the cleared layout read setup -182.7 ps and 473 transition
-misses: the round's transition repair took the delay cells that it frees
-for hold repair as repeaters, on a timer that sees no wire on the nets it
-makes (run R18). So neither level's final stage takes a round
-(`FLOW_ECO_<level>` is 0). The round now frees the delay cells for hold
-repair only and routes the nets that lose their wires in its incremental
-global route (both nets of a flavour-swapped cell did, run R18); so
-changed, it ran in scratch and left 5 markers after its clean-up; its
-layout, extracted with its markers, read setup -32.8 ps and 224 transition
-misses, since its timer sees no wire on the nets it makes (run R18). The
-next round has to time its changes on estimated wires. The flat setup miss into the slices comes from the slice's timing
+the own checks with its figure; run R16's and run R19's records give the
+causes. The top's one remaining sign-off miss, data transition, has had
+three attempts on the routed database: flavour swaps (158 of 293 misses
+left, run R16), a repair round with repair_design, which timed the nets it
+made without wire (setup -182.7 and -32.8 ps, runs R17 and R18), and a
+round that split each failing net halfway (run R19). The misses are 129
+repeated nets that cross the drain's staging macros, about 93 um of M3 in
+the channels between them; a split's middle lies inside a macro, the
+placer moved the split repeaters up to 50 um aside, and that layout read
+setup -48.8 ps with 24 router markers. So the miss stays listed with its
+best figure (158 pins, worst 187.4 ps, run R19) until the top is routed
+again with the crossing on M5 to M7 or repeater sites in the macro row,
+a full run of the top from its global route or floorplan (about six hours
+to its final database at 8 threads) that has not been made. The round
+that the top's final stage takes repairs only clock pins and hold (run
+R19). The flat setup miss into the slices comes from the slice's timing
 view, which carries no derates: the top's own timing reads +50.3 ps on the
-path that misses by 14.2 ps flat (run R17).
+path that misses by 14.2 ps flat (run R17). The own clock-transition check
+reads 98.1 ps at SS at the input of the leaf buffer that the round gave
+`u_drain.capture_live`: the branch net it hangs on is as slow as before.
 
 Flat insertion and skew are set by the top's register tree, which the tree
 builder pads with delay chains against its macro tree (top registers at 555

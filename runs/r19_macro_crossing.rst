@@ -129,6 +129,16 @@ clock-pin transition 53.0 ps, DRC 0, router violations 0, static drop
 1.19%. The electrical group stays open on its pending row, with the same
 158 data pins over 110 ps at SS (worst 187.4 ps at ``wire94443/A``).
 
+A run of the clocks and electrical groups alone with the pending list so
+changed (``signoff run signoff/wb_top.toml --only clocks,electrical -j 8
+--out build/signoff/r19_clocks``, 1,172 s) says::
+
+    OPEN  electrical   7 of 13 items passed, 719 s
+    PASS  clocks       16 of 16 items passed, 1172 s
+    SIGNOFF PARTIAL wb_top (not signed off): 1 passed; open: electrical; ...
+
+The full run has not been repeated with the changed list.
+
 Own checks
 ----------
 
@@ -160,3 +170,19 @@ the nets that cross the macros on M5 and above, or the floorplan would
 have to leave repeater sites between the macros. Both change the top from
 its global route or floorplan on, a full run of the top (about 6 hours to
 its final database at 8 threads, run R16) that has not been made.
+
+6 Known weaknesses
+==================
+
+- The centre of a split's loads in ``split_nets`` repeats the six lines
+  of ``buffer_clock_sinks`` (flow/scripts/eco.tcl). It was left as it
+  ran, since a change to the round's script changes its stage checksum
+  and would run the taken round again.
+- The round gives ``u_drain.capture_live`` a leaf buffer, but the branch
+  net it hung on keeps its transition (98.1 ps at SS at the buffer's
+  input, own check-timing); sign-off judges the clock pins of registers
+  and macros and passes.
+- The two rounds ran in scratch build folders from the working tree of
+  their commits, and the taken round's products were placed into the
+  flow's build folder under their stage checksums; ``make`` on a new
+  machine runs the round again from run R16's swap stage.

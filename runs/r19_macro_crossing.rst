@@ -171,6 +171,18 @@ have to leave repeater sites between the macros. Both change the top from
 its global route or floorplan on, a full run of the top (about 6 hours to
 its final database at 8 threads, run R16) that has not been made.
 
+A scratch study judged the first at global route: the global route stage
+of run R16's tree, run again with M3's capacity over the macro row cut by
+90% (``set_global_routing_region_adjustment {193.0 188.9 351.0 272.9}
+-layer M3 -adjustment 0.9``, not in the flow), 8 threads. Of the guide
+boxes inside the row that belong to the about 470 nets with pins on both
+sides of it, M3 held 8 against 130 in run R16's global route (M5 188 and
+M7 177, against 153 and 122). On the stage's own estimates it ended at
+setup -0.8 ps (run R16: -5.7 ps), hold +10.0 ps, with 27 lines of
+transition violators in its report against 70, and the same design area
+(122,459 um2). The layout was not routed further, so its effect on the
+routed transition is not known.
+
 6 Known weaknesses
 ==================
 

@@ -200,6 +200,13 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 foreach {layers adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+# A level whose closure names grt_region_adjustments also cuts one layer's
+# capacity inside a box, given as {box layer adjustment} triples.
+if {[info exists grt_region_adjustments]} {
+    foreach {box layer adjustment} $grt_region_adjustments {
+        set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
+    }
+}
 set below_gate_nets {}
 if {[info exists below_gate_layers] && $below_gate_layers eq "signal"} {
     set below_gate_nets [route_below_gates_as_signals]

@@ -37,6 +37,15 @@ set grt_residual_overflow 60
 # (11,226 violations after seven passes, mostly end-of-line keep-out and
 # shorts on M2 to M4, run R12), so the top takes the slice's 0.20.
 set layer_adjustments {M2-M7 0.20}
+# The drain's eight staging macros stand in one row (x 193.0 to 351.0 um,
+# y 188.9 to 272.9 um) and block M1 to M4. Nets that crossed the row on M3
+# through the 2.2 to 4.3 um channels between the macros ran 85 to 106 um
+# between repeaters at the row's edges, and 118 of the 129 nets with data
+# pins over 110 ps at SS were such crossings (run R19: net79221, 95.2 um of
+# M3, 2,971 ohm). With M3's capacity over the row cut by 90%, the global
+# route put 8 crossing guide boxes on M3 inside the row against 130, the
+# rest on M5 and M7, which run over the macros (run R19, scratch).
+set grt_region_adjustments {{193.0 188.9 351.0 272.9} M3 0.9}
 # The incremental routes after repair end with some congestion on the top,
 # and repair_antennas then left no global route behind (EST-0005 at the
 # stage's reports, run R15). The kit has no diode cell, and the route stage

@@ -129,6 +129,10 @@ export FLOW_ECO_wb_slice FLOW_ECO_wb_top
 # The clean-up runs in up to FLOW_CLEAN_CYCLES sessions; each one that
 # leaves fewer markers than it found hands its layout to the next.
 FLOW_CLEAN_CYCLES ?= 3
+# The round runs in up to two sessions: a router stopped by a pin without an
+# access point hands that pin's cell to a second session (eco_sessions.sh).
+FLOW_ECO_SESSIONS_wb_slice = $(FLOW_REPAIR_CORNERS) flow/scripts/eco_sessions.sh 2 $(FLOW_BUILD)/wb_slice/reports/5_5_eco.rpt
+FLOW_ECO_SESSIONS_wb_top   = $(FLOW_REPAIR_CORNERS) flow/scripts/eco_sessions.sh 2 $(FLOW_BUILD)/wb_top/reports/5_5_eco.rpt
 
 # flow_clean level, inputs
 define flow_clean
@@ -151,7 +155,7 @@ $(eval $(call flow_stage,wb_slice,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_sl
 $(eval $(call flow_stage,wb_slice,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_1_cts.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,5_3_route,flow/scripts/detail_route.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_2_grt.odb $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_slice,5_5_eco,flow/scripts/eco.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_4_swap.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_slice,5_5_eco,flow/scripts/eco.tcl,flow/scripts/eco_sessions.sh flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_4_swap.odb $(FLOW_GRADE),$(FLOW_ECO_SESSIONS_wb_slice)))
 $(eval $(call flow_clean,wb_slice,flow/scripts/eco.tcl flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_5_eco.odb $(FLOW_BUILD)/wb_slice/reports/5_5_eco.rpt $(wildcard $(FLOW_BUILD)/wb_slice/5_5_eco_markers.odb) $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/$(FLOW_FINAL_wb_slice).odb $(FLOW_GRADE),FLOW_SOURCE=$(FLOW_FINAL_wb_slice)))
 
@@ -178,7 +182,7 @@ $(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/scripts
 $(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_1_cts.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_3_route,flow/scripts/detail_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_2_grt.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
 $(eval $(call flow_stage,wb_top,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
-$(eval $(call flow_stage,wb_top,5_5_eco,flow/scripts/eco.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_4_swap.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_top,5_5_eco,flow/scripts/eco.tcl,flow/scripts/eco_sessions.sh flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_4_swap.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_ECO_SESSIONS_wb_top)))
 $(eval $(call flow_clean,wb_top,flow/scripts/eco.tcl flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_5_eco.odb $(FLOW_BUILD)/wb_top/reports/5_5_eco.rpt $(wildcard $(FLOW_BUILD)/wb_top/5_5_eco_markers.odb) $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
 $(eval $(call flow_stage,wb_top,6_final,flow/scripts/final.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/$(FLOW_FINAL_wb_top).odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),FLOW_SOURCE=$(FLOW_FINAL_wb_top)))
 

@@ -41,6 +41,26 @@ set grt_allow [expr {[info exists grt_residual_overflow] && $grt_residual_overfl
 
 # The routed database stands as the stage's result until a round is taken.
 write_db $stage_dir/5_5_eco.odb
+
+# A round runs in up to two sessions (flow/scripts/eco_sessions.sh). A
+# router stopped by a pin without an access point leaves no wires to start
+# again from in its session, so the first session names the pins' cells in
+# pin_cells_file and the second releases the nets over them as well.
+set eco_session [expr {[info exists ::env(FLOW_ECO_SESSION)] ? $::env(FLOW_ECO_SESSION) : 1}]
+set eco_sessions [expr {[info exists ::env(FLOW_ECO_SESSIONS)] ? $::env(FLOW_ECO_SESSIONS) : 1}]
+set pin_cells_file $stage_dir/5_5_eco_pin_cells.txt
+set pin_cells {}
+if {$eco_session == 1} {
+    file delete -force $pin_cells_file
+} elseif {[file exists $pin_cells_file]} {
+    set handle [open $pin_cells_file]
+    foreach name [split [string trim [read $handle]] \n] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "eco: no cell $name of $pin_cells_file" }
+        lappend pin_cells $inst
+    }
+    close $handle
+}
 file delete -force $stage_dir/5_5_eco.spef $report_dir/5_5_eco.rpt $report_dir/5_5_eco_drc.rpt
 
 # The round times the functional mode as sign-off does, with scan_en held at
@@ -278,7 +298,14 @@ proc buffer_clock_sinks {groups label} {
 # 260 ps; a probe found no free site within 20 um of two such middles
 # (run R19, split mode, see below). These nets need an upper-layer
 # crossing or sites in the macro row, which the round cannot give.
-set eco_transition_repair [expr {$level eq "wb_top" ? "none" : "repair_design"}]
+#
+# Routed again with M3's capacity over the macro row cut by 90%, the top's
+# crossings run on M5 and M7 (commit 3aee967), and the misses left after
+# the swap stage are 78 pins, most of them about 90 um of M5 driven by a
+# BUFx3 to BUFx6f at 117 to 136 ps (run R20). M5 has about a third of M3's
+# resistance, so the top's round upsizes each such net's driver (upsize
+# mode, below).
+set eco_transition_repair [expr {$level eq "wb_top" ? "upsize" : "repair_design"}]
 set eco_split_aim         105
 
 # On run R16's routed top, 129 nets held the 158 transition misses: each is
@@ -336,6 +363,69 @@ proc split_nets_list {aim} {
     }
     puts "eco: [dict size $found] nets with data pins over $aim ps to split"
     return $found
+}
+
+# A level whose eco_transition_repair is upsize steps each listed net's
+# driver, where it is a buffer, up the ladder below in its own flavour
+# until every load of the net reads at most the aim on the net's extracted
+# wire and the driver's own inputs stay within it too. Where no size meets
+# both, the size with the lowest load transition whose inputs meet the aim
+# is kept, or the driver's own size.
+set upsize_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+proc worst_slew {pins} {
+    set worst 0.0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+# Transitions read from the timer in the constraints' unit (ps).
+proc upsize_drivers {groups aim} {
+    set resized 0
+    set unmet 0
+    dict for {key value} $groups {
+        lassign $value driver loads
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
+            puts "eco: $name ($master) drives $key and is not a buffer; it keeps its size"
+            incr unmet
+            continue
+        }
+        set net [get_nets -of_objects $driver]
+        set net_loads [get_pins -of_objects $net -filter "direction == input"]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        set best $master
+        set best_slew [worst_slew $net_loads]
+        set met 0
+        foreach size [lrange $::upsize_ladder [expr {[lsearch $::upsize_ladder $base] + 1}] end] {
+            set candidate ${size}_ASAP7_75t_$flavour
+            if {[get_lib_cells -quiet */$candidate] eq ""} continue
+            replace_cell $name $candidate
+            set load_slew [worst_slew $net_loads]
+            set input_slew [worst_slew $inputs]
+            if {$input_slew > $aim} break
+            if {$load_slew < $best_slew} {
+                set best $candidate
+                set best_slew $load_slew
+            }
+            if {$load_slew <= $aim} {
+                set met 1
+                break
+            }
+        }
+        replace_cell $name $best
+        if {$best ne $master} { incr resized }
+        if {!$met} {
+            incr unmet
+            puts [format "eco: %s on %s stays over the aim at %.1f ps as %s" $name $key $best_slew $best]
+        }
+    }
+    puts "eco: $resized drivers upsized, $unmet nets stay over $aim ps on their extracted wires"
 }
 
 # One repeater for each listed net, halfway between its driver and the
@@ -696,8 +786,9 @@ set filler_masters [lsort -unique $filler_masters]
 if {[llength $filler_masters]} { remove_fillers }
 set antennas_before [check_antennas]
 
-# Nets to split are read on the extracted layout before any change.
-if {$eco_transition_repair eq "split"} {
+# Nets to split or upsize are read on the extracted layout before any
+# change.
+if {$eco_transition_repair in {split upsize}} {
     set split_groups [split_nets_list $eco_split_aim]
 }
 
@@ -721,6 +812,9 @@ upsize_clock_gates
 buffer_clock_sinks [branch_sinks] "branch net"
 foreach clock [lmap clock [sta::all_clocks] { get_name $clock }] {
     buffer_clock_sinks [early_port_registers $clock] "early port registers"
+}
+if {$eco_transition_repair eq "upsize"} {
+    upsize_drivers $split_groups $eco_split_aim
 }
 # The routed top's misses were repeaters about 90 um apart on M3, which
 # the global route stage's estimate, at a 20% margin, had put under the
@@ -817,8 +911,17 @@ dict for {name pins} $connections_after {
         dict set nets $name [$block findNet $name]
     }
 }
+foreach inst $pin_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+    }
+}
+if {[llength $pin_cells]} {
+    puts "eco: session $eco_session releases the nets of [llength $pin_cells] cells whose pins had no access point: [lmap inst $pin_cells { $inst getName }]"
+}
 set own [dict size $nets]
-set covering [nets_over $block [lmap inst $changed { instance_box $inst }]]
+set covering [nets_over $block [lmap inst [concat $changed $pin_cells] { instance_box $inst }]]
 foreach net $covering { dict set nets [$net getName] $net }
 puts "eco: [dict size $nets] nets rerouted: $own of the changed cells, [expr {[dict size $nets] - $own}] more with M1 or M2 over them ([elapsed])"
 
@@ -832,21 +935,38 @@ hold_rules $block
 # ============================================================================
 
 # A pin without an access point (DRT-1231, seen on run R09 on a net that
-# the round left alone) stops the router before its first pass. The nets
-# that it names lose their wires and the router starts again, once.
-proc route_round {label} {
-    for {set attempt 1} {$attempt <= 2} {incr attempt} {
-        if {![catch { route_once $label } result]} { return $result }
-        set broken [broken_nets $::block $result]
-        puts "eco: $label: router stopped ([lindex [split $result \n] 0]) on [llength $broken] nets: [lrange $broken 0 9]"
-        if {$attempt == 2 || ![llength $broken]} { return -1 }
-        set more [lmap name $broken { $::block findNet $name }]
-        set more [lsearch -all -inline -not $more NULL]
-        foreach net $more { dict set ::nets [$net getName] $net }
-        global_route -start_incremental
-        release_nets $::block $more
-        keep_wires $::block $::nets
+# the round left alone) stops the router before its first pass, or in it:
+# on run R20's top it stopped at 20% of the first pass on a scan flop's SE
+# pin beside no changed cell, and the session then held no wires to start
+# again from. So the pins' cells are written down and the round runs again
+# in a new session, which releases their nets and the nets over them.
+proc broken_cells {block text} {
+    set names {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin]
+        foreach form [list [string range $pin 0 [expr {$slash - 1}]] [string map {\\ {}} [string range $pin 0 [expr {$slash - 1}]]]] {
+            set inst [$block findInst $form]
+            if {$inst ne "NULL"} {
+                lappend names [$inst getName]
+                break
+            }
+        }
     }
+    return [lsort -unique $names]
+}
+
+proc route_round {label} {
+    if {![catch { route_once $label } result]} { return $result }
+    set broken [broken_nets $::block $result]
+    puts "eco: $label: router stopped ([lindex [split $result \n] 0]) on [llength $broken] nets: [lrange $broken 0 9]"
+    set cells [broken_cells $::block $result]
+    if {[llength $cells] && $::eco_session < $::eco_sessions} {
+        set handle [open $::pin_cells_file a]
+        foreach name $cells { puts $handle $name }
+        close $handle
+        finish "repair round stopped on [llength $cells] cells whose pins have no access point ([lrange $cells 0 4]); next session"
+    }
+    return -1
 }
 
 set markers [route_round route]

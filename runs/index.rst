@@ -22,7 +22,11 @@ timed in scratch with its 7 markers, and not taken. R19's eco split row is
 the split round's layout, extracted and timed in scratch with its 24
 markers, and not taken; its eco clock row is the round that the top's
 final stage takes; its sign-off rows are ``make signoff`` on both levels
-(the slice unchanged from run R15).
+(the slice unchanged from run R15). R20's global route row is run R19's scratch study,
+which the flow took as its global route stage; its eco upsize row is the
+round's layout once the clean-up had cleared its markers, not taken; its
+sign-off row is the top's full ``signoff run`` alone, on a copy of the
+final database in a scratch checkout of commit 4290801.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -81,13 +85,18 @@ R16   32d9622  wb_top   sign-off   +10.2     n/a       +4.4     n/a      0      
 R17   50beb3f  wb_top   eco try 2  n/a       n/a       n/a      n/a      37     n/a       n/a      r17_top_repair_round
 R17   5119edf  wb_top   eco try 3  n/a       n/a       n/a      n/a      11     n/a       n/a      r17_top_repair_round
 R18   af36791  wb_top   clean-up   -182.7    -5,423    +25.0    n/a      0      n/a       n/a      r18_clean_up_release
-R18   d94b922  wb_slice release   +5.1      n/a       +0.2     n/a      0      12,895    34,398   r18_clean_up_release
-R18   d94b922  wb_top   release   +10.2     n/a       +4.4     n/a      0      122,472   62,001   r18_clean_up_release
+R18   d94b922  wb_slice release    +5.1      n/a       +0.2     n/a      0      12,895    34,398   r18_clean_up_release
+R18   d94b922  wb_top   release    +10.2     n/a       +4.4     n/a      0      122,472   62,001   r18_clean_up_release
 R18   9c67a46  wb_top   eco v2     -32.8     n/a       +21.1    n/a      7      n/a       n/a      r18_clean_up_release
 R19   c01aea6  wb_top   eco split  -48.8     -302      +3.4     n/a      24     n/a       n/a      r19_macro_crossing
 R19   ef64369  wb_top   eco clock  +10.9     n/a       +3.5     n/a      0      n/a       n/a      r19_macro_crossing
 R19   230df66  wb_slice sign-off   +5.1      n/a       +0.2     n/a      0      12,895    34,398   r19_macro_crossing
 R19   230df66  wb_top   sign-off   +10.9     n/a       +3.5     n/a      0      122,473   62,013   r19_macro_crossing
+R20   3aee967  wb_top   global rt  -0.8      -0.8      +10.0    0        n/a    122,459   n/a      r20_upper_layer_crossing
+R20   3aee967  wb_top   route      -40.8     -68       +1.5     n/a      0      122,459   61,847   r20_upper_layer_crossing
+R20   3aee967  wb_top   swap       +4.7      0         +1.5     n/a      0      122,459   61,847   r20_upper_layer_crossing
+R20   4290801  wb_top   eco upsize -31.5     -77       +3.1     n/a      0      n/a       n/a      r20_upper_layer_crossing
+R20   4290801  wb_top   sign-off   +4.7      n/a       +1.5     n/a      0      122,459   61,847   r20_upper_layer_crossing
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

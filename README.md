@@ -9,32 +9,36 @@ levels: `wb_slice`, hardened once and placed four times, and `wb_top`, which
 holds the spine, the staging buffer, the record FIFO and the configuration
 ring. The design has 49 SRAM macros.
 
-![wb_slice routed and filled (run R15)](runs/images/wb_slice_final_r15.png) ![wb_top routed and filled (run R19)](runs/images/wb_top_final_r19.png)
+![wb_slice routed and filled (run R15)](runs/images/wb_slice_final_r15.png) ![wb_top routed and filled (run R20)](runs/images/wb_top_final_r20.png)
 
 **Status: the slice is signed off, the top is not.** The slice (run R15,
 commit f1a7163) says SIGNOFF PASS in its full `signoff run`: setup +5.1 ps
 at SS, hold +0.2 ps at FF, clock skew 64.4 ps, clock-pin transition 46.3 ps
 at TT, DRC, LVS and the rest, on an outline sized at 52% of its final cell
 area (189.22 x 135.54 um), and its release run (`signoff run --release`)
-passes as well (run R16). The top, routed on that slice (run R16) and
-finished by a repair round on its routed database (run R19, commit
-230df66), fails one item of its full run, which is in signoff/pending: 158
-data pins over the 110 ps transition limit at SS (worst 187.4 ps). They
-lie on 129 nets that cross the drain's row of eight staging macros on M3
-through the narrow channels between them, so that no driver and no
-repeater placed by a round on the routed database can bring them under the
-limit (run R19); the crossing needs upper layers or repeater sites in the
-macro row, from the top's global route or floorplan on. The round moved
-the clock pin and the early port register that run R16 failed behind leaf
-buffers, and both now pass. The top's setup (+10.9 ps at SS), hold (+3.5
-ps at FF), clock-pin transition, port skew, IR drop, DRC, LVS and the
-slice's own verdict pass. The run said FAIL only because the two clock
-rows, under which nothing failed any more, were still pending; with them
-removed the top's verdict is open on the transition row. Flat timing
-across both levels misses: core_clk's insertion delay is 723.5 ps and its
-skew 151.3 ps against 595 and 100 ps, set by the top's own register tree,
-and store data into the slices misses setup by 14.2 ps, which the slice's
-timing model, carrying no derates, hides from the top's sign-off.
+passes as well (run R16). The top is not signed off. Its best full run,
+run R19 (commit 230df66), failed one item: 158 data pins over the 110 ps
+transition limit at SS (worst 187.4 ps), on nets that crossed the drain's
+row of eight staging macros on M3 through the narrow channels between
+them. Run R20 routed the top again from its global route with M3's
+capacity over the macro row cut by 90% (commit 3aee967), so that the
+crossings run on M5 and M7 over the macros. Its full sign-off run on the
+final database of commit 4290801 reads 78 pins over at SS (worst 319.5 ps
+on one net that took a 227 um detour; most of the others are about 90 um
+of M5 behind small drivers at 117 to 136 ps) with setup, hold, IR, LVS and
+the rest passing. The run says SIGNOFF FAIL: besides the open transition
+row, clocks fails on two items that run R19's round had repaired on the
+earlier route (below), levels fails because the run was made in a
+scratch checkout that held no run of the slice's own, and record fails on
+a power figure of 73.6 mW against run R19's 250.0 mW, whose cause was not
+read. A repair round that upsized those nets'
+drivers was worse once its router markers were cleared (setup -31.5 ps,
+231 misses) and was not taken, so this final has none of run R19's
+clock-pin and hold repairs. Flat timing across both levels misses:
+core_clk's insertion delay is 723.9 ps and its skew 167.4 ps against 595
+and 100 ps, set by the top's own register tree, and store data into the
+slices misses setup by 18.8 ps, which the slice's timing model, carrying
+no derates, hides from the top's sign-off.
 
 **Release 1.0** (doc/release.rst) is made on commit d94b922: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout (run R18, 4,778 s) repeats
@@ -60,28 +64,28 @@ The table gives each target of the specification against the latest
 measured figure, with the run that made it. runs/index.rst gives each run's
 commit and record. Figures marked "signoff" come from the full `signoff run`
 of each level on its final database (the slice of run R15 on commit
-f1a7163; the top of run R19 on commit 230df66; extracted, propagated
+f1a7163; the top of run R20 on commit 4290801; extracted, propagated
 clocks, SS, TT and FF); "flow" figures come from the flow's own timing;
 "own" figures from the project's checks below, on the same databases.
 Scratch figures come from a stage run on a copy of a named database.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | +5.1 ps (signoff) | +10.9 ps (signoff) | R15, R19 |
-| hold, SS / FF | >= 0 | +25.6 ps / +0.2 ps (signoff) | +21.1 ps / +3.5 ps (signoff) | R15, R19 |
-| flat setup / hold, both netlists, func, SS / FF | >= 0 | -14.2 ps top to slice (u_ingress.spine_data to u_skid, 6 endpoints) / +0.20 ps at FF (own) | +2.5 ps / +3.45 ps at FF (own) | R19 |
-| max transition, data / clock | 110 / 70 ps | no data pin over; clock pins 46.3 ps at TT against 60 (signoff) | 158 data pins over at SS, worst 187.4 ps (signoff); clock pins pass, 53.0 ps (signoff); 98.1 ps at SS at the input of a leaf buffer on a branch net (own) | R15, R19 |
-| clock nets above the last gate on M5-M6 / M6-M7 | yes | 22 trunk nets, 298.0 of 1,904.1 um off M5-M6 (own, fails) | 30 trunk nets, 433.8 of 4,326.9 um off M6-M7 (own, fails) | R15, R16 |
-| insertion delay / skew (flat) | 595 / 100 ps | 308.7 ps latency, 64.4 ps skew in the slice alone (signoff); 682.9 ps and 106.5 ps over the four slices in place (own) | 723.5 ps / 151.3 ps over the flat design (own); port skew passes (signoff) | R15, R19 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | +5.1 ps (signoff) | +4.7 ps (signoff; +10.9 ps on R19) | R15, R20 |
+| hold, SS / FF | >= 0 | +25.6 ps / +0.2 ps (signoff) | +24.4 ps / +1.5 ps (signoff) | R15, R20 |
+| flat setup / hold, both netlists, func, SS / FF | >= 0 | -18.8 ps top to slice (u_ingress.spine_data to u_skid, 17 endpoints) / +0.20 ps at FF (own) | +3.6 ps / +1.55 ps at FF (own) | R20 |
+| max transition, data / clock | 110 / 70 ps | no data pin over; clock pins 46.3 ps at TT against 60 (signoff) | 78 data pins over at SS, worst 319.5 ps (signoff; 158, worst 187.4 ps on R19); 2 clock pins over 60 ps at TT, 63.2 ps (signoff; 53.0 ps on R19); 77.9 ps at SS at a leaf buffer's input on a branch net (own) | R15, R20 |
+| clock nets above the last gate on M5-M6 / M6-M7 | yes | 22 trunk nets, 298.0 of 1,904.1 um off M5-M6 (own, fails) | 31 trunk nets, 457.9 of 4,367.4 um off M6-M7 (own, fails) | R15, R20 |
+| insertion delay / skew (flat) | 595 / 100 ps | 308.7 ps latency, 64.4 ps skew in the slice alone (signoff); 685.4 ps and 106.6 ps over the four slices in place (own) | 723.9 ps / 167.4 ps over the flat design (own); port skew fails, 73.3 ps against 62.5 ps (signoff; passes on R19) | R15, R20 |
 | idle power / full load | <= 15% | 14.2% for the whole design at TT (own, passes; 64.4 mW full, 9.1 mW idle); slices alone 24.3% | 7.6% own logic | R16 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
 | SLVT share | <= 35% | 11.9% (own) | 8.5% (own) | R15, R16 |
 | slice utilization | 52% | 51.4% on the final database (own) | n/a | R15 |
 | slice outline (goal) | 24,500 to 26,800 um2 | 25,646 um2 (signoff) | n/a | R15 |
-| static IR drop | 0.5% slice, 2.0% top | 0.224% (signoff); 0.57% on both rails at the top grid's 558 crossings (own, fails) | 1.19% (signoff); 1.62% on both rails at the 63 planned bumps (own) | R15, R19 |
+| static IR drop | 0.5% slice, 2.0% top | 0.224% (signoff); 0.57% on both rails at the top grid's 558 crossings (own, fails) | 0.79% VDD, 0.73% VSS (signoff); 1.62% on both rails at the 63 planned bumps (own) | R15, R20 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 30,095 placed, 34,398 final | 51,658 placed, 62,013 final; 112,813 over both levels as sign-off counts them | R15, R19 |
+| placed cells | about 111,000 | 30,095 placed, 34,398 final | 51,658 placed, 61,847 final; 112,813 over both levels as sign-off counts them (R16) | R15, R20 |
 
 ## Building
 
@@ -130,26 +134,37 @@ Results go to `build/`, which is not committed.
 ## Open items
 
 signoff/pending lists every miss of both levels' full sign-off runs and of
-the own checks with its figure; run R16's and run R19's records give the
-causes. The top's one remaining sign-off miss, data transition, has had
-three attempts on the routed database: flavour swaps (158 of 293 misses
-left, run R16), a repair round with repair_design, which timed the nets it
-made without wire (setup -182.7 and -32.8 ps, runs R17 and R18), and a
-round that split each failing net halfway (run R19). The misses are 129
-repeated nets that cross the drain's staging macros, about 93 um of M3 in
-the channels between them; a split's middle lies inside a macro, the
-placer moved the split repeaters up to 50 um aside, and that layout read
-setup -48.8 ps with 24 router markers. So the miss stays listed with its
-best figure (158 pins, worst 187.4 ps, run R19) until the top is routed
-again with the crossing on M5 to M7 or repeater sites in the macro row,
-a full run of the top from its global route or floorplan (about six hours
-to its final database at 8 threads) that has not been made. The round
-that the top's final stage takes repairs only clock pins and hold (run
-R19). The flat setup miss into the slices comes from the slice's timing
-view, which carries no derates: the top's own timing reads +50.3 ps on the
-path that misses by 14.2 ps flat (run R17). The own clock-transition check
-reads 98.1 ps at SS at the input of the leaf buffer that the round gave
-`u_drain.capture_live`: the branch net it hangs on is as slow as before.
+the own checks with its figure; the records of runs R16, R19 and R20 give
+the causes. The top's data transition miss has had five attempts: flavour
+swaps (158 of 293 misses left, run R16), repair rounds with repair_design,
+which timed the nets they made without wire (setup -182.7 and -32.8 ps,
+runs R17 and R18), a round that split each failing net at a middle that
+lay inside a staging macro (run R19), and, in run R20, a new global route
+with M3 over the macro row cut by 90%, which took the crossings off the
+channels between the macros (78 pins left after the swap stage, against
+158), followed by a round that upsized the remaining nets' drivers (220
+drivers, 1,887 nets routed again; once the clean-up had cleared its four
+router markers the layout read setup -31.5 ps and 231 misses, and it was
+not taken). What is left are about 90 um of M5 or M7 per net behind
+BUFx3 to BUFx6f drivers at 117 to 136 ps, and one net (``net79391``)
+with a 227 um detour at 319.5 ps. Their drivers need upsizing without
+rerouting their neighbours, or one repeater each over the macro row,
+which has no sites; neither has been made. Since run R20's round was not
+taken, its final has none of the leaf buffers and hold repair that run
+R19's round gave the earlier route, and its clocks group fails on one early
+port register (73.3 ps against 62.5 ps) and two ring clock pins (63.2 ps
+at TT against 60 ps), both now listed in signoff/pending. The flat setup miss into
+the slices comes from the slice's timing view, which carries no derates:
+the top's own timing reads +50.3 ps on the path that misses by 14.2 ps
+flat (run R17); it misses by 18.8 ps on run R20. The own clock-transition
+check reads 77.9 ps at SS at the input of a leaf buffer on a branch net.
+
+The top's tree and global route stages of run R20 were not run in the
+flow: the tree stage's database of run R16 was kept (the stage reads no
+routing setting), and the global route is run R19's scratch study of the
+same script, placed under the stage's checksum (record R20, section 2).
+``make`` on a new machine runs both; run again in scratch, the tree stage
+wrote a layout that differs from run R16's in 9 repeater orientations.
 
 Flat insertion and skew are set by the top's register tree, which the tree
 builder pads with delay chains against its macro tree (top registers at 555

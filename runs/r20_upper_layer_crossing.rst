@@ -204,7 +204,23 @@ R15's).
 .. image:: images/wb_top_final_r20.png
 
 
-7 Known weaknesses
+7 Next attempts
+===============
+
+Not made in this run:
+
+- Read which of the 231 misses of the upsizing round's layout come from
+  the larger drivers' input load and which from the 2,799 nets routed
+  again, on its extraction (5_6_clean's layout, not kept as the final).
+- Upsize only the drivers of the 78 pins, within their own footprint's
+  reach, and reroute only their own nets, so that the neighbours keep
+  their wires; or place one repeater on each crossing over the macro row,
+  which needs sites between or over the macros from the floorplan on.
+- Run the round's clock-pin and hold repairs alone (mode none, as in run
+  R19) on this route, with the second session for a pin without access
+  point, to clear the clocks group's two items.
+
+8 Known weaknesses
 ==================
 
 - The top's tree and global route stages were not run in the flow for

@@ -27,14 +27,14 @@ final database of commit 4290801 reads 78 pins over at SS (worst 319.5 ps
 on one net that took a 227 um detour; most of the others are about 90 um
 of M5 behind small drivers at 117 to 136 ps) with setup, hold, IR, LVS and
 the rest passing. The run says SIGNOFF FAIL: besides the open transition
-row, clocks fails on two items that run R19's round had repaired on the
-earlier route (below), levels fails because the run was made in a
-scratch checkout that held no run of the slice's own, and record fails on
-a power figure of 73.6 mW against run R19's 250.0 mW, whose cause was not
-read. A repair round that upsized those nets'
-drivers was worse once its router markers were cleared (setup -31.5 ps,
-231 misses) and was not taken, so this final has none of run R19's
-clock-pin and hold repairs. Flat timing across both levels misses:
+row, clocks fails on an early port register that run R19's round had
+buffered on the earlier route and on two ring clock pins (63.2 ps at TT
+against 60), levels fails because the run was made in a scratch checkout
+that held no run of the slice's own, and record fails on a power figure
+of 73.6 mW against run R19's 250.0 mW, whose cause was not read. A repair
+round that upsized those nets' drivers was worse once its router markers
+were cleared (setup -31.5 ps, 231 misses) and was not taken, so this
+final has none of run R19's clock-pin and hold repairs. Flat timing across both levels misses:
 core_clk's insertion delay is 723.9 ps and its skew 167.4 ps against 595
 and 100 ps, set by the top's own register tree, and store data into the
 slices misses setup by 18.8 ps, which the slice's timing model, carrying
@@ -147,14 +147,15 @@ drivers, 1,887 nets routed again; once the clean-up had cleared its four
 router markers the layout read setup -31.5 ps and 231 misses, and it was
 not taken). What is left are about 90 um of M5 or M7 per net behind
 BUFx3 to BUFx6f drivers at 117 to 136 ps, and one net (``net79391``)
-with a 227 um detour at 319.5 ps. Their drivers need upsizing without
-rerouting their neighbours, or one repeater each over the macro row,
-which has no sites; neither has been made. Since run R20's round was not
+with a 227 um detour at 319.5 ps. What the upsizing round did to the
+other nets was not read; the next attempts named in run R20's record are
+larger drivers without routing their neighbours again, or one repeater on
+each net over the macro row, which has no sites. Neither has been made. Since run R20's round was not
 taken, its final has none of the leaf buffers and hold repair that run
 R19's round gave the earlier route, and its clocks group fails on one early
 port register (73.3 ps against 62.5 ps) and two ring clock pins (63.2 ps
-at TT against 60 ps), both now listed in signoff/pending. The flat setup miss into
-the slices comes from the slice's timing view, which carries no derates:
+at TT against 60 ps), both now listed in signoff/pending. The flat setup
+miss into the slices comes from the slice's timing view, which carries no derates:
 the top's own timing reads +50.3 ps on the path that misses by 14.2 ps
 flat (run R17); it misses by 18.8 ps on run R20. The own clock-transition
 check reads 77.9 ps at SS at the input of a leaf buffer on a branch net.

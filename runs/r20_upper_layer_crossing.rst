@@ -197,9 +197,10 @@ buffer driving one of the crossing nets), check-layout fails (31 top trunk
 nets, 457.9 of 4,367.4 um off M6 and M7; 22 slice nets as before),
 check-ir fails on the slice (0.57%) and passes on the top (1.62%);
 check-scan, check-xstate, check-idle-power (14.2% of full load),
-check-scan-paths, check-floorplan and check-gating pass.
-check-handoff-model was not run again (the slice and its views are run
-R15's).
+check-scan-paths, check-floorplan, check-gating and check-handoff-model
+pass. check-timing ran a second time once the slice's route log was put
+back (section 8), with 19 failing items against 25, the figures above
+unchanged.
 
 .. image:: images/wb_top_final_r20.png
 

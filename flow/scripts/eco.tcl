@@ -371,7 +371,139 @@ proc split_nets_list {aim} {
 # wire and the driver's own inputs stay within it too. Where no size meets
 # both, the size with the lowest load transition whose inputs meet the aim
 # is kept, or the driver's own size.
+#
+# The size kept must also find a free place, with the round's padding,
+# in its row or a row beside it within a few microns (upsize_place below),
+# where it is put and locked before the other new cells are legalized;
+# else the next smaller size that finds one is taken. The loads of the
+# driver's input nets must stay at or under the aim, or no worse than
+# before: judged at the driver's own input pin alone, the R20 round's
+# larger input pins left other loads of those nets over the limit
+# (_23392_/A1 at 140.8 ps in a scratch run on run R20's swap stage). On run R20 the 220 upsized drivers
+# were legalized with the other new cells, the 5 um reach failed (DPL-0036)
+# and the 50 um reach took some of them away from the wires they were sized
+# for; the clean-up then released 912 nets around four markers at the
+# northern slice's south-east corner, and the rerouted nets there read up to
+# 231.8 ps (29 of the 231 misses were nets of under 10 um HPWL, run R20).
 set upsize_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+# Row segments (with their orientation) and the placed cells and hard
+# blockages in each row, keyed by the row's y (database units), read once
+# the fillers are removed.
+proc row_occupancy {block} {
+    set rows [dict create]
+    set site 0
+    set height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+        set site [[$row getSite] getWidth]
+        set height [[$row getSite] getHeight]
+    }
+    set cells [dict create]
+    foreach y [dict keys $rows] { dict set cells $y {} }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+        set box [$inst getBBox]
+        for {set y [expr {[$box yMin] - ([$box yMin] % $height)}]} {$y < [$box yMax]} {incr y $height} {
+            if {[dict exists $rows $y]} {
+                dict lappend cells $y [list [$box xMin] [$box xMax] [$inst getName]]
+            }
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        foreach y [dict keys $rows] {
+            if {$y >= [$box yMin] && $y < [$box yMax]} {
+                dict lappend cells $y [list [$box xMin] [$box xMax] blockage]
+            }
+        }
+    }
+    return [list $rows $cells $site $height]
+}
+
+# Where the instance, given the new width, fits with the padding (sites)
+# on each side: in its own row or up to upsize_rows rows above or below,
+# within upsize_reach (um) of its centre, as near to it as can be. Returns
+# {x y orientation} in database units, or "" where no place is free.
+set upsize_rows  2
+set upsize_reach 3.0
+proc upsize_place {inst width padding} {
+    lassign $::occupancy rows cells site height
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {int($::upsize_reach * $dbu)}]
+    set box [$inst getBBox]
+    set name [$inst getName]
+    set home [$box yMin]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set best ""
+    set best_cost ""
+    for {set step -$::upsize_rows} {$step <= $::upsize_rows} {incr step} {
+        set y [expr {$home + $step * $height}]
+        if {![dict exists $rows $y]} continue
+        set occupants [lsort -integer -index 0 [lsearch -all -inline -not -index 2 [dict get $cells $y] $name]]
+        foreach segment [dict get $rows $y] {
+            lassign $segment s0 s1 orientation
+            if {$s1 < $centre - $reach - $width || $s0 > $centre + $reach + $width} continue
+            # Free gaps of the segment between the occupants.
+            set start $s0
+            set gaps {}
+            foreach cell $occupants {
+                lassign $cell c0 c1
+                if {$c1 <= $s0 || $c0 >= $s1} continue
+                if {$c0 > $start} { lappend gaps [list $start $c0] }
+                if {$c1 > $start} { set start $c1 }
+            }
+            if {$s1 > $start} { lappend gaps [list $start $s1] }
+            foreach gap $gaps {
+                lassign $gap g0 g1
+                set low [expr {$g0 + ($g0 == $s0 ? 0 : $padding * $site)}]
+                set high [expr {$g1 - ($g1 == $s1 ? 0 : $padding * $site) - $width}]
+                set low [expr {$s0 + int(ceil(double($low - $s0) / $site)) * $site}]
+                set high [expr {$s0 + int(floor(double($high - $s0) / $site)) * $site}]
+                if {$high < $low} continue
+                set aim [expr {$s0 + round(double($centre - $width / 2 - $s0) / $site) * $site}]
+                set x [expr {min(max($aim, $low), $high)}]
+                set shift [expr {abs($x + $width / 2 - $centre)}]
+                if {$shift > $reach} continue
+                set cost [expr {$shift + abs($y - $home)}]
+                if {$best_cost eq "" || $cost < $best_cost} {
+                    set best [list $x $y $orientation]
+                    set best_cost $cost
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# Moves the instance to its place and records its new extent in the rows.
+proc move_in_row {inst place width} {
+    lassign $::occupancy rows cells site height
+    lassign $place x y orientation
+    set name [$inst getName]
+    dict for {row list} $cells {
+        if {[lsearch -exact -index 2 $list $name] >= 0} {
+            dict set cells $row [lsearch -all -inline -not -exact -index 2 $list $name]
+        }
+    }
+    dict lappend cells $y [list $x [expr {$x + $width}] $name]
+    set ::occupancy [list $rows $cells $site $height]
+    $inst setOrient $orientation
+    $inst setLocation $x $y
+}
+
+# The input pins of every net into the cell's inputs.
+proc upstream_loads {cell} {
+    set loads {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach load [get_pins -of_objects $net -filter "direction == input"] { lappend loads $load }
+    }
+    return $loads
+}
 
 proc worst_slew {pins} {
     set worst 0.0
@@ -386,6 +518,8 @@ proc worst_slew {pins} {
 proc upsize_drivers {groups aim} {
     set resized 0
     set unmet 0
+    set unfitted 0
+    set ::occupancy [row_occupancy [ord::get_db_block]]
     dict for {key value} $groups {
         lassign $value driver loads
         set cell [get_cells -of_objects $driver]
@@ -398,7 +532,10 @@ proc upsize_drivers {groups aim} {
         }
         set net [get_nets -of_objects $driver]
         set net_loads [get_pins -of_objects $net -filter "direction == input"]
-        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        # Every load of the driver's input net, whose transition the larger
+        # input pin raises: at or under the aim, or no worse than before.
+        set inputs [upstream_loads $cell]
+        set input_bound [expr {max($aim, [worst_slew $inputs])}]
         set best $master
         set best_slew [worst_slew $net_loads]
         set met 0
@@ -408,7 +545,7 @@ proc upsize_drivers {groups aim} {
             replace_cell $name $candidate
             set load_slew [worst_slew $net_loads]
             set input_slew [worst_slew $inputs]
-            if {$input_slew > $aim} break
+            if {$input_slew > $input_bound} break
             if {$load_slew < $best_slew} {
                 set best $candidate
                 set best_slew $load_slew
@@ -418,14 +555,43 @@ proc upsize_drivers {groups aim} {
                 break
             }
         }
+        # The largest size up to the one chosen that finds a free place
+        # near where the driver stands, judged from its own outline.
+        replace_cell $name $master
+        set db_inst [sta::sta_to_db_inst $cell]
+        set fitted $master
+        set place ""
+        set candidates [lrange $::upsize_ladder [expr {[lsearch $::upsize_ladder $base] + 1}] [lsearch $::upsize_ladder [regsub {_ASAP7_75t_.*$} $best {}]]]
+        foreach size [lreverse $candidates] {
+            set candidate ${size}_ASAP7_75t_$flavour
+            set lib_master [[ord::get_db] findMaster $candidate]
+            if {$lib_master eq "NULL"} continue
+            set found [upsize_place $db_inst [$lib_master getWidth] $::eco_padding]
+            if {$found ne ""} {
+                set fitted $candidate
+                set place $found
+                break
+            }
+        }
+        if {$fitted ne $best} {
+            incr unfitted
+            puts "eco: $name on $key takes $fitted in place of $best, which finds no free place within $::upsize_reach um"
+        }
+        set best $fitted
         replace_cell $name $best
-        if {$best ne $master} { incr resized }
+        if {$best ne $master} {
+            incr resized
+            move_in_row $db_inst $place [[$db_inst getMaster] getWidth]
+            dict set ::in_place_cells $name [[$db_inst getMaster] getName]
+        }
+        set best_slew [worst_slew $net_loads]
+        set met [expr {$best_slew <= $aim}]
         if {!$met} {
             incr unmet
             puts [format "eco: %s on %s stays over the aim at %.1f ps as %s" $name $key $best_slew $best]
         }
     }
-    puts "eco: $resized drivers upsized, $unmet nets stay over $aim ps on their extracted wires"
+    puts "eco: $resized drivers upsized where they stand, $unfitted held to a smaller size by their neighbours, $unmet nets stay over $aim ps on their extracted wires"
 }
 
 # One repeater for each listed net, halfway between its driver and the
@@ -786,6 +952,14 @@ set filler_masters [lsort -unique $filler_masters]
 if {[llength $filler_masters]} { remove_fillers }
 set antennas_before [check_antennas]
 
+# The round's cells keep a site free on each side, whatever the level's
+# padding: on run R16's top nine new repeaters at the mouth of the channel
+# between the northern slices, unpadded among 975 cells in 20 by 16 um,
+# left the 37 markers that the router did not clear (run R17).
+set eco_padding [expr {max($placement_padding, 1)}]
+# Drivers upsized where they stand, by name and the master they were given.
+set in_place_cells [dict create]
+
 # Nets to split or upsize are read on the extracted layout before any
 # change.
 if {$eco_transition_repair in {split upsize}} {
@@ -841,6 +1015,7 @@ if {$eco_transition_repair eq "split"} {
 # swaps with them, since they keep their outline and pins.
 set changed {}
 set locked {}
+set upsized_in_place {}
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -856,15 +1031,19 @@ foreach inst [$block getInsts] {
             continue
         }
     }
+    # A driver upsized where it stands is legal there (check_placement
+    # below judges it) and is locked as well, unless a repair resized it
+    # again.
+    if {[dict exists $in_place_cells $name] && [dict get $in_place_cells $name] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+        lappend upsized_in_place $inst
+        continue
+    }
     lappend changed $inst
 }
-puts "eco: [llength $changed] cells new or resized, $swapped flavour swaps"
+puts "eco: [llength $changed] cells new or resized, [llength $upsized_in_place] upsized in place, $swapped flavour swaps"
 
-# The round's cells keep a site free on each side, whatever the level's
-# padding: on run R16's top nine new repeaters at the mouth of the channel
-# between the northern slices, unpadded among 975 cells in 20 by 16 um,
-# left the 37 markers that the router did not clear (run R17).
-set eco_padding [expr {max($placement_padding, 1)}]
 foreach inst $changed {
     dpl::set_padding_inst $inst $eco_padding $eco_padding
 }
@@ -896,7 +1075,7 @@ set nets [dict create]
 foreach net $dead_nets {
     dict set nets [$net getName] $net
 }
-foreach inst $changed {
+foreach inst [concat $changed $upsized_in_place] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
@@ -921,7 +1100,7 @@ if {[llength $pin_cells]} {
     puts "eco: session $eco_session releases the nets of [llength $pin_cells] cells whose pins had no access point: [lmap inst $pin_cells { $inst getName }]"
 }
 set own [dict size $nets]
-set covering [nets_over $block [lmap inst [concat $changed $pin_cells] { instance_box $inst }]]
+set covering [nets_over $block [lmap inst [concat $changed $upsized_in_place $pin_cells] { instance_box $inst }]]
 foreach net $covering { dict set nets [$net getName] $net }
 puts "eco: [dict size $nets] nets rerouted: $own of the changed cells, [expr {[dict size $nets] - $own}] more with M1 or M2 over them ([elapsed])"
 
@@ -1024,4 +1203,4 @@ if {[llength $reasons]} {
 }
 file copy -force $stage_dir/5_5_eco_routed.odb $stage_dir/5_5_eco.odb
 file copy -force $stage_dir/5_5_eco_routed.spef $stage_dir/5_5_eco.spef
-finish "repair round taken: [llength $changed] cells changed, $swapped flavour swaps, [dict size $nets] nets rerouted, no router markers"
+finish "repair round taken: [llength $changed] cells changed, [llength $upsized_in_place] upsized in place, $swapped flavour swaps, [dict size $nets] nets rerouted, no router markers"

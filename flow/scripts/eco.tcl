@@ -427,8 +427,11 @@ proc row_occupancy {block} {
 # on each side: in its own row or up to upsize_rows rows above or below,
 # within upsize_reach (um) of its centre, as near to it as can be. Returns
 # {x y orientation} in database units, or "" where no place is free.
-set upsize_rows  2
-set upsize_reach 3.0
+# On run R20's swap stage (scratch), two rows and 3 um held 30 of 227
+# drivers to a smaller size and left 28 pins over on the unchanged wires;
+# four rows and 6 um held none and left 16.
+set upsize_rows  4
+set upsize_reach 6.0
 proc upsize_place {inst width padding} {
     lassign $::occupancy rows cells site height
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

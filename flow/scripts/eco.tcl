@@ -307,6 +307,9 @@ proc buffer_clock_sinks {groups label} {
 # mode, below).
 set eco_transition_repair [expr {$level eq "wb_top" ? "upsize" : "repair_design"}]
 set eco_split_aim         105
+# The sign-off's data transition limit (ps), over which a net is split
+# once its driver is upsized.
+set eco_split_limit       110
 
 # On run R16's routed top, 129 nets held the 158 transition misses: each is
 # driven by a repeater and runs about 93 um, 2.97 kohm and 20 fF on its
@@ -433,19 +436,26 @@ proc row_occupancy {block} {
 set upsize_rows  4
 set upsize_reach 6.0
 proc upsize_place {inst width padding} {
+    set box [$inst getBBox]
+    return [free_place [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $width $padding \
+        $::upsize_reach $::upsize_rows [$inst getName]]
+}
+
+# The free place for a cell of the given width (database units), with the
+# padding (sites) on each side, nearest to the point (centre x, row y) in
+# that row or up to rows rows above or below and within reach (um); the
+# named instance's own extent counts as free. {x y orientation} or "".
+proc free_place {centre home width padding reach_um rows_reach name} {
     lassign $::occupancy rows cells site height
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set reach [expr {int($::upsize_reach * $dbu)}]
-    set box [$inst getBBox]
-    set name [$inst getName]
-    set home [$box yMin]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set reach [expr {int($reach_um * $dbu)}]
+    set home [expr {$home - ($home % $height)}]
     set best ""
     set best_cost ""
-    for {set step -$::upsize_rows} {$step <= $::upsize_rows} {incr step} {
+    for {set step -$rows_reach} {$step <= $rows_reach} {incr step} {
         set y [expr {$home + $step * $height}]
         if {![dict exists $rows $y]} continue
-        set occupants [lsort -integer -index 0 [lsearch -all -inline -not -index 2 [dict get $cells $y] $name]]
+        set occupants [lsort -integer -index 0 [lsearch -all -inline -not -exact -index 2 [dict get $cells $y] $name]]
         foreach segment [dict get $rows $y] {
             lassign $segment s0 s1 orientation
             if {$s1 < $centre - $reach - $width || $s0 > $centre + $reach + $width} continue
@@ -620,6 +630,72 @@ proc split_nets {groups} {
     }
     puts "eco: $inserted nets split by a $::split_buffer"
     return $inserted
+}
+
+# A level in upsize mode splits each net whose loads stay over the limit
+# once its driver is upsized, with one repeater at the free place nearest
+# to the middle between the driver and the loads' centre, within
+# split_reach um and split_rows rows; a net with no free place there keeps
+# its wire. On run R20's swap stage (scratch) the nets left over after
+# upsizing were wires that a BUFx16f or BUFx24 could not drive: 105 um of
+# M3 in one run (net78592), 66 um on M2 to M4 in the band between the
+# slices (net81251), a 225 um detour (net79391) and a slice output's 220 um
+# net. The repeater is placed and locked before the other new cells are
+# legalized, as the upsized drivers are.
+set split_reach 15.0
+set split_rows  20
+proc split_at_free_places {groups} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::split_buffer]
+    set width [$master getWidth]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    set skipped 0
+    dict for {name entry} $groups {
+        lassign $entry driver loads
+        set net [get_nets -of_objects $driver]
+        set all_loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[sta::sta_to_db_pin $driver] ne "NULL"} {
+            lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
+        } else {
+            puts "eco: $name is driven by a port and is not split"
+            incr skipped
+            continue
+        }
+        set x 0
+        set y 0
+        foreach pin $all_loads {
+            set location [[[sta::sta_to_db_pin $pin] getInst] getLocation]
+            incr x [lindex $location 0]
+            incr y [lindex $location 1]
+        }
+        set count [llength $all_loads]
+        set mx [expr {round(($dx + double($x) / $count) / 2.0)}]
+        set my [expr {round(($dy + double($y) / $count) / 2.0)}]
+        set place [free_place $mx $my $width $::eco_padding $::split_reach $::split_rows ""]
+        if {$place eq ""} {
+            puts [format "eco: %s has no free place within %.0f um of its middle (%.1f, %.1f) and is not split" $name $::split_reach [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}]]
+            incr skipped
+            continue
+        }
+        lassign $place px py orientation
+        set before [lmap inst [$block getInsts] { $inst getName }]
+        insert_buffer -buffer_cell $::split_buffer -load_pins $all_loads \
+            -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+            -buffer_name eco_split -net_name eco_splitnet
+        set new {}
+        foreach inst [$block getInsts] {
+            if {[$inst getMaster] eq $master && [string match eco_split* [$inst getName]] && [$inst getName] ni $before} { lappend new $inst }
+        }
+        if {[llength $new] != 1} { error "eco: the split of $name made [llength $new] new repeaters" }
+        set inst [lindex $new 0]
+        move_in_row $inst $place $width
+        dict set ::in_place_cells [$inst getName] [$master getName]
+        puts [format "eco: %s split by %s at (%.1f, %.1f), %.1f um from its middle" $name [$inst getName] \
+            [expr {$px / double($dbu)}] [expr {$py / double($dbu)}] [expr {(abs($px - $mx) + abs($py - $my)) / double($dbu)}]]
+        incr inserted
+    }
+    puts "eco: $inserted nets split at a free place, $skipped not split"
 }
 
 # ============================================================================
@@ -1011,6 +1087,9 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 set_dont_use [get_lib_cells $hold_delay_cells]
 if {$eco_transition_repair eq "split"} {
     split_nets $split_groups
+}
+if {$eco_transition_repair eq "upsize"} {
+    split_at_free_places [split_nets_list $eco_split_limit]
 }
 
 # Legalization

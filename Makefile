@@ -55,7 +55,7 @@ ci-early: ci-flow synth-top check-gating
 # 80 min of it. A failing step does not stop the rest: each step's verdict
 # is kept in build/signoff/steps, its output is shown whole when it ends,
 # and the target fails at the end if any step failed or left no verdict.
-SIGNOFF_CHECKS := check-floorplan check-gating check-scan check-scan-paths check-xstate check-timing check-layout check-ir check-idle-power check-handoff-model
+SIGNOFF_CHECKS := check-floorplan check-corners check-gating check-scan check-scan-paths check-xstate check-timing check-layout check-ir check-idle-power check-handoff-model
 SIGNOFF_STEPS  := signoff-wb_top signoff-wb_slice $(SIGNOFF_CHECKS)
 SIGNOFF_JOBS   ?= 3
 SIGNOFF_THREADS_wb_slice ?= 4

@@ -44,7 +44,7 @@ endef
 
 .PHONY: grade check-grade synth-slice synth-top floorplan-slice pdn-slice gpl-slice place-slice \
         cts-slice grt-slice route-slice eco-slice final-slice cts-top grt-top route-top eco-top final-top final \
-        abstract-slice floorplan-top pdn-top gpl-top place-top place ci-flow check-floorplan check-cases check-gating FORCE
+        abstract-slice floorplan-top pdn-top gpl-top place-top place ci-flow check-floorplan check-cases check-gating check-corners FORCE
 
 FLOW_COMMON := flow/scripts/libraries.tcl flow/scripts/checks.tcl flow/scripts/extract.tcl flow/scripts/scan.tcl flow/scripts/placement.tcl scripts/timing/derates.tcl
 FLOW_SDC_wb_slice := flow/sdc/wb_slice.tcl flow/sdc/wb_slice_func.sdc flow/sdc/wb_slice_shift.sdc
@@ -279,9 +279,18 @@ check-gating: $(FLOW_BUILD)/wb_slice/5_place.odb
 	CHECK_DESIGN=$(FLOW_BUILD)/wb_slice/5_place.odb $(FLOW_CHECK_GATING)
 	@if [ -f $(FLOW_BUILD)/wb_top/5_place.odb ]; then CHECK_DESIGN=$(FLOW_BUILD)/wb_top/5_place.odb $(FLOW_CHECK_GATING); fi
 
+# Every session of a stage that repairs hold loads SS and FF.
+check-corners:
+	$(FLOW_PYTHON) scripts/check_corners.py
+
 # The checkers must fail on the planted faults under tests/cases.
 check-cases:
 	@mkdir -p $(FLOW_BUILD)
+	@if $(FLOW_PYTHON) scripts/check_corners.py 'FLOW_REPAIR_CORNERS=FLOW_CORNERS=SS' > $(FLOW_BUILD)/check_cases_corners.log 2>&1; then \
+	    echo "check-cases: check_corners.py passed hold-repair stages with the slow corner alone"; exit 1; \
+	elif [ "$$(grep -c '^FAIL wb_.* loads SS, not SS and FF' $(FLOW_BUILD)/check_cases_corners.log)" != 10 ]; then \
+	    echo "check-cases: check_corners.py stopped without judging, see $(FLOW_BUILD)/check_cases_corners.log"; exit 1; \
+	else echo "check-cases: check_corners.py fails with FLOW_REPAIR_CORNERS set to SS alone, as it must"; fi
 	@if $(FLOW_PYTHON) scripts/check_grade.py tests/cases/grade_low_sram.tcl > $(FLOW_BUILD)/check_cases_grade.log 2>&1; then \
 	    echo "check-cases: check_grade.py passed a low SRAM derate"; exit 1; \
 	elif ! grep -q "^FAIL .*sram late derate" $(FLOW_BUILD)/check_cases_grade.log; then \

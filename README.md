@@ -117,6 +117,7 @@ CI).
 | `check-ir` | scripts/check_ir.tcl | IR drop shares at the planned feed points |
 | `check-idle-power` | scripts/check_idle_power.tcl | idle against full-load cell power from windows of the workload |
 | `check-handoff-model` | scripts/handoff/check_model.py | the slice's SS and FF timing models against the flat timing of its final netlist and SPEF; `cases-handoff` judges altered models against the figures of the last run and is not in CI |
+| `check-corners` | scripts/check_corners.py | every session of a stage that repairs hold (tree, global route, swaps, repair round, clean-up) of both levels is given SS and FF, read from the commands that make would run |
 | `check-gating`, `check-floorplan` | scripts/check_gated_flops.tcl, scripts/check_floorplan.tcl | flops behind clock gates, floorplan and scan settings |
 
 Results go to `build/`, which is not committed.

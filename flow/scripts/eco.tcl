@@ -222,6 +222,29 @@ proc branch_sinks {} {
     return [dict filter $found script {name pins} { expr {$pins ne "leaf"} }]
 }
 
+# Register clock pins whose transition at SS exceeds clock_pin_aim, on a
+# leaf net with a far sink, get a leaf buffer of their own as well. Sign-off
+# judges clock pins at 60 ps at TT, where they read about 0.93 of their SS
+# figure: on run R20's final u_ring.g_node[2].u_node.frame[7] read 67.8 ps
+# at SS and 63.2 ps at TT, the farthest of the four sinks of a BUFx12f
+# whose other three read 28 to 33 ps. Macro and slice clock pins are left
+# where the tree put them. Returns {net {pins}}, pins as timer objects.
+set clock_pin_aim 60.0
+proc slow_clock_pins {aim} {
+    set found [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew <= $aim} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        dict lappend found [$net getName] $pin
+        puts [format "eco: clock pin %s reads %.1f ps at the first corner" [get_full_name $pin] $slew]
+    }
+    return $found
+}
+
 # The registers on a path from an input port or to an output port.
 proc port_registers {} {
     set found [dict create]
@@ -1063,6 +1086,7 @@ set connections_before [net_connections $block]
 set eco_hold_margin [expr {$level eq "wb_slice" ? 10 : min($hold_margin, 5)}]
 upsize_clock_gates
 buffer_clock_sinks [branch_sinks] "branch net"
+buffer_clock_sinks [slow_clock_pins $clock_pin_aim] "slow clock pin"
 foreach clock [lmap clock [sta::all_clocks] { get_name $clock }] {
     buffer_clock_sinks [early_port_registers $clock] "early port registers"
 }

@@ -22,7 +22,9 @@ import sys
 
 STAGES = ["clock_tree.tcl", "global_route.tcl", "vt_swap.tcl", "eco.tcl", "eco_clean.tcl"]
 LEVELS = ["wb_slice", "wb_top"]
-TARGETS = ["FLOW_ECO_wb_slice=1", "FLOW_ECO_wb_top=1",
+# The slice's final views are taken as made (-o), since their SPEF has no
+# rule of its own and a clean checkout holds none.
+TARGETS = ["-o", "build/wb_slice/views.sum", "FLOW_ECO_wb_slice=1", "FLOW_ECO_wb_top=1",
            "build/wb_slice/5_6_clean.odb", "build/wb_top/5_6_clean.odb"]
 
 

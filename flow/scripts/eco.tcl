@@ -159,6 +159,10 @@ proc slow_clock_gates {} {
 proc upsize_clock_gates {} {
     set swapped 0
     foreach cell [slow_clock_gates] {
+        if {[touches_keep_out [sta::sta_to_db_inst $cell]]} {
+            puts "eco: [get_full_name $cell] lies in or drives into a keep-out box and keeps its size"
+            continue
+        }
         set pin [get_pins -of_objects $cell -filter "direction == output"]
         while {[get_property $pin slew_max] > $::clock_gate_slew} {
             if {![regexp {^(ICGx[0-9]+)(_.*)$} [get_property $cell ref_name] -> size suffix]} break
@@ -286,6 +290,10 @@ proc early_port_registers {clock} {
 proc buffer_clock_sinks {groups label} {
     set inserted 0
     dict for {name pins} $groups {
+        if {[dict exists $::keep_out_nets $name]} {
+            puts "eco: $label: $name has a wire in a keep-out box; its [llength $pins] clock pins stay"
+            continue
+        }
         set x 0
         set y 0
         foreach pin $pins {
@@ -333,6 +341,17 @@ set eco_split_aim         105
 # The sign-off's data transition limit (ps), over which a net is split
 # once its driver is upsized.
 set eco_split_limit       110
+
+# Boxes (um) where the round changes nothing: no cell in them is changed or
+# placed, and no net with a wire in them is routed again, since the router
+# leaves its last markers there. Every round on the top since run R17 left
+# its last markers at the south-east corner of u_slice0 (190.4, 325.1 um),
+# where the slice's output pins meet the channel: 3 of 4 in run R20's
+# round, and all 11 of run R21's first round, at x 190 to 197.4 um and
+# y 318 to 325 um; the clean-up's reroute of the 912 nets within 2 um of
+# them left 231 transition misses (run R20). The box holds the corner and
+# 5 um more on every side of those markers.
+set eco_keep_out [dict create wb_slice {} wb_top {{185.0 313.0 202.5 330.0}}]
 
 # On run R16's routed top, 129 nets held the 158 transition misses: each is
 # driven by a repeater and runs about 93 um, 2.97 kohm and 20 fF on its
@@ -458,6 +477,97 @@ proc row_occupancy {block} {
 # four rows and 6 um held none and left 16.
 set upsize_rows  4
 set upsize_reach 6.0
+
+# Keep-out boxes in database units, and the nets with a wire in them.
+set keep_out_boxes {}
+set keep_out_nets [dict create]
+set keep_out_shapes [dict create]
+proc read_keep_out {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set ::keep_out_boxes [lmap box [dict get $::eco_keep_out $::level] {
+        lmap value $box { expr {round($value * $dbu)} }
+    }]
+    set ::keep_out_nets [dict create]
+    set ::keep_out_shapes [dict create]
+    if {![llength $::keep_out_boxes]} return
+    foreach net [nets_over $block $::keep_out_boxes 99] { dict set ::keep_out_nets [$net getName] 1 }
+    # The M1 and M2 shapes of those nets anywhere, in 2 um buckets: a cell
+    # placed under one would have that net routed again.
+    set bucket [expr {2 * $dbu}]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    set count 0
+    foreach name [dict keys $::keep_out_nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} continue
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $item]} {
+                set shape [$item cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL" || [[$via getBottomLayer] getRoutingLevel] > 2} continue
+                } elseif {[[$item cget -layer] getRoutingLevel] > 2} {
+                    continue
+                }
+                set box [$shape getBox]
+                set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket} {incr i} {
+                    for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
+                        dict lappend ::keep_out_shapes $i,$j $entry
+                    }
+                }
+                incr count
+            }
+        }
+    }
+    puts "eco: [llength $::keep_out_boxes] keep-out boxes hold wires of [dict size $::keep_out_nets] nets, with $count M1 and M2 shapes"
+}
+
+# A box (database units) under an M1 or M2 shape of a net in a keep-out
+# box, within the footprint margin.
+proc under_keep_out_net {box} {
+    if {![llength $::keep_out_boxes]} { return 0 }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set margin [expr {int($::footprint_margin * $dbu)}]
+    set bucket [expr {2 * $dbu}]
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $margin}]
+    set y0 [expr {$y0 - $margin}]
+    set x1 [expr {$x1 + $margin}]
+    set y1 [expr {$y1 + $margin}]
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+        for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+            if {![dict exists $::keep_out_shapes $i,$j]} continue
+            foreach other [dict get $::keep_out_shapes $i,$j] {
+                lassign $other a0 b0 a1 b1
+                if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+
+proc in_keep_out {box} {
+    lassign $box x0 y0 x1 y1
+    foreach other $::keep_out_boxes {
+        lassign $other a0 b0 a1 b1
+        if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} { return 1 }
+    }
+    return 0
+}
+
+# A cell that lies in a keep-out box or has a pin on a net with a wire in
+# one is not changed.
+proc touches_keep_out {inst} {
+    if {[in_keep_out [instance_box $inst]]} { return 1 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $::keep_out_nets [$net getName]]} { return 1 }
+    }
+    return 0
+}
 proc upsize_place {inst width padding} {
     set box [$inst getBBox]
     return [free_place [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] $width $padding \
@@ -503,6 +613,8 @@ proc free_place {centre home width padding reach_um rows_reach name} {
                 set x [expr {min(max($aim, $low), $high)}]
                 set shift [expr {abs($x + $width / 2 - $centre)}]
                 if {$shift > $reach} continue
+                set place_box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+                if {[in_keep_out $place_box] || [under_keep_out_net $place_box]} continue
                 set cost [expr {$shift + abs($y - $home)}]
                 if {$best_cost eq "" || $cost < $best_cost} {
                     set best [list $x $y $orientation]
@@ -555,6 +667,7 @@ proc upsize_drivers {groups aim} {
     set resized 0
     set unmet 0
     set unfitted 0
+    set kept 0
     set ::occupancy [row_occupancy [ord::get_db_block]]
     dict for {key value} $groups {
         lassign $value driver loads
@@ -563,6 +676,12 @@ proc upsize_drivers {groups aim} {
         set master [get_property $cell ref_name]
         if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> base flavour]} {
             puts "eco: $name ($master) drives $key and is not a buffer; it keeps its size"
+            incr unmet
+            continue
+        }
+        if {[touches_keep_out [sta::sta_to_db_inst $cell]]} {
+            puts "eco: $name on $key is kept: it or one of its nets lies in a keep-out box"
+            incr kept
             incr unmet
             continue
         }
@@ -627,7 +746,7 @@ proc upsize_drivers {groups aim} {
             puts [format "eco: %s on %s stays over the aim at %.1f ps as %s" $name $key $best_slew $best]
         }
     }
-    puts "eco: $resized drivers upsized where they stand, $unfitted held to a smaller size by their neighbours, $unmet nets stay over $aim ps on their extracted wires"
+    puts "eco: $resized drivers upsized where they stand, $unfitted held to a smaller size by their neighbours, $kept kept by the keep-out, $unmet nets stay over $aim ps on their extracted wires"
 }
 
 # One repeater for each listed net, halfway between its driver and the
@@ -678,6 +797,11 @@ proc split_at_free_places {groups} {
         lassign $entry driver loads
         set net [get_nets -of_objects $driver]
         set all_loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[dict exists $::keep_out_nets [[sta::sta_to_db_net $net] getName]]} {
+            puts "eco: $name has a wire in a keep-out box and is not split"
+            incr skipped
+            continue
+        }
         if {[sta::sta_to_db_pin $driver] ne "NULL"} {
             lassign [[[sta::sta_to_db_pin $driver] getInst] getLocation] dx dy
         } else {
@@ -800,7 +924,7 @@ proc same_footprint {old new} {
 # leaves the router a spacing marker that it cannot clear while that wire is
 # held.
 set footprint_margin 0.072
-proc nets_over {block boxes} {
+proc nets_over {block boxes {top_level 2}} {
     set dbu [$block getDbUnitsPerMicron]
     set margin [expr {int($::footprint_margin * $dbu)}]
     set bucket [expr {2 * $dbu}]
@@ -827,8 +951,8 @@ proc nets_over {block boxes} {
                 set shape [$item cget -shape]
                 if {[$shape isVia]} {
                     set via [$shape getTechVia]
-                    if {$via eq "NULL" || [[$via getBottomLayer] getRoutingLevel] > 2} continue
-                } elseif {[[$item cget -layer] getRoutingLevel] > 2} {
+                    if {$via eq "NULL" || [[$via getBottomLayer] getRoutingLevel] > $top_level} continue
+                } elseif {[[$item cget -layer] getRoutingLevel] > $top_level} {
                     continue
                 }
                 set box [$shape getBox]
@@ -1061,6 +1185,8 @@ set antennas_before [check_antennas]
 set eco_padding [expr {max($placement_padding, 1)}]
 # Drivers upsized where they stand, by name and the master they were given.
 set in_place_cells [dict create]
+
+read_keep_out $block
 
 # Nets to split or upsize are read on the extracted layout before any
 # change.

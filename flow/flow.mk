@@ -163,6 +163,10 @@ $(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/c
 $(FLOW_BUILD)/wb_slice/reports/5_5_eco.rpt: $(FLOW_BUILD)/wb_slice/5_5_eco.odb ;
 $(FLOW_BUILD)/wb_top/reports/5_5_eco.rpt: $(FLOW_BUILD)/wb_top/5_5_eco.odb ;
 
+# The final stage writes its extraction beside its database.
+$(FLOW_BUILD)/wb_slice/6_final.spef: $(FLOW_BUILD)/wb_slice/6_final.odb ;
+$(FLOW_BUILD)/wb_top/6_final.spef: $(FLOW_BUILD)/wb_top/6_final.odb ;
+
 # The stitch writes the chain list beside the slice's placed database.
 $(FLOW_BUILD)/wb_slice/scan_chains.txt: $(FLOW_BUILD)/wb_slice/4_gpl.odb ;
 

@@ -422,14 +422,15 @@ proc split_nets_list {aim} {
 # where it is put and locked before the other new cells are legalized;
 # else the next smaller size that finds one is taken. The loads of the
 # driver's input nets must stay at or under the aim, or no worse than
-# before: judged at the driver's own input pin alone, the R20 round's
-# larger input pins left other loads of those nets over the limit
-# (_23392_/A1 at 140.8 ps in a scratch run on run R20's swap stage). On run R20 the 220 upsized drivers
+# before: judged at the driver's own input pin alone, a larger input pin
+# could push the other loads of its input net over the limit. On run R20
+# the 220 upsized drivers
 # were legalized with the other new cells, the 5 um reach failed (DPL-0036)
 # and the 50 um reach took some of them away from the wires they were sized
 # for; the clean-up then released 912 nets around four markers at the
 # northern slice's south-east corner, and the rerouted nets there read up to
-# 231.8 ps (29 of the 231 misses were nets of under 10 um HPWL, run R20).
+# 231.8 ps (12 of the 229 pin lines over the limit in the clean-up's
+# report were on nets of under 10 um HPWL, run R20).
 set upsize_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
 # Row segments (with their orientation) and the placed cells and hard

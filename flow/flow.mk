@@ -18,8 +18,18 @@ FLOW_BUILD   := build
 FLOW_KIT     := $(FLOW_HOME)/platforms/asap7
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-FLOW_OPENROAD = FLOW_LEVEL=$(1) FLOW_THREADS=$(FLOW_THREADS) QT_QPA_PLATFORM=offscreen \
-                openroad -no_init -threads $(FLOW_THREADS) -exit
+# A stage repeats its layout exactly only at the thread count that made it.
+# The signed-off slice (run R15) was placed at 8 threads and made at 6 from
+# its tree stage on; at 8 threads its global route stage wrote another
+# layout (run R20). Those stages are pinned to 6 threads, whatever THREADS
+# asks for, so that make builds that slice again.
+FLOW_PINNED_wb_slice         := 5_1_cts 5_2_grt 5_3_route 5_4_swap 5_5_eco 5_6_clean 6_final
+FLOW_PINNED_THREADS_wb_slice := 6
+flow_threads = $(if $(filter $(2),$(FLOW_PINNED_$(1))),$(FLOW_PINNED_THREADS_$(1)),$(FLOW_THREADS))
+
+# openroad for level $(1) and stage $(2)
+FLOW_OPENROAD = FLOW_LEVEL=$(1) FLOW_THREADS=$(call flow_threads,$(1),$(2)) QT_QPA_PLATFORM=offscreen \
+                openroad -no_init -threads $(call flow_threads,$(1),$(2)) -exit
 
 # Runs a step quietly into its log and shows the log's end on failure.
 define flow_run
@@ -103,7 +113,7 @@ $(FLOW_BUILD)/$(1)/$(2).sum: $(4) FORCE
 	$$(call flow_sum,$$@,$(3) $(4) $(FLOW_COMMON) $(FLOW_SDC_$(1)) flow/$(1)/settings.tcl)
 
 $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
-	$$(call flow_run,$(5) $$(call FLOW_OPENROAD,$(1)) $(3),$(FLOW_BUILD)/$(1)/logs/$(2).log,$(1) $(2))
+	$$(call flow_run,$(5) $$(call FLOW_OPENROAD,$(1),$(2)) $(3),$(FLOW_BUILD)/$(1)/logs/$(2).log,$(1) $(2))
 endef
 
 FLOW_REPAIR_CORNERS := FLOW_CORNERS="SS FF"
@@ -141,7 +151,7 @@ $(FLOW_BUILD)/$(1)/5_6_clean.sum: $(2) FORCE
 
 $(FLOW_BUILD)/$(1)/5_6_clean.odb: $(FLOW_BUILD)/$(1)/5_6_clean.sum
 	$$(call flow_run,$(FLOW_REPAIR_CORNERS) flow/scripts/eco_clean_cycles.sh $(FLOW_CLEAN_CYCLES) $(FLOW_BUILD)/$(1)/reports/5_6_clean.rpt \
-	    $$(call FLOW_OPENROAD,$(1)) flow/scripts/eco_clean.tcl,$(FLOW_BUILD)/$(1)/logs/5_6_clean.log,$(1) 5_6_clean)
+	    $$(call FLOW_OPENROAD,$(1),5_6_clean) flow/scripts/eco_clean.tcl,$(FLOW_BUILD)/$(1)/logs/5_6_clean.log,$(1) 5_6_clean)
 endef
 
 FLOW_FINAL_wb_slice := $(if $(filter 1,$(FLOW_ECO_wb_slice)),5_6_clean,5_4_swap)

@@ -135,12 +135,15 @@ slice drop at the top's crossings   0.57% on both rails        0.5%
 clock nets off their layer pair     22 slice, 30 top nets      none
 =================================== ========================== =============
 
-The slice's timing views carry no derates, since write_timing_model writes
-underated delays. On the worst store data path into the slices the top's
-own timing reads +50.3 ps at SS where flat timing reads -14.2 ps (run
-R17), so a top timed on these views needs up to 65 ps more setup margin at
-the slice pins than the views show; flat timing with both netlists is the
-reference.
+write_timing_model writes underated delays, and the top puts the grade's
+cell derate on the views' clock-to-output arcs but on no constraint. On
+the worst store data path into the slices the top's own timing read +50.3
+ps at SS where flat timing read -14.2 ps (run R17). The view stage
+therefore moves each input's setup and hold constraints by the gap between
+its worst margin with the grade's derates and without them, measured on
+the same extraction (19.2 to 50.7 ps of setup at SS, run R21); the
+clock-to-output arcs and the clock latency stay as written. Flat timing
+with both netlists stays the reference.
 
 8 Hand-off set
 ==============
@@ -158,7 +161,7 @@ The set contains the files in the table below.
 File                                   Contents
 ====================================== =========================================================
 wb_slice/wb_slice.lef                  slice abstract, obstructions on M1 to M6 over the outline
-wb_slice/wb_slice_{ss,tt,ff}.lib       slice timing model at each corner, without derates
+wb_slice/wb_slice_{ss,tt,ff}.lib       slice timing model at each corner, constraints derated
 wb_slice/wb_slice_latency_*.txt        mean register clock latency of the slice in ps
 wb_slice/wb_slice.v                    slice netlist, fillers and tap cells left out
 wb_slice/wb_slice.spef                 slice parasitics from the final database
@@ -192,8 +195,10 @@ cells in both levels' GDS.
 
 ``make check-handoff-model`` sets the slice's SS and FF models against sta
 runs of the slice's final netlist and SPEF with the views' own SDC (no
-driver on the clock port, ``scan_en`` free) and no derates. Each arc is
-judged against the bound in the table below.
+driver on the clock port, ``scan_en`` free): setup and hold constraints
+against flat timing with the grade's derates, which the view stage adds to
+them, and clock-to-output arcs and clock latency against flat timing
+without derates. Each arc is judged against the bound in the table below.
 
 ==================== ===============================================================
 Arc                  Bound

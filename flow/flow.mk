@@ -243,7 +243,9 @@ $(3)/wb_slice.lef $(foreach corner,$(4),$(3)/wb_slice_$(corner).lib) &: $(3)/vie
 	)
 endef
 
-$(eval $(call flow_views,6_final,$(FLOW_BUILD)/wb_slice/6_final.spef,$(FLOW_BUILD)/wb_slice,ss tt ff))
+# The final views' setup and hold constraints carry the grade's derates,
+# measured by scripts/handoff/input_margins.tcl (abstract.tcl).
+$(eval $(call flow_views,6_final,$(FLOW_BUILD)/wb_slice/6_final.spef scripts/handoff/input_margins.tcl,$(FLOW_BUILD)/wb_slice,ss tt ff))
 $(eval $(call flow_views,5_place,,$(FLOW_BUILD)/wb_slice/early,ss))
 
 floorplan-slice: $(FLOW_BUILD)/wb_slice/2_floorplan.odb

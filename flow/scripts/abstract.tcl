@@ -67,3 +67,25 @@ if {$source eq "6_final"} {
     close $file
     puts "abstract: mean register clock latency [format %.1f [expr {$latency * 1e12}]] ps at $corner"
 }
+
+# The view's setup and hold constraints carry the grade's derates.
+# write_timing_model writes underated delays whatever is set, and the top
+# puts the grade's cell derate on the view's clock-to-output arcs but on no
+# constraint, so a top timed on an underated view read every path into the
+# slices early: at SS by 19.2 to 50.7 ps at the inputs' worst endpoints, the
+# store data inputs by 30.0 to 50.7 ps (run R21, scratch), which the top's
+# sign-off did not see (flat setup -18.8 ps on run R20). Each input's
+# constraint of each edge is moved by its worst margin with the grade less
+# its worst margin without it, both timed here on the same extraction.
+if {$source eq "6_final"} {
+    source $repository/scripts/handoff/input_margins.tcl
+    set derated [input_margins]
+    unset_timing_derate
+    set underated [input_margins]
+    lassign [shift_view_constraints $view_dir/wb_slice_$view.lib $derated $underated] count range
+    dict for {kind bounds} $range {
+        puts [format "abstract: %s constraints moved by the grade's derates: %.1f to %.1f ps at %s" \
+                  $kind [lindex $bounds 0] [lindex $bounds 1] $corner]
+    }
+    puts "abstract: $count constraints moved in $view_dir/wb_slice_$view.lib"
+}

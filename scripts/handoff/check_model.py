@@ -80,6 +80,8 @@ def read_session(verdict, log, code):
         verdict.fail(f"{label}: no parasitic annotation line")
     elif unannotated != "0":
         verdict.fail(f"{label}: {unannotated} drivers without parasitics")
+    if "input derates grade" not in lines:
+        verdict.fail(f"{label}: inputs not timed with the grade's derates")
     if "derates unset" not in lines:
         verdict.fail(f"{label}: derates not unset")
     for line in lines:
@@ -320,8 +322,10 @@ def main():
 
     lines = ["wb_slice: timing model against the slice's flat timing", "",
              "Each corner's model is set against sta runs of the slice's final netlist and SPEF, with the",
-             "views' SDC (no clock-port driver, scan_en free) and no derates, because write_timing_model",
-             "writes underated delays. Constraints are counted from the port's external arrival.", ""]
+             "views' SDC (no clock-port driver, scan_en free). Setup and hold constraints are set against",
+             "flat timing with the grade's derates, which the view stage adds to them; clock-to-output and",
+             "clock latency against flat timing without derates, since write_timing_model writes underated",
+             "delays. Constraints are counted from the port's external arrival.", ""]
     sources = next((figures["sources"] for figures in flats.values() if figures), {})
     for name, path in sources.items():
         lines.append(f"  {name:8} {path}")

@@ -382,7 +382,7 @@ def main():
                     "flow/scripts/abstract.tcl (write_abstract_lef, obstructions over the outline)")
     for corner in SLICE_CORNERS:
         collection.view(slice_dir / f"wb_slice_{corner}.lib", f"wb_slice/wb_slice_{corner}.lib", final,
-                        f"flow/scripts/abstract.tcl (write_timing_model, {corner.upper()}, no derates)")
+                        f"flow/scripts/abstract.tcl (write_timing_model, {corner.upper()}, constraints derated)")
         collection.copy(slice_dir / f"wb_slice_latency_{corner}.txt", f"wb_slice/wb_slice_latency_{corner}.txt", final,
                         f"flow/scripts/abstract.tcl (mean register clock latency, {corner.upper()}, ps)")
     collection.view(slice_dir / "6_final.v", "wb_slice/wb_slice.v", [slice_dir / "6_final.odb"],

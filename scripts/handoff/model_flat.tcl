@@ -103,11 +103,6 @@ if {$drive eq "ideal"} {
     rename sdc_set_driving_cell set_driving_cell
 }
 
-# write_timing_model writes underated delays, so the grade that the SDC
-# sources is taken off again.
-unset_timing_derate
-puts "derates unset"
-
 set clock [get_clocks core_clk]
 if {![llength $clock] || ![get_property $clock is_propagated]} { stop "core_clk is missing or not propagated" }
 
@@ -115,28 +110,18 @@ if {![llength $clock] || ![get_property $clock is_propagated]} { stop "core_clk 
 # Inputs to registers
 # ============================================================================
 
-# For each data input and edge, the worst endpoint's margin counted as the
-# model counts it: delay from the port's external arrival to the endpoint,
-# the check's own margin, and the capture clock's latency. The delay holds
-# the driving cell's, which OpenSTA puts on the port's wire.
+# The views' setup and hold constraints carry the grade's derates (the
+# view stage moves each by its input's measured gap, abstract.tcl), so the
+# inputs are timed with the grade that the SDC sources.
+source [file join [file dirname [info script]] input_margins.tcl]
+set margins [input_margins]
+puts "input derates grade"
 set inputs 0
 foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     foreach rf {rise fall} {
-        foreach side {max min} kind {setup hold} {
-            set worst ""
-            foreach path_end [find_timing_paths -path_delay $side -${rf}_from $port -group_path_count 1000000 \
-                                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
-                if {![$path_end is_check]} continue
-                set start [sta::time_ui_sta [get_property [lindex [get_property $path_end points] 0] arrival]]
-                set delay [expr {[$path_end data_arrival_time] - $start}]
-                set latency [$path_end target_clk_delay]
-                set margin [expr {$side eq "max" ? $delay - $latency + [$path_end margin]
-                                                 : $latency - $delay + [$path_end margin]}]
-                if {$worst eq "" || $margin > [lindex $worst 0]} {
-                    set worst [list $margin [get_full_name [$path_end pin]]]
-                }
-            }
+        foreach kind {setup hold} {
+            set worst [dict get $margins [list $name $rf $kind]]
             if {$worst eq ""} {
                 puts "input $name $rf $kind none"
             } else {
@@ -147,6 +132,14 @@ foreach port [all_inputs -no_clocks] {
     incr inputs
 }
 puts "inputs $inputs"
+
+# write_timing_model writes underated delays, and the view's clock-to-output
+# arcs and clock latency stay as written: the top puts the grade's cell
+# derate on the clock-to-output arcs, which then exceed the derated flat
+# delays at every output by 0.6 ps or more at SS (run R21). The grade is
+# taken off again for the rest.
+unset_timing_derate
+puts "derates unset"
 
 # ============================================================================
 # Registers to outputs

@@ -26,7 +26,10 @@ final stage takes; its sign-off rows are ``make signoff`` on both levels
 which the flow took as its global route stage; its eco upsize row is the
 round's layout once the clean-up had cleared its markers, not taken; its
 sign-off row is the top's full ``signoff run`` alone, on a copy of the
-final database in a scratch checkout of commit 4290801.
+final database in a scratch checkout of commit 4290801. R21's eco try 1
+row is the reworked round's first try on run R20's swap stage, with the
+markers it left; its slice rows are the slice built again from an empty
+build folder, its swap stage and its full ``signoff run``.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -97,6 +100,9 @@ R20   3aee967  wb_top   route      -40.8     -68       +1.5     n/a      0      
 R20   3aee967  wb_top   swap       +4.7      0         +1.5     n/a      0      122,459   61,847   r20_upper_layer_crossing
 R20   4290801  wb_top   eco upsize -31.5     -77       +3.1     n/a      0      n/a       n/a      r20_upper_layer_crossing
 R20   4290801  wb_top   sign-off   +4.7      n/a       +1.5     n/a      0      122,459   61,847   r20_upper_layer_crossing
+R21   34db3c1  wb_top   eco try 1  n/a       n/a       n/a      n/a      11     n/a       n/a      r21_in_place_upsizing
+R21   4295eab  wb_slice swap       +3.0      0         +0.2     n/a      0      12,895    34,398   r21_in_place_upsizing
+R21   4295eab  wb_slice sign-off   +5.1      n/a       +0.2     n/a      0      12,895    34,398   r21_in_place_upsizing
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

@@ -40,6 +40,22 @@ and 100 ps, set by the top's own register tree, and store data into the
 slices misses setup by 18.8 ps, which the slice's timing model, carrying
 no derates, hides from the top's sign-off.
 
+Run R21 reworked the top's repair round (upsized drivers placed on free
+sites beside them and locked, one repeater on each net still over 110 ps,
+a leaf buffer for each register clock pin over 60 ps at SS, and a keep-out
+box at the corner where every round left its last router markers). Its
+first try on run R20's swap stage left 11 markers at that corner; its
+second try, with the box, had no result when the machine was replaced.
+The build was then made again from an empty folder. The slice, with its
+stages from the tree on pinned to the 6 threads that made it, repeated run
+R15's route and swap figures and its layout picture byte for byte, and its
+full sign-off says SIGNOFF PASS again with the same figures (run R21). The
+slice's timing views now carry the grade's derates on their setup and hold
+constraints (19 to 51 ps of setup at SS at the inputs' worst endpoints,
+run R21, commit 42e146e), so that the top is timed into the slices as flat
+timing times it; the top was started again from its tree stage on those
+views and has no routed result yet, so its figures below remain run R20's.
+
 **Release 1.0** (doc/release.rst) is made on commit d94b922: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout (run R18, 4,778 s) repeats
 the verdicts of that time: the slice's release run says SIGNOFF PASS, the
@@ -116,7 +132,7 @@ CI).
 | `check-layout` | scripts/check_layout.tcl | SLVT share, slice utilization, clock-net layers above the last gate |
 | `check-ir` | scripts/check_ir.tcl | IR drop shares at the planned feed points |
 | `check-idle-power` | scripts/check_idle_power.tcl | idle against full-load cell power from windows of the workload |
-| `check-handoff-model` | scripts/handoff/check_model.py | the slice's SS and FF timing models against the flat timing of its final netlist and SPEF; `cases-handoff` judges altered models against the figures of the last run and is not in CI |
+| `check-handoff-model` | scripts/handoff/check_model.py | the slice's SS and FF timing models against the flat timing of its final netlist and SPEF, the setup and hold constraints against timing with the grade's derates, which the view stage adds to them; `cases-handoff` judges altered models against the figures of the last run and is not in CI |
 | `check-corners` | scripts/check_corners.py | every session of a stage that repairs hold (tree, global route, swaps, repair round, clean-up) of both levels is given SS and FF, read from the commands that make would run |
 | `check-gating`, `check-floorplan` | scripts/check_gated_flops.tcl, scripts/check_floorplan.tcl | flops behind clock gates, floorplan and scan settings |
 
@@ -158,7 +174,10 @@ port register (73.3 ps against 62.5 ps) and two ring clock pins (63.2 ps
 at TT against 60 ps), both now listed in signoff/pending. The flat setup
 miss into the slices comes from the slice's timing view, which carries no derates:
 the top's own timing reads +50.3 ps on the path that misses by 14.2 ps
-flat (run R17); it misses by 18.8 ps on run R20. The own clock-transition
+flat (run R17); it misses by 18.8 ps on run R20. Since commit 42e146e
+the views carry the grade's derates on their setup and hold constraints,
+each input moved by its measured gap (run R21); the top has not yet been
+routed on them, so whether its flow closes those paths is not known. The own clock-transition
 check reads 77.9 ps at SS at the input of a leaf buffer on a branch net.
 
 The top's tree and global route stages of run R20 were not run in the
@@ -167,6 +186,11 @@ routing setting), and the global route is run R19's scratch study of the
 same script, placed under the stage's checksum (record R20, section 2).
 ``make`` on a new machine runs both; run again in scratch, the tree stage
 wrote a layout that differs from run R16's in 9 repeater orientations.
+The build of run R21, made from an empty folder, ran the top's tree stage
+on the rebuilt slice's views; its global route stage read setup -118.2
+ps on its guides before repair, against run R20's scratch study's -0.8 ps
+after it, and was stopped there for the derated views, so the two were
+not compared at the same point.
 
 Flat insertion and skew are set by the top's register tree, which the tree
 builder pads with delay chains against its macro tree (top registers at 555

@@ -28,7 +28,11 @@ set below_gate_layers signal
 # gave up (three rounds of 30 in 45 minutes, run R12), so the clock nets
 # route without it.
 set clock_ndr             none
-set grt_iterations        15
+# On the tree built on the derated slice views (run R21) 15 passes left
+# 274 overflows on M6 and M7 (at most 2 on any edge, M6 20% used), where
+# the same stage had left none on the tree of the underated views; the
+# router gets 30 passes.
+set grt_iterations        30
 set grt_residual_overflow 60
 # With 0.20 on every layer, the spine's global route left 13,265 overflows
 # after three extra passes, and 0.05 left 1,026, around the staging row's

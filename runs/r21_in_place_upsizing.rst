@@ -38,6 +38,7 @@ c042b54    check-corners runs in a clean checkout
 4295eab    the slice's stages from the tree on pinned to 6 threads
 42e146e    the slice's views carry the grade's derates on their
            constraints (section 6)
+5f2f02c    the top's global route gets 30 extra passes (section 5)
 =========  ===============================================================
 
 2 What run R20's round did
@@ -180,7 +181,21 @@ overflow after 15 extra passes and read setup -118.23 ps and hold -23.89
 ps on the guides before any repair; it was stopped 43 minutes in, in its
 first transition repair, when the views changed (section 6). The top then
 ran again from its tree stage on the derated views, from 10:10 UTC.
-TOP STATUS
+The tree stage on the derated views wrote the same report as on the
+underated ones (setup -9.16 ps, hold +7.59 ps; its worst paths run from
+the slices to the drain's capture registers) and inserted 242 hold
+buffers for 2,163 endpoints. Its global route then stopped the stage
+with 274 overflows on M6 and M7 after 15 extra passes (at most 2 on any
+edge; the congestion report names one gcell, at (194.4, 316.4) um, the
+south-east corner of ``u_slice0`` where the repair rounds leave their
+last markers), against none on the tree of the underated views. Commit
+5f2f02c gives the top's router 30 passes. The tree stage, whose closure
+file is an input, ran again and wrote a database byte-identical to the
+one before (978 s), and the global route ended with no overflow after 30
+passes. The stage's repair on the guides, the detailed route, the swap
+stage and the repair round had not run when this record was written:
+the top has no routed result on the derated views, and its figures stay
+run R20's.
 
 6 The slice's view and the grade's derates
 ==========================================
@@ -252,7 +267,12 @@ fall). The flow's view stage then wrote the same SS view at 8 threads
 (byte-identical, 215 s a corner).
 
 The changed views change the inputs of the top from its tree stage on;
-the build's top was restarted from there (section 5).
+the build's top was restarted from there (section 5). On the top's new
+tree stage database, timed on placement estimates (scratch, openroad at 2
+threads, the flow's constraints), the worst of the 2,372 slice input pins
+reads +25.5 ps on the derated views and +71.7 ps on the underated ones,
+both at ``u_slice3/st_data[475]``; none is negative on either, and 9 read
+under 100 ps on the derated views against 2 on the underated.
 
 7 check-corners
 ===============
@@ -269,8 +289,12 @@ failures), which runs in CI.
 8 Next attempts
 ===============
 
-- Run the round with the keep-out box to its end on the rebuilt top and
-  time it, then its clean-up; take it only where it is no worse than the
+- Finish the top's build on the derated views (global route repair,
+  detailed route, swap stage) and read whether its repair closes the
+  paths into the slices and the hold that the views now show, in the
+  top's own timing and in flat timing (check-timing).
+- Run the round with the keep-out box to its end on that top and time
+  it, then its clean-up; take it only where it is no worse than the
   swap stage.
 - For the 4 crossing nets whose middle lies over the macro row, place the
   repeater on an L-shaped path's corner beside the row instead of at the
@@ -286,3 +310,16 @@ failures), which runs in CI.
   why the router leaves its last markers at that corner is not known.
 - The reworked round has not run to its end, so whether the in-place
   upsizing keeps the neighbours' wires and lowers the misses is not known.
+- Each input's setup and hold constraint is moved by the gap of its worst
+  endpoint alone; the view holds one scalar an edge, so another endpoint
+  behind the same input with a larger gap is not seen. ``scan_en``'s
+  constraints moved by up to 328 ps, since its net reaches every scan
+  flop through about 3 ns of buffers.
+- The hold side of the derated views was checked only by
+  check-handoff-model on the scratch FF view (least headroom +1.41 ps);
+  the top's tree stage on them found 2,163 endpoints short of its 10 ps
+  hold margin and inserted 242 hold buffers, whose effect on the top's
+  routing was not read.
+- The south-east corner of ``u_slice0`` is also where the global route on
+  the derated views' tree left its one named congested gcell; more
+  router passes cleared it, and its cause was not read.

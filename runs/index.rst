@@ -29,7 +29,9 @@ sign-off row is the top's full ``signoff run`` alone, on a copy of the
 final database in a scratch checkout of commit 4290801. R21's eco try 1
 row is the reworked round's first try on run R20's swap stage, with the
 markers it left; its slice rows are the slice built again from an empty
-build folder, its swap stage and its full ``signoff run``.
+build folder, its swap stage and its full ``signoff run``; its global
+route row is the top's global route stage on the slice views that carry
+the grade's derates.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -103,6 +105,7 @@ R20   4290801  wb_top   sign-off   +4.7      n/a       +1.5     n/a      0      
 R21   34db3c1  wb_top   eco try 1  n/a       n/a       n/a      n/a      11     n/a       n/a      r21_in_place_upsizing
 R21   4295eab  wb_slice swap       +3.0      0         +0.2     n/a      0      12,895    34,398   r21_in_place_upsizing
 R21   4295eab  wb_slice sign-off   +5.1      n/a       +0.2     n/a      0      12,895    34,398   r21_in_place_upsizing
+R21   5f2f02c  wb_top   global rt  -1.1      -1.1      +10.0    0        n/a    122,458   n/a      r21_in_place_upsizing
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

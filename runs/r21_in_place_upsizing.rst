@@ -192,10 +192,21 @@ last markers), against none on the tree of the underated views. Commit
 5f2f02c gives the top's router 30 passes. The tree stage, whose closure
 file is an input, ran again and wrote a database byte-identical to the
 one before (978 s), and the global route ended with no overflow after 30
-passes. The stage's repair on the guides, the detailed route, the swap
-stage and the repair round had not run when this record was written:
-the top has no routed result on the derated views, and its figures stay
-run R20's.
+passes. The stage's repair on the guides then took it from setup -139.13
+ps and hold -24.00 ps on the guides (3,374 buffers in 1,840 nets for
+1,890 transition misses, 305 hold buffers for 379 endpoints, a second
+transition repair of 338 buffers in 211 nets) to its report (5,319 s)::
+
+    worst slack max -1.10
+    worst slack min 10.00
+    tns max -1.10
+    Design area 122458 um^2 68% utilization.
+
+with 42 pins over the transition limit in the report (run R20's global
+route: setup -0.82 ps, hold +10.04 ps, 27 lines, 122,459 um2), the worst
+``u_slice1/st_data[408]`` at 226.6 ps. The detailed route started at
+12:45 UTC and had not ended when this record was written: the top has no
+routed result on the derated views, and its figures stay run R20's.
 
 6 The slice's view and the grade's derates
 ==========================================
@@ -322,4 +333,9 @@ failures), which runs in CI.
   routing was not read.
 - The south-east corner of ``u_slice0`` is also where the global route on
   the derated views' tree left its one named congested gcell; more
-  router passes cleared it, and its cause was not read.
+  router passes cleared it. The slice's abstract puts all 1,228 of its
+  signal pins on its spine edge at an even density (44 to 70 pins in
+  each 10 um, 140 in the one at 90 to 100 um), so the corner holds no
+  denser pin group than the rest of the edge; it is the mouth of the
+  channel between the northern slices (run R17's reading), and what
+  crowds it was not read further.

@@ -22,16 +22,17 @@ the interface datasheet.
 The pins of each interface stand on the edge that faces its partner, as given
 in the table below.
 
-================ ========= ========================================================
-Interface        Edge      Partner and budget
-================ ========= ========================================================
-store (st\_)     west      transaction layer, abutting; 450 ps of input delay
-drain (dr\_)     east      flash back end; 625 ps of output delay, 625 ps on dr_ready
-record (rec\_)   north     FTL, at the mouth of the north channel; 550 ps
-ring, scan       south     ring neighbours at 4 ns each way; scan at 60% of the shift period
-slice scan       west/east scan_in and scan_out 8 to 15 and 24 to 31 west, 16 to 23 and 32 to 39 east, at the spine's edges
-core_clk, reset  west      at the spine's mid-height
-================ ========= ========================================================
+================================== ========= =========================================================
+Interface                          Edge      Partner and budget
+================================== ========= =========================================================
+store (st\_), ``core_rst_n``       west      transaction layer, abutting; 450 ps of input delay
+``core_clk``                       west      at the spine's mid-height
+drain (dr\_)                       east      flash back end; 625 ps of output delay, 625 ps on dr_ready
+record (rec\_)                     north     FTL, at the mouth of the north channel; 550 ps
+ring, ``ring_clk``, ``ring_rst_n`` south     ring neighbours at 4 ns each way
+top scan (chains 0 to 7)           south     scan at 60% of the shift period
+slice scan (chains 8 to 39)        west/east scan_in and scan_out 8 to 15 and 24 to 31 west, 16 to 23 and 32 to 39 east, at the spine's edges
+================================== ========= =========================================================
 
 The budgets count from the mean clock arrival at the block's port registers.
 Every input and output is registered at its own edge, so the partner sees a
@@ -52,7 +53,8 @@ therefore share ``core_rst_n`` with the block, so that they drop the partial
 PU and the records of its lines together with it. A ring reset alone leaves
 the core and its configuration running.
 
-Both clock ports stand on the west edge at the spine's mid-height and are
+``core_clk`` stands on the west edge at the spine's mid-height, and
+``ring_clk`` at the middle of the south edge among the ring pins. Both are
 timed with a BUFx4 driving them. Each must be driven from a buffer of that
 strength or stronger placed at the pin, since the block's own tree starts at
 the port. The clock figures of run R16 at SS under the grade (extracted,

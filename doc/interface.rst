@@ -109,7 +109,8 @@ greater than the slice's ``HEAT_THRESHOLD`` register, and to the cold stream
 otherwise. A store that waits (section 3.5) changes no counter until it is
 appended. A background sweep halves (shifts right by one) the 16 counters of
 one table row at a time, in row order 0 to 255, using one issue slot of
-every ``SWEEP_INTERVAL`` slots of the slice's pipeline (section 8 of the plan).
+every ``SWEEP_INTERVAL`` slots of the slice's pipeline (specification, section
+4.3).
 A sweep and a store on one row are applied in the order of their slots, and
 no increment or halving is lost.
 
@@ -153,12 +154,16 @@ Each slice keeps a 4-way index of 64 sets, selected by the set hash, that maps
 a line to the slot of its newest copy in the buffer. A store whose line hits
 a way appends a new copy in a new slot, marks the earlier copy superseded and
 moves the way to the new slot. A store that misses takes a free way. Ways of
-a quarter are freed when its drain has read all 64 lines. A line already
-drained, or whose slot has been refilled, is never marked by a later store.
+a quarter are freed when its drain has read all 64 lines. A line counts as
+drained once the drain has read it from its slice, which can be long before
+it leaves the drain port. A line already drained, or whose slot has been
+refilled, is never marked by a later store.
 
 A store that misses in a set whose four ways are all in use waits, and the
 store port applies back-pressure once the slice's skid buffer is full. It is
-appended as soon as a way is freed by a drain.
+appended as soon as a way is freed by a drain. Addresses that are not
+balanced (section 3.6) can fill an index set, for example lines of one slice
+that share a set hash, and then back-pressure the store port.
 
 3.5 Back-pressure
 -----------------
@@ -175,12 +180,15 @@ been low.
 
 Addresses are balanced when, in the stream of accepted stores, every four
 consecutive stores go to four different slices and the stores of each stream,
-taken alone, also rotate over the four slices. Consecutive line addresses
-(``L``, ``L+1``, ``L+2``, ...) are balanced while they all go to one stream.
-With balanced addresses, ``dr_ready`` and ``rec_ready`` held at 1 and no
-flush, ``st_ready`` stays at 1 and ``dr_valid`` stays at 1 once the first PU
-of the run has reached the drain port. The block then takes one store and
-delivers one line per cycle (51.2 GB/s each way at 800 MHz).
+taken alone, rotate over the four slices and fill consecutive aligned groups
+of four lines (``L[1:0]`` = 0 to 3, in any order within a group). Consecutive
+line addresses (``L``, ``L+1``, ``L+2``, ...) are balanced while they all go
+to one stream. With balanced addresses, ``dr_ready`` and ``rec_ready`` held at
+1 and no flush, ``st_ready`` stays at 1, and ``dr_valid`` stays at 1 once the
+first PU of the run has reached the drain port, apart from one pause of up to
+two cycles between two PUs, which an odd ``SWEEP_INTERVAL`` can cause. The
+block then takes one store and delivers one line per cycle (51.2 GB/s each
+way at 800 MHz).
 
 4 Record port
 =============
@@ -210,7 +218,9 @@ by ``hot``, at offset ``4 x rec_data[53:48] + rec_data[47:46]``.
 
 The drain port delivers the lines of each closed PU in offset order, one line
 per handshake. ``dr_last`` is 1 with offset 255, and ``dr_hot`` is constant
-within a PU. ``dr_live`` follows these rules:
+within a PU. While ``dr_ready`` stays 1 from a run's first line, its lines
+leave on consecutive cycles. Once ``dr_ready`` has been 0 in a run,
+``dr_valid`` can be 0 between its lines. ``dr_live`` follows these rules:
 
 - a line that no record names (padding) has ``dr_live`` = 0;
 - a line named by a record has ``dr_live`` = 1 unless a later store to the
@@ -237,7 +247,7 @@ block. Their effects are given in the table below.
 Reset        Minimum    Effect
 ============ ========== ======================================================
 core_rst_n   16 cycles  Stores, PUs, records and the drain are discarded, and
-             of core    every configuration register returns to its default.
+             of core    every register of section 7.2 returns to its default.
              clock      ``st_ready``, ``dr_valid`` and ``rec_valid`` are 0. A
                         PU transfer on the drain port ends without
                         ``dr_last``. The ring keeps running.
@@ -247,10 +257,11 @@ ring_rst_n   4 cycles   The ring nodes discard any frame that they hold, and
 ============ ========== ======================================================
 
 After ``core_rst_n`` is released, the heat table is cleared over 256 cycles,
-during which ``st_ready`` stays 0. ``STATUS.ready`` is 1 once the clear is
-done. Stores can be accepted from the first cycle in which ``st_ready`` is 1,
-and the first frame can be offered on the ring in the first ``ring_clk``
-cycle after ``ring_rst_n`` is released.
+during which ``st_ready`` stays 0. The clear ends, and ``st_ready`` rises, no
+later than 264 ``core_clk`` cycles after the release. ``STATUS.ready`` is 1
+once the clear is done. Stores can be accepted from the first cycle in which
+``st_ready`` is 1, and the first frame can be offered on the ring in the first
+``ring_clk`` cycle after ``ring_rst_n`` is released.
 
 A ring command that is waiting at a node for the core domain when
 ``core_rst_n`` is asserted is carried out after the core reset ends, on the
@@ -266,8 +277,10 @@ Writing 1 to ``CONTROL.flush`` starts a flush. While the flush is in
 progress ``st_ready`` is 0, every store already accepted is appended, every
 non-empty open PU of both streams is closed, and every closed PU is drained.
 The flush is complete, and ``STATUS.flush_done`` is set, when the last line
-of the last of these PUs has left the drain port. ``STATUS.flush_done``
-stays 1 until the next flush starts or a core reset.
+of the last of these PUs has left the drain port. A flush that finds nothing
+to append, close or drain is complete at once. ``STATUS.flush_done`` stays 1
+until the next flush starts or a core reset. Writing 1 to ``CONTROL.flush``
+during a flush has no effect.
 
 7 Configuration ring
 ====================
@@ -295,10 +308,12 @@ Byte Bits    Meaning
 
 Each node takes a whole frame before it sends it on. A command addressed to
 the node is carried out in the core domain, and the frame leaves as a response
-with bit 7 of byte 0 set and, for a read, the read data. A read of a register
-that does not exist, or a write to it, returns 0 and status 1. Every other
-frame, including commands for node numbers above 4, leaves unchanged. A node
-holds ``ring_in_ready`` of its input at 0 while it holds a frame.
+with bit 7 of byte 0 set and, for a read, the read data. A read returns the
+register's value in one ``core_clk`` cycle while the node holds the frame. A
+read of a register that does not exist, or a write to it, returns 0 and
+status 1. Every other frame, including commands for node numbers above 4,
+leaves unchanged. A node holds ``ring_in_ready`` of its input at 0 while it
+holds a frame.
 
 7.2 Registers
 -------------
@@ -310,7 +325,8 @@ ignored on write. The registers of node 0 are given in the table below.
 Address Name         Access Default Function
 ======= ============ ====== ======= =============================================
 0x00    ID           R      0x5742  block identifier
-0x01    CONTROL      W      0       bit 0 flush: writing 1 starts a flush
+0x01    CONTROL      W      0       bit 0 flush: writing 1 starts a flush,
+                                    reads 0
 0x02    STATUS       R      0       bit 0 flush_done, bit 1 flush busy, bit 2
                                     ready (clear after reset done)
 0x03    IDLE_TIMEOUT RW     0x1000  cycles without a store before a non-empty
@@ -326,7 +342,10 @@ Address Name           Access Default Function
 ======= ============== ====== ======= ===========================================
 0x00    HEAT_THRESHOLD RW     3       bits 3:0, hot when the counter exceeds it
 0x01    SWEEP_INTERVAL RW     16      bits 7:0, one issue slot in N is a sweep,
-                                      0 disables the sweep, 1 acts as 2
+                                      0 disables the sweep, 1 acts as 2; a
+                                      write takes effect before its response
+                                      leaves the node, and the sweep goes on
+                                      from the row it had reached
 0x02    APPENDS        R      0       stores appended, modulo 65,536
 0x03    REWRITES       R      0       earlier copies superseded, modulo 65,536
 0x04    SET_FULL       R      0       cycles in which a store waited on a full

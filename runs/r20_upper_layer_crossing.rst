@@ -165,7 +165,8 @@ build/signoff/r20_swap``, about 5,100 s)::
     SIGNOFF FAIL wb_top (not signed off): 26 passed; failed: clocks, levels, record; open: electrical; not applicable: frozen, antenna, rebuilt, faults
 
 Setup +4.7 ps at SS, hold +1.5 ps at FF (+24.4 ps at SS), IR drop 0.79%
-on VDD and 0.73% on VSS in its analysis logs; DRC, LVS, routing, grid,
+on VDD and 0.73% on VSS in its analysis logs without the slices' load (see
+record below); DRC, LVS, routing, grid,
 IR, slack, corners and the functional groups pass. Four groups fail or
 stay open:
 
@@ -184,9 +185,14 @@ stay open:
   project's build folder holds run R19's), so this follows from where the
   run was made; it was not run again in the project's checkout.
 - record: ``power_mw`` read 73.6 mW against the 250.0 mW of the recorded
-  run (runs/signoff.csv); run R19's full run read 250.0 mW. Both power
-  logs end the same way with about the same pin count (173,090 and
-  173,422); the cause of the difference was not read.
+  run (runs/signoff.csv). The cause is the one of levels: the top counts
+  each slice copy with the power of the slice's own sign-off run, and the
+  scratch checkout held none, so the slices drew nothing. The recorded
+  249.956 mW less four times the slice's recorded 44.0935 mW is 73.6 mW.
+  The static IR analysis of this run was made at that power, so its 0.79%
+  on VDD and 0.73% on VSS leave out about 70% of the load and are not the
+  top's drop. Runs R16 and R19, with the slices loaded, read 1.19% on the
+  same grid.
 
 The own checks on the same databases (``make check-*`` one after another,
 THREADS=8): check-timing fails (flat setup -18.8 ps into the slices, 17

@@ -98,7 +98,7 @@ Scratch figures come from a stage run on a copy of a named database.
 | SLVT share | <= 35% | 11.9% (own) | 8.5% (own) | R15, R16 |
 | slice utilization | 52% | 51.4% on the final database (own) | n/a | R15 |
 | slice outline (goal) | 24,500 to 26,800 um2 | 25,646 um2 (signoff) | n/a | R15 |
-| static IR drop | 0.5% slice, 2.0% top | 0.224% (signoff); 0.57% on both rails at the top grid's 558 crossings (own, fails) | 0.79% VDD, 0.73% VSS (signoff); 1.62% on both rails at the 63 planned bumps (own) | R15, R20 |
+| static IR drop | 0.5% slice, 2.0% top | 0.224% (signoff); 0.57% on both rails at the top grid's 558 crossings (own, fails) | 1.19% (signoff, with the four slices' power; R20's 0.79% left that power out); 1.62% on both rails at the 63 planned bumps (own) | R15, R19, R20 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles (an odd SWEEP_INTERVAL can add one pause of up to two cycles between two PUs) | 1000 | 1000 | 1000 | bench, workload |
 | placed cells | about 111,000 | 30,095 placed, 34,398 final | 51,658 placed, 61,847 final; 112,813 over both levels as sign-off counts them (R16) | R15, R20 |

@@ -280,7 +280,10 @@ FLOW_CHECK_FLOORPLAN = FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -threads $
 check-floorplan: $(FLOW_BUILD)/wb_slice/4_gpl.odb
 	CHECK_LEVEL=wb_slice CHECK_DESIGN=$(FLOW_BUILD)/wb_slice/4_gpl.odb CHECK_SETTINGS=flow/wb_slice/settings.tcl $(FLOW_CHECK_FLOORPLAN)
 	@if [ -f $(FLOW_BUILD)/wb_top/4_gpl.odb ]; then \
+	    echo "check-floorplan: wb_top at $(FLOW_BUILD)/wb_top/4_gpl.odb"; \
 	    CHECK_LEVEL=wb_top CHECK_DESIGN=$(FLOW_BUILD)/wb_top/4_gpl.odb CHECK_SETTINGS=flow/wb_top/settings.tcl $(FLOW_CHECK_FLOORPLAN); \
+	else \
+	    echo "check-floorplan: wb_top not placed ($(FLOW_BUILD)/wb_top/4_gpl.odb missing), its check skipped"; \
 	fi
 
 # Slice synthesis, floorplan, grid and global placement. A name in the SDC
@@ -318,6 +321,20 @@ check-cases:
 	elif ! grep -q "^FAIL" $(FLOW_BUILD)/check_cases_floorplan.log; then \
 	    echo "check-cases: check_floorplan.tcl stopped without judging, see $(FLOW_BUILD)/check_cases_floorplan.log"; exit 1; \
 	else echo "check-cases: check_floorplan.tcl fails on tests/cases/floorplan_bad, as it must"; fi
+	@if CHECK_LEVEL=wb_top CHECK_DESIGN=tests/cases/floorplan_top_bad/wb_top.def \
+	    CHECK_SETTINGS=tests/cases/floorplan_top_bad/settings.tcl $(FLOW_CHECK_FLOORPLAN) > $(FLOW_BUILD)/check_cases_floorplan_top.log 2>&1; then \
+	    echo "check-cases: check_floorplan.tcl passed the top with misplaced ports"; exit 1; \
+	fi
+	@for line in '^FAIL store port on the west edge: 561 of 562 ports (worst st_ready ' \
+	             '^FAIL record port on the north edge: 65 of 66 ports (worst rec_data\[63\] ' \
+	             '^FAIL slice scan on the west edge: no port matches' '^FAIL slice scan on the east edge: no port matches' \
+	             '^FAIL ports outside every group: 1 (test_mode)' '^PASS drain port on the east edge: 517 of 517 ports' \
+	             '^PASS ring port on the south edge: 22 of 22 ports'; do \
+	    if ! grep -q -- "$$line" $(FLOW_BUILD)/check_cases_floorplan_top.log; then \
+	        echo "check-cases: check_floorplan.tcl lacks '$$line' on tests/cases/floorplan_top_bad, see $(FLOW_BUILD)/check_cases_floorplan_top.log"; exit 1; \
+	    fi; \
+	done
+	@echo "check-cases: check_floorplan.tcl fails on tests/cases/floorplan_top_bad, as it must"
 	@if CHECK_DESIGN=tests/cases/gating_low/gating_low.v CHECK_TOP=gating_low $(FLOW_CHECK_GATING) > $(FLOW_BUILD)/check_cases_gating.log 2>&1; then \
 	    echo "check-cases: check_gated_flops.tcl passed a netlist with one gated flop in three"; exit 1; \
 	elif ! grep -q "^FAIL 1 of 3" $(FLOW_BUILD)/check_cases_gating.log; then \

@@ -10,7 +10,16 @@ foreach name {CHECK_LEVEL CHECK_DESIGN CHECK_SETTINGS} {
 }
 set level $::env(CHECK_LEVEL)
 set design $::env(CHECK_DESIGN)
+if {$level ni {wb_slice wb_top}} { error "check_floorplan: CHECK_LEVEL is $level, not wb_slice or wb_top" }
+if {![file readable $design]} { error "check_floorplan: $design is missing" }
+
+# A planted top DEF holds kit cells and pins only, so the kit is read as for
+# the slice, which needs no views of another level.
+if {[file extension $design] eq ".def"} {
+    set level wb_slice
+}
 source [file join [file dirname [info script]] ../flow/scripts/libraries.tcl]
+set level $::env(CHECK_LEVEL)
 source $::env(CHECK_SETTINGS)
 
 if {[file extension $design] eq ".def"} {
@@ -188,7 +197,13 @@ if {$level eq "wb_slice"} {
     verdict [inside $used 0.46 0.60] [format "utilization %.1f%% (near 52%%, cells grow in repair)" [expr {100 * $used}]]
     set shape [expr {$core_width / $core_height}]
     verdict [inside $shape 1.35 1.45] [format "aspect %.3f:1 (near 1.4)" $shape]
+}
 
+# ============================================================================
+# Pins
+# ============================================================================
+
+if {$level eq "wb_slice"} {
     # Every signal pin lies on the south edge, which faces the spine.
     set off_edge {}
     foreach term [$block getBTerms] {
@@ -201,6 +216,97 @@ if {$level eq "wb_slice"} {
         if {![llength [$term getBPins]]} { lappend off_edge [$term getName] }
     }
     verdict [expr {[llength $off_edge] == 0}] "signal pins on the south edge ([llength $off_edge] elsewhere[expr {[llength $off_edge] ? ", e.g. [lrange $off_edge 0 3]" : ""}])"
+} else {
+    # Port groups and their edges. A bus name takes every bit, a range in
+    # brackets the bits from the first to the last.
+    set port_groups {
+        {"store port"  west  {core_clk core_rst_n st_valid st_ready st_addr st_data}}
+        {"drain port"  east  {dr_valid dr_ready dr_data dr_last dr_hot dr_live}}
+        {"record port" north {rec_valid rec_ready rec_data}}
+        {"ring port"   south {ring_clk ring_rst_n ring_in_valid ring_in_ready ring_in_data
+                              ring_out_valid ring_out_ready ring_out_data}}
+        {"top scan"    south {scan_en scan_in[0:7] scan_out[0:7]}}
+        {"slice scan"  west  {scan_in[8:15] scan_out[8:15] scan_in[24:31] scan_out[24:31]}}
+        {"slice scan"  east  {scan_in[16:23] scan_out[16:23] scan_in[32:39] scan_out[32:39]}}
+    }
+
+    # A shape is on its edge when its outer side lies within one pin depth
+    # of the die's edge. The floorplan puts every pin against the edge.
+    set edge_reach 0.2
+
+    proc port_matches {name pattern} {
+        if {![regexp {^([^\[]+)(?:\[([0-9]+)\])?$} $name -> base bit]} { return 0 }
+        if {[regexp {^([^\[]+)\[([0-9]+):([0-9]+)\]$} $pattern -> bus first last]} {
+            return [expr {$base eq $bus && $bit ne "" && $bit >= $first && $bit <= $last}]
+        }
+        return [expr {$base eq $pattern}]
+    }
+
+    # Distance (um) of a port's farthest shape from an edge, Inf without shapes
+    proc edge_distance {term edge} {
+        set worst Inf
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                set gap [switch $edge {
+                    west  { expr {[$box xMin] - [$::die xMin]} }
+                    east  { expr {[$::die xMax] - [$box xMax]} }
+                    south { expr {[$box yMin] - [$::die yMin]} }
+                    north { expr {[$::die yMax] - [$box yMax]} }
+                }]
+                set gap [expr {abs([microns $gap])}]
+                set worst [expr {$worst == Inf ? $gap : max($worst, $gap)}]
+            }
+        }
+        return $worst
+    }
+
+    set members {}
+    set ungrouped {}
+    set doubled {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        set name [$term getName]
+        set found {}
+        set index 0
+        foreach group $port_groups {
+            foreach pattern [lindex $group 2] {
+                if {[port_matches $name $pattern]} {
+                    lappend found $index
+                    break
+                }
+            }
+            incr index
+        }
+        foreach index $found { dict lappend members $index $term }
+        if {[llength $found] == 0} { lappend ungrouped $name }
+        if {[llength $found] > 1} { lappend doubled $name }
+    }
+
+    set index 0
+    foreach group $port_groups {
+        lassign $group label edge
+        set terms [expr {[dict exists $members $index] ? [dict get $members $index] : {}}]
+        incr index
+        if {![llength $terms]} {
+            verdict 0 "$label on the $edge edge: no port matches its names"
+            continue
+        }
+        set on_edge 0
+        set worst ""
+        foreach term $terms {
+            set distance [edge_distance $term $edge]
+            if {$distance <= $edge_reach} { incr on_edge }
+            if {$worst eq "" || $distance > $worst} {
+                set worst $distance
+                set worst_name [$term getName]
+            }
+        }
+        set worst_text [expr {$worst == Inf ? "$worst_name has no shapes" : [format "%s %.2f um off" $worst_name $worst]}]
+        verdict [expr {$on_edge == [llength $terms]}] \
+            "$label on the $edge edge: $on_edge of [llength $terms] ports (worst $worst_text)"
+    }
+    verdict [expr {[llength $ungrouped] == 0}] "ports outside every group: [llength $ungrouped][expr {[llength $ungrouped] ? " ([lrange $ungrouped 0 3])" : ""}]"
+    verdict [expr {[llength $doubled] == 0}] "ports in two groups: [llength $doubled][expr {[llength $doubled] ? " ([lrange $doubled 0 3])" : ""}]"
 }
 
 puts "check_floorplan: $failures failures"

@@ -153,17 +153,19 @@ streams are drained in the order in which they closed, each as one run of
 Each slice keeps a 4-way index of 64 sets, selected by the set hash, that maps
 a line to the slot of its newest copy in the buffer. A store whose line hits
 a way appends a new copy in a new slot, marks the earlier copy superseded and
-moves the way to the new slot. A store that misses takes a free way. Ways of
-a quarter are freed when its drain has read all 64 lines. A line counts as
+moves the way to the new slot. A store that misses takes a free way. A way
+is free once the drain has read the line that it maps. A line counts as
 drained once the drain has read it from its slice, which can be long before
 it leaves the drain port. A line already drained, or whose slot has been
 refilled, is never marked by a later store.
 
-A store that misses in a set whose four ways are all in use waits, and the
-store port applies back-pressure once the slice's skid buffer is full. It is
-appended as soon as a way is freed by a drain. Addresses that are not
-balanced (section 3.6) can fill an index set, for example lines of one slice
-that share a set hash, and then back-pressure the store port.
+An index set is full when each of its four ways maps a line that the drain
+has not read. A store that misses in a full set waits, and the store port
+applies back-pressure once the slice's skid buffer is full. It is appended as
+soon as the drain has read the line of one of the set's ways. Balanced
+addresses (section 3.6) never fill a set. Other addresses can, for example
+lines of one slice that share a set hash, and then back-pressure the store
+port.
 
 3.5 Back-pressure
 -----------------

@@ -19,23 +19,24 @@ edge by edge. ``make model`` builds each run with rumur and ``gcc -O2
 property fails, a run times out or rumur is missing (``make model-tools``
 installs it from Debian). Logs are placed in ``build/model``.
 
-The runs and their sizes are given in the table below. Times are those of
-the checker on 4 threads, including the liveness proof. Compiling the
-generated C takes one to two minutes per run, and the whole target takes
-about 13 minutes.
+The runs and their sizes are given in the table below. States and times are
+those of one ``make model`` run of the models in their present form, on 4
+threads and including the liveness proof. In that run the generated C took
+about 50 s to compile for each protocol run and 2 s for the pipeline run, and
+the whole target took 8 min 41 s.
 
 ================= =========== ====================================================== ========== ======
 Run               Model       Size                                                   States     Time
 ================= =========== ====================================================== ========== ======
-pipeline          pipeline    2 sets of 2 ways, 2 heat rows of one 2-bit counter,    5,536,232  111 s
+pipeline          pipeline    2 sets of 2 ways, 2 heat rows of one 2-bit counter,    6,133,280  115 s
                               4 addresses, skid of 3, sweep slot 1 in 3
-protocol_set      protocol    2 slices, 1 stream, quarters of 2 lines, 1 set of 2    5,072,648  172 s
+protocol_set      protocol    2 slices, 1 stream, quarters of 2 lines, 1 set of 2    5,289,896  119 s
                               ways, 3 addresses in slice 0, skid of 2
-protocol_streams  protocol    2 streams, quarters of 1 line, 1 way, 2 addresses in   390,853    14 s
+protocol_streams  protocol    2 streams, quarters of 1 line, 1 way, 2 addresses in   390,853    9 s
                               slice 0, skid of 1
-protocol_slices   protocol    1 stream, quarters of 2 lines, 1 way, 1 address per    245,488    6 s
+protocol_slices   protocol    1 stream, quarters of 2 lines, 1 way, 1 address per    245,488    3 s
                               slice, skid of 1
-protocol_idle     protocol    as protocol_slices, with close rule 4                  2,092,416  50 s
+protocol_idle     protocol    as protocol_slices, with close rule 4                  2,092,416  36 s
 ================= =========== ====================================================== ========== ======
 
 2 Message model
@@ -52,8 +53,15 @@ number), a drained counter per half, the slot valid bit and generation of
 every slot, and the index with the valid bit, quarter and generation of every
 way. Stores, close pulses and drain reads reach a slice through one ordered
 channel. A drain read is answered at once, with the slot valid bit as
-``dr_live``, and advances the drained counter of its half. When that counter
-reaches the end of the quarter, the ways of the drained contents are freed.
+``dr_live``, and advances the drained counter of its half.
+
+A way of a half's previous contents counts as free (drained) once the
+drained counter of that half is above the line of its slot. It keeps its tag
+until the counter reaches the end of the quarter, when every way of those
+contents is cleared. A store that misses takes the lowest way that is invalid
+or drained, and a store that hits takes the hit way, drained or not. A
+waiting store finds its set full only when every way maps a line that the
+drain has not read, and close rule 3 counts only such ways.
 
 The top reads the slices' flags (``pu_done``, ``pu_stall``, ``pu_setfull``,
 ``pu_used``, ``pu_quiet``) from their state, except for a stream whose close
@@ -120,8 +128,9 @@ on an even edge and captures its rows, its read data is registered on the
 next edge, and it is decided into the update register on the edge after.
 Every third even edge is the sweep's, which halves the row ``sweep_row``. The
 environment chooses on each edge whether a store enters the skid, whether a
-store being decided lacks a released slot or a record credit, and whether the
-drain frees a way of a set that no operation in flight names.
+store being decided lacks a released slot or a record credit, which valid way
+of its set the drain has read by then, and whether the drain frees a way of a
+set that no operation in flight names.
 
 A sequential reference holds the index, the heat table and ``sweep_row`` as
 they are when every decided operation is applied in slot order.
@@ -146,10 +155,12 @@ phases                         tables are written only on odd edges, and one ope
 --------------------
 
 Slot allocation, fill state, banks and records are replaced by the free
-choice of a missing slot or record credit. A drain that frees a way of a set
-that an operation in flight names is not modelled (section 6). Each heat row
-holds one counter instead of 16, and four addresses stand for the two hashes.
-``SWEEP_INTERVAL`` is fixed at 3.
+choice of a missing slot or record credit. The drained way is chosen afresh
+for each store among the valid ways that it does not hit, so it is not tied
+to a slot, a generation or a drained counter. A drain that frees a way of a
+set that an operation in flight names is not modelled (section 6). Each heat
+row holds one counter instead of 16, and four addresses stand for the two
+hashes. ``SWEEP_INTERVAL`` is fixed at 3.
 
 4 Sanity of the checks
 ======================

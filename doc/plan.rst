@@ -164,7 +164,7 @@ Edge  Stage
 1     spine register
 2     skid entry written, set and heat hashes computed into the entry
 3-4   issue: index and heat read addresses captured by the macros (even phase)
-4-5   read data registered, way metadata registered
+4-5   read data registered, way metadata and free ways registered
 5-6   hit, free way, stream, slot and record decided: update register
 6-7   index and heat writes captured by the macros (odd phase); bank write
       and credit return at the same edge or, behind a drain read, one later
@@ -235,7 +235,15 @@ the edge after the update edge, together with the index write, and are
 forwarded into the next operation. When a drain read and a supersede meet on
 one slot at that edge the drain read goes first, so the line leaves live. When the drain has read all 64 lines of a
 quarter, every way whose quarter and generation name those contents is
-freed in one cycle. A drain read clears the slot valid bit of the slot it
+freed in one cycle. Before that, a way of a half's previous contents (its
+generation differs from the half's) counts as free once the half's drained
+counter is above the line of its slot, because the drain has read the line
+that it maps. The read stage compares the slot lines of the row it reads
+with the drained counters and registers, for each way, whether it is free,
+so the decision takes the lowest free way and sees a full set only when no
+way is free. A store that waits keeps the slot lines of its set, and the
+full-set flag that counts ``SET_FULL`` and feeds close rule 3 leaves out the
+ways whose lines have been read in the same way. A drain read clears the slot valid bit of the slot it
 reads.
 
 4.5 Banks and credits

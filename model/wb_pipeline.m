@@ -22,6 +22,7 @@ type
   SetId     : 0..SETS-1;
   WayId     : 0..WAYS-1;
   WayFind   : -1..WAYS-1;
+  Outcome   : -2..WAYS-1;
   RowId     : 0..ROWS-1;
   Counter   : 0..COUNTER_MAX;
   Address   : 0..ADDRESSES-1;
@@ -115,10 +116,11 @@ begin
   return -1;
 end;
 
-function FreeWay(r: IndexRow): WayFind;
+-- The way that the drain has read past is taken like an invalid one
+function FreeWay(r: IndexRow; drained: WayFind): WayFind;
 begin
   for w: WayId do
-    if !r[w].valid then
+    if !r[w].valid | w = drained then
       return w;
     end;
   end;
@@ -193,12 +195,19 @@ end;
 -- Update stage
 -- --------------------------------------------------------------------------
 
+function IndexForwarded(previous: Operation; adjacent: boolean;
+                        o: Operation): boolean;
+begin
+  return adjacent & previous.cancel = NONE
+       & o.kind = STORE & previous.kind = STORE & previous.set = o.set;
+end;
+
 -- Decide the registered operation into the next update register. The
 -- update register keeps the preceding operation for two edges, so it
 -- supplies the forwarded rows when that operation issued in the slot just
 -- before.
 procedure Decide(previous: Operation; adjacent: boolean; var o: Operation;
-                 blocked: boolean);
+                 blocked: boolean; drained: WayFind);
 var w: WayFind; count: Counter;
 begin
   o.age := 0;
@@ -211,13 +220,11 @@ begin
   end;
 
   -- forwarding from the immediately preceding operation only
-  if adjacent & previous.cancel = NONE then
-    if o.kind = STORE & previous.kind = STORE & previous.set = o.set then
-      o.index := previous.index;
-    end;
-    if previous.row = o.row then
-      o.heat := previous.heat;
-    end;
+  if IndexForwarded(previous, adjacent, o) then
+    o.index := previous.index;
+  end;
+  if adjacent & previous.cancel = NONE & previous.row = o.row then
+    o.heat := previous.heat;
   end;
 
   assert o.heat = refHeat[o.row] "heat row differs from the sequential order";
@@ -233,9 +240,10 @@ begin
 
   assert o.index = refIndex[o.set] "index set differs from the sequential order";
 
+  -- a drained way keeps its tag, so a hit on it still wins
   w := HitWay(o.index, o.address);
   if w = -1 then
-    w := FreeWay(o.index);
+    w := FreeWay(o.index, drained);
   end;
   if w = -1 | blocked then
     o.cancel := OWN;
@@ -295,14 +303,33 @@ end;
 -- Clock edge
 -- --------------------------------------------------------------------------
 
--- One rule per edge. The environment picks whether a store arrives, whether
--- a store that reaches its update lacks a released slot or record credit,
--- and whether the drain frees a way.
-ruleset arrive: 0..ADDRESSES; blocked: boolean; freeSet: 0..SETS; freeWay: WayId do
+-- A drained way is offered only where it changes the way taken, so that no
+-- edge is explored twice.
+function DrainedChoice(drained: WayId): boolean;
+var r: IndexRow;
+begin
+  if !registered.live | registered.kind != STORE then
+    return false;
+  end;
+  r := registered.index;
+  if IndexForwarded(update, update.live & update.age = 1, registered) then
+    r := update.index;
+  end;
+  return HitWay(r, registered.address) = -1
+       & FreeWay(r, drained) != FreeWay(r, -1);
+end;
+
+-- One rule per edge. The environment picks whether a store arrives, the
+-- outcome for a store that reaches its update, and whether the drain frees a
+-- way. The outcome is a missing slot or record credit (-2), nothing (-1), or
+-- the way of its set that the drain has read by then. A refused store takes
+-- no way, so the two choices share one parameter to keep the rule count down.
+ruleset arrive: 0..ADDRESSES; outcome: Outcome; freeSet: 0..SETS; freeWay: WayId do
   rule "core_clk edge"
     (arrive = ADDRESSES | skidCount < SKID_DEPTH)
     & (freeSet < SETS | freeWay = 0)
-    & (!blocked | (registered.live & registered.kind = STORE))
+    & (outcome != -2 | (registered.live & registered.kind = STORE))
+    & (outcome < 0 | DrainedChoice(outcome))
   ==>
   var next: Operation; k: SkidIndex; waiting: boolean; candidate: Sequence;
       adjacent: boolean;
@@ -331,7 +358,7 @@ ruleset arrive: 0..ADDRESSES; blocked: boolean; freeSet: 0..SETS; freeWay: WayId
     -- update stage
     if registered.live then
       next := registered;
-      Decide(update, adjacent, next, blocked);
+      Decide(update, adjacent, next, outcome = -2, (outcome < 0) ? -1 : outcome);
       if next.kind = STORE then
         if next.cancel = NONE then
           RemoveFromSkid(next.seq);

@@ -201,10 +201,19 @@ begin
   return -1;
 end;
 
+-- A way of its half's previous contents is free once the drain has read its
+-- line. It stays valid, and can still hit, until the last line is read.
+function Drained(i: SliceId; w: WayId): boolean;
+begin
+  alias v: slice[i].way[w] do
+    return v.valid & !v.gen & slice[i].drained[v.slot.stream][v.slot.half] > v.slot.line;
+  end;
+end;
+
 function FreeWay(i: SliceId): WayFind;
 begin
   for w: WayId do
-    if !slice[i].way[w].valid then
+    if !slice[i].way[w].valid | Drained(i, w) then
       return w;
     end;
   end;
@@ -235,15 +244,16 @@ begin
        & slice[i].fill[s].count = QUARTER_LINES;
 end;
 
--- Ways of a stream that rule 3 counts. With RULE3_UNCLOSED the full quarter
--- of the open PU counts too while the slice runs ahead.
+-- Ways of a stream that rule 3 counts, drained ways left out. With
+-- RULE3_UNCLOSED the full quarter of the open PU counts too while the slice
+-- runs ahead.
 function RuleWays(i: SliceId; s: StreamId): 0..WAYS;
 var n: 0..WAYS;
 begin
   n := 0;
   for w: WayId do
     alias v: slice[i].way[w]; f: slice[i].fill[s] do
-      if v.valid & v.slot.stream = s then
+      if v.valid & v.slot.stream = s & !Drained(i, w) then
         if v.slot.half = f.half & v.gen then
           n := n + 1;
         elsif RULE3_UNCLOSED & f.ahead & v.slot.half != f.half & !v.gen then

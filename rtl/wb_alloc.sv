@@ -28,6 +28,8 @@ module wb_alloc (
     output logic        fail,
     output logic [7:0]  slot,
     output logic        generation,
+    output logic [3:0]  quarter_generation,
+    output logic [27:0] quarter_drained,
     output logic        update_store,
     output logic        update_sweep,
     output logic        free,
@@ -89,6 +91,7 @@ module wb_alloc (
             .count      (fill_count[s]),
             .ahead      (fill_ahead[s]),
             .generation (fill_generation[2*s +: 2]),
+            .drained    (quarter_drained[14*s +: 14]),
             .available  (fill_available[s])
         );
 
@@ -135,6 +138,8 @@ module wb_alloc (
     assign fail           = store_deciding & ~allocate;
     assign slot           = {hot, stream_pu[0], stream_count[5:0]};
     assign generation     = fill_generation[{hot, stream_pu[0]}];
+
+    assign quarter_generation = fill_generation;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin

@@ -4,19 +4,20 @@
 // ============================================================================
 
 module wb_fill (
-    input  logic       clk,
-    input  logic       rst_n,
-    input  logic       scan_en,
-    input  logic       allocate,
-    input  logic       close,
-    input  logic       drain,
-    input  logic       drain_half,
-    input  logic [5:0] drain_line,
-    output logic [7:0] pu,
-    output logic [6:0] count,
-    output logic       ahead,
-    output logic [1:0] generation,
-    output logic       available
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            scan_en,
+    input  logic            allocate,
+    input  logic            close,
+    input  logic            drain,
+    input  logic            drain_half,
+    input  logic [5:0]      drain_line,
+    output logic [7:0]      pu,
+    output logic [6:0]      count,
+    output logic            ahead,
+    output logic [1:0]      generation,
+    output logic [1:0][6:0] drained,
+    output logic            available
 );
 
     localparam logic [6:0] LINES = 7'(wb_pkg::QUARTER_LINES);
@@ -27,8 +28,6 @@ module wb_fill (
         logic       ahead;
         logic [1:0] leave;
     } step_t;
-
-    logic [1:0][6:0] drained;
 
     // ------------------------------------------------------------------------
     // Next state with and without an append

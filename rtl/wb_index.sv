@@ -20,6 +20,8 @@ module wb_index (
     input  logic        free,
     input  logic [1:0]  free_quarter,
     input  logic        free_generation,
+    input  logic [3:0]  quarter_generation,
+    input  logic [27:0] quarter_drained,
     input  logic        watch,
     input  logic [5:0]  watch_set,
     output logic        hit,
@@ -126,11 +128,13 @@ module wb_index (
         .gated_clk   (clk_watch)
     );
 
+    logic [3:0] watch_used;
+
     always_ff @(posedge clk_watch) begin
         if (!rst_n) begin
-            watch_valid <= '0;
+            watch_used <= '0;
         end else begin
-            watch_valid <= set_valid[sample_set];
+            watch_used <= set_valid[sample_set];
         end
     end
 
@@ -145,7 +149,9 @@ module wb_index (
     logic       forward_now;
     logic [3:0] equal_now;
     logic [3:0] sample_valid;
+    logic [7:0] sample_quarter;
     logic [3:0] sample_generation;
+    logic [3:0] sample_open;
     logic [1:0] free_pick;
 
     assign forward_now = update_write & (update_set == op_set);
@@ -153,17 +159,34 @@ module wb_index (
     // The operation ahead writes its way on this edge, so it is taken from the update register
     always_comb begin
         sample_valid      = set_valid[op_set];
+        sample_quarter    = set_quarter[op_set];
         sample_generation = set_generation[op_set];
         if (forward_now) begin
-            sample_valid[update_way]      = 1'b1;
-            sample_generation[update_way] = update_generation;
+            sample_valid[update_way]             = 1'b1;
+            sample_quarter[2*update_way +: 2]    = update_quarter;
+            sample_generation[update_way]        = update_generation;
         end
+    end
+
+    // A way of a quarter left behind is free once the drain has read its line,
+    // well before line 63 of that quarter frees all of its ways
+    for (genvar w = 0; w < 4; w++) begin : g_open
+        logic [1:0] quarter;
+        logic [5:0] line;
+        logic       drained;
+
+        assign quarter = sample_quarter[2*w +: 2];
+        assign line    = forward_now ? update_row[64*w+46 +: 6] : read_data[64*w+46 +: 6];
+        assign drained = (sample_generation[w] != quarter_generation[quarter])
+                       & ({1'b0, line} < quarter_drained[7*quarter +: 7]);
+
+        assign sample_open[w] = ~sample_valid[w] | drained;
     end
 
     always_comb begin
         free_pick = 2'd0;
         for (int w = 3; w >= 0; w--) begin
-            if (!sample_valid[w]) begin
+            if (sample_open[w]) begin
                 free_pick = 2'(w);
             end
         end
@@ -177,6 +200,7 @@ module wb_index (
     logic         forward;
     logic [3:0]   forward_equal;
     logic [3:0]   way_valid;
+    logic [3:0]   way_open;
     logic [3:0]   way_generation;
     logic [1:0]   free_way;
     logic         clk_read;
@@ -200,9 +224,11 @@ module wb_index (
         if (!rst_n) begin
             forward   <= 1'b0;
             way_valid <= '0;
+            way_open  <= '0;
         end else begin
             forward   <= forward_now;
             way_valid <= sample_valid;
+            way_open  <= sample_open;
         end
     end
 
@@ -224,7 +250,7 @@ module wb_index (
 
     assign hits      = equal & way_valid;
     assign hit       = |hits;
-    assign way_found = hit | ~&way_valid;
+    assign way_found = hit | (|way_open);
 
     always_comb begin
         hit_way = 2'd0;
@@ -262,12 +288,35 @@ module wb_index (
         .gated_clk   (clk_update)
     );
 
+    logic [3:0][5:0] watch_line;
+
     always_ff @(posedge clk_update) begin
         update_row        <= new_row;
         update_set        <= op_set;
         update_way        <= way;
         update_quarter    <= slot[7:6];
         update_generation <= generation;
+    end
+
+    // Lines of the decided set, for the watch while the store waits on it
+    always_ff @(posedge clk_update) begin
+        for (int w = 0; w < 4; w++) begin
+            watch_line[w] <= base[64*w+46 +: 6];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Ways of the watched set still holding an undrained line
+    // ------------------------------------------------------------------------
+    // No other store decides while one waits, so the lines stay those of its set
+    for (genvar w = 0; w < 4; w++) begin : g_watch
+        logic [1:0] quarter;
+        logic       drained;
+
+        assign quarter        = watch_quarter[2*w +: 2];
+        assign drained        = (watch_generation[w] != quarter_generation[quarter])
+                              & ({1'b0, watch_line[w]} < quarter_drained[7*quarter +: 7]);
+        assign watch_valid[w] = watch_used[w] & ~drained;
     end
 
 endmodule

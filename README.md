@@ -116,7 +116,7 @@ for `make model`.
 | `make` | both levels to GDS with the slice's views (`make final`); each level's final stage takes its routed database |
 | `make eco-slice`, `make eco-top` | the repair round on a level's routed database after the swap stage and the clean-up of the router markers it leaves (in up to `FLOW_CLEAN_CYCLES` sessions); the final stage takes its result where `FLOW_ECO_<level>` is 1 (the top by default; the slice's final takes its swap stage) |
 | `make signoff` | `make`, then `signoff run` on signoff/wb_slice.toml and signoff/wb_top.toml (with `SIGNOFF_FLAGS`: `--release` for a release, or `--record` in a run of its own) and the own checks below, `SIGNOFF_JOBS` (3) at a time; each step's verdict is printed at the end and kept in build/signoff/steps |
-| `make model` | the two Murphi models (about 13 minutes) |
+| `make model` | the two Murphi models (about 9 minutes) |
 | `make handoff` | the hand-off set of the built levels in build/handoff/set, with its manifest (doc/integration.rst, section 8); `make handoff-slice` writes the slice's part alone |
 
 The own checks cover what the sign-off command does not measure. Each

@@ -125,12 +125,14 @@ FLOW_REPAIR_CORNERS := FLOW_CORNERS="SS FF"
 # unchanged. The final stage takes the round once it converges to a layout
 # that is no worse; until then both levels' finals stay on the swap stage,
 # and each round runs on its own with 'make eco-slice' or 'make eco-top'.
-# The slice's sign-off passes on its swap stage (run R15). On the top, the
-# round buffers the clock pin on a branch net and the early port registers
-# and repairs hold: 12 cells, 76 nets rerouted, no router marker, setup
-# +10.9 ps and hold +3.5 ps on its extraction (run R19), so the top's final
-# stage takes it.
-FLOW_ECO_wb_slice ?= 0
+# The slice's swap stage left one data pin at 115.5 ps (run R22); its
+# round upsized two drivers in place and rerouted 33 nets with no router
+# marker, setup +3.6 ps and hold +5.3 ps on its extraction, so the slice's
+# final stage takes it. On the top, the round buffers the clock pin on a
+# branch net and the early port registers and repairs hold: 12 cells, 76
+# nets rerouted, no router marker, setup +10.9 ps and hold +3.5 ps on its
+# extraction (run R19), so the top's final stage takes it.
+FLOW_ECO_wb_slice ?= 1
 FLOW_ECO_wb_top   ?= 1
 export FLOW_ECO_wb_slice FLOW_ECO_wb_top
 # A round that ends with router markers keeps its layout, and the clean-up

@@ -317,9 +317,11 @@ proc buffer_clock_sinks {groups label} {
 # Split nets
 # ============================================================================
 
-# The slice runs repair_design; the top repairs no data transition in the
-# round (none). The settings stand here, not in the level's closure, which
-# the earlier stages read too.
+# Both levels upsize the drivers of their transition misses (below). The
+# slice ran repair_design until run R22, whose round inserted 159 cells for
+# two slew misses and 157 hold endpoints and whose route stopped twice on a
+# pin without an access point. The settings stand here, not in the level's
+# closure, which the earlier stages read too.
 #
 # The top's 158 misses of run R16 are wires that cross the drain's staging
 # macros (y 188.9 to 272.9 um, eight in a row from x 193 to 351 um) between
@@ -336,7 +338,7 @@ proc buffer_clock_sinks {groups label} {
 # BUFx3 to BUFx6f at 117 to 136 ps (run R20). M5 has about a third of M3's
 # resistance, so the top's round upsizes each such net's driver (upsize
 # mode, below).
-set eco_transition_repair [expr {$level eq "wb_top" ? "upsize" : "repair_design"}]
+set eco_transition_repair upsize
 set eco_split_aim         105
 # The sign-off's data transition limit (ps), over which a net is split
 # once its driver is upsized.
@@ -1205,12 +1207,12 @@ foreach inst [$block getInsts] {
 }
 set connections_before [net_connections $block]
 
-# Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so
-# the slice keeps 10 ps, as the swaps of the routed stage do.
-# The top's round reads hold on the extracted layout, as sign-off does
-# (+4.4 ps at FF both, run R16), so it repairs to 5 ps: at the stage's
-# 10 ps it placed 74 hold buffers on a top whose hold passed (run R17).
-set eco_hold_margin [expr {$level eq "wb_slice" ? 10 : min($hold_margin, 5)}]
+# The round reads hold on the extracted layout, as sign-off does (+4.4 ps
+# at FF both on run R16's top), so it repairs to 5 ps at most: at the
+# stage's 10 ps it placed 74 hold buffers on a top whose hold passed (run
+# R17), and 157 on run R22's slice, whose route then failed. The slice's
+# flat hold read as its own in run R15 (+0.2 ps at FF both).
+set eco_hold_margin [expr {min($hold_margin, 5)}]
 upsize_clock_gates
 buffer_clock_sinks [branch_sinks] "branch net"
 buffer_clock_sinks [slow_clock_pins $clock_pin_aim] "slow clock pin"

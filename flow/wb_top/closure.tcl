@@ -39,8 +39,13 @@ set grt_residual_overflow 60
 # west end and the lower slices' pin edges (run R11). A global route that
 # ended with no overflow at 0.05 gave a detailed route that did not converge
 # (11,226 violations after seven passes, mostly end-of-line keep-out and
-# shorts on M2 to M4, run R12), so the top takes the slice's 0.20.
-set layer_adjustments {M2-M7 0.20}
+# shorts on M2 to M4, run R12), so the top takes the slice's 0.20 there.
+# M6 and M7 take 0.10: on the tree of run R22 the 30 passes left 653
+# overflows, 341 on M6 and 309 on M7 (at most 4 on an edge), at the mouth of
+# the north channel by u_slice0's spine corner (x 190 to 211 um, y 316 to
+# 323 um) among the slices' response nets, while M6 was 20% and M7 7% used
+# over the die.
+set layer_adjustments {M2-M5 0.20 M6-M7 0.10}
 # The drain's eight staging macros stand in one row (x 193.0 to 351.0 um,
 # y 188.9 to 272.9 um) and block M1 to M4. Nets that crossed the row on M3
 # through the 2.2 to 4.3 um channels between the macros ran 85 to 106 um

@@ -156,15 +156,19 @@ module wb_index (
 
     assign forward_now = update_write & (update_set == op_set);
 
-    // The operation ahead writes its way on this edge, so it is taken from the update register
+    // The operation ahead writes its way on this edge, so it is taken from
+    // the update register. The ways are written out with constant selects,
+    // since Yosys read a variable part-select here from a negative index.
     always_comb begin
         sample_valid      = set_valid[op_set];
         sample_quarter    = set_quarter[op_set];
         sample_generation = set_generation[op_set];
-        if (forward_now) begin
-            sample_valid[update_way]             = 1'b1;
-            sample_quarter[2*update_way +: 2]    = update_quarter;
-            sample_generation[update_way]        = update_generation;
+        for (int w = 0; w < 4; w++) begin
+            if (forward_now && (update_way == 2'(w))) begin
+                sample_valid[w]           = 1'b1;
+                sample_quarter[2*w +: 2]  = update_quarter;
+                sample_generation[w]      = update_generation;
+            end
         end
     end
 

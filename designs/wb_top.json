@@ -81,11 +81,11 @@
       "+test=flush +seed=5 +verilator+quiet",
       "+test=backpressure +seed=6 +verilator+quiet",
       "+test=core_reset +seed=7 +verilator+quiet",
-      "+test=ring_reset +seed=8 +verilator+quiet",
       "+test=both_resets +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +verilator+quiet",
-      "+test=ring +seed=10 +verilator+quiet",
+      "+test=ring +seed=10 +then=ring_reset +then_seed=8 +verilator+quiet",
       "+test=rewrite +seed=11 +verilator+quiet",
-      "+test=close +seed=12 +verilator+quiet"
+      "+test=close +seed=12 +verilator+quiet",
+      "+test=two_streams +seed=13"
     ]
   },
   "macros": [

@@ -14,11 +14,14 @@ module wb_tb;
   // ==========================================================================
 
   string  test_name;
+  string  then_name;
   int     seed;
+  int     then_seed;
   real    period_ns;
   real    ring_period_ns;
   real    ring_phase_ns;
   longint max_cycles;
+  bit     limit_given;
   int     window_len;
   int     warm_len;
   bit     options_ready;
@@ -135,6 +138,7 @@ module wb_tb;
   longint win_dr;
   bit     win_ready_check;
   longint dr_total;
+  longint dr_dead;
   longint rec_total;
 
   // ==========================================================================
@@ -185,6 +189,7 @@ module wb_tb;
 
   initial begin
     test_name = "workload";
+    then_name = "";
     seed = 1;
     period_ns = 1.25;
     ring_period_ns = 10.0;
@@ -194,6 +199,9 @@ module wb_tb;
     warm_len = 1536;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("then=%s", then_name));
+    then_seed = seed;
+    void'($value$plusargs("then_seed=%d", then_seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
     void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -225,12 +233,43 @@ module wb_tb;
     core_release_t = 0;
     ready_seen_t = -1;
     first_ready_offered = 0;
+    st_taken = 0;
+    last_acc_t = 0;
+    dr_wait = 0;
+    dr_prev = '0;
+    rec_wait = 0;
+    rec_prev = '0;
+
+    rcyc = 0;
+    ring_in_reset = 0;
+    ring_reset_seen = 0;
+    ring_first_offer = 0;
+    rnext = 0;
+    rtx_cur = -1;
+    rtx_byte = 0;
+    rtx_taken = 0;
+    rx_count = 0;
+    rx_frame = '0;
+    rout_wait = 0;
+    rout_prev = '0;
+
+    stimulus_defaults();
+    shadow_defaults();
+    model = new();
+    limit_given = max_cycles != 0;
+    if (!limit_given)
+      max_cycles = default_limit(test_name);
+    $display("INFO test %s seed %0d period %0.3f ns cycle limit %0d", test_name, seed, period_ns, max_cycles);
+    options_ready = 1;
+  end
+
+  // Stimulus, statistics and generator state that a test may leave changed
+  function automatic void stimulus_defaults();
+    st_q.delete();
     gen_mode = 0;
     offer_pct = 100;
     hold_in_reset = 1;
-    st_taken = 0;
     st_total = 0;
-    last_acc_t = 0;
     last_store_id = -1;
     dr_pct = 100;
     dr_burst = 0;
@@ -241,49 +280,28 @@ module wb_tb;
     rec_run = 0;
     rec_level = 1;
     shift_mode = 0;
-    dr_wait = 0;
-    dr_prev = '0;
-    rec_wait = 0;
-    rec_prev = '0;
     win_lo = FOREVER;
     win_hi = FOREVER;
     win_st = 0;
     win_dr = 0;
     win_ready_check = 0;
     dr_total = 0;
+    dr_dead = 0;
     rec_total = 0;
-
-    rcyc = 0;
-    ring_in_reset = 0;
-    ring_reset_seen = 0;
-    ring_first_offer = 0;
     ring_out_pct = 100;
     ring_gap_pct = 0;
-    rnext = 0;
-    rtx_cur = -1;
-    rtx_byte = 0;
-    rtx_taken = 0;
-    rx_count = 0;
-    rx_frame = '0;
-    rout_wait = 0;
-    rout_prev = '0;
     flush_state = 0;
-
     gen_init();
-    shadow_defaults();
-    model = new();
-    if (max_cycles == 0)
-      max_cycles = default_limit(test_name);
-    $display("INFO test %s seed %0d period %0.3f ns cycle limit %0d", test_name, seed, period_ns, max_cycles);
-    options_ready = 1;
-  end
+  endfunction
 
   function automatic longint default_limit(string name);
     case (name)
-      "workload": return longint'(window_len + warm_len) + 12000;
-      "random":   return longint'(window_len + warm_len) + 12000;
-      "flush":    return 60000;
-      default:    return 40000;
+      "workload":    return longint'(window_len + warm_len) + 12000;
+      "random":      return longint'(window_len + warm_len) + 12000;
+      "flush":       return 60000;
+      "rewrite":     return 100000;
+      "two_streams": return two_streams_limit();
+      default:       return 40000;
     endcase
   endfunction
 
@@ -489,6 +507,8 @@ module wb_tb;
     if (dr_fire) begin
       model.line(t, dr_data, dr_last, dr_hot, dr_live);
       dr_total++;
+      if (!dr_live)
+        dr_dead++;
     end
     if (t >= win_lo && t < win_hi) begin
       win_st += st_fire;
@@ -1247,8 +1267,30 @@ module wb_tb;
     $display("INFO cycles %0d", cyc);
     if (model.failed)
       $finish;
+    if (then_name != "") begin
+      $display("INFO test %s passed", test_name);
+      return;
+    end
     $display("BENCH PASS");
     bench_done = 1;
+  endtask
+
+  // A second test of the run starts from both resets, with the stimulus at
+  // its defaults and a new scoreboard. The scoreboard is replaced before the
+  // core reset is seen, so that its reset takes the time of this one.
+  task automatic next_test();
+    test_name = then_name;
+    then_name = "";
+    stimulus_defaults();
+    model = new();
+    core_rst_req = 1;
+    ring_rst_req = 1;
+    while (!(core_in_reset && ring_in_reset))
+      @(core_tick);
+    void'($urandom(then_seed));
+    if (!limit_given)
+      max_cycles = cyc + default_limit(test_name);
+    $display("INFO cycle %0d: test %s seed %0d cycle limit %0d", cyc, test_name, then_seed, max_cycles);
   endtask
 
   // ==========================================================================
@@ -1277,6 +1319,11 @@ module wb_tb;
   longint      rand_base;
 
   function automatic void gen_init();
+    hot_group.delete();
+    hot_heat.delete();
+    hot_set.delete();
+    cold_hist.delete();
+    rand_hot.delete();
     cold_group = 0;
     hot_every = 0;
     hot_turn = 0;
@@ -1291,9 +1338,9 @@ module wb_tb;
   endfunction
 
   // Cold groups skip the heat counters and index sets of the hot groups.
-  // A drained quarter keeps its ways until its last line is read, so up to
-  // four cold lines of one set can be in use, and a hot line on top of them
-  // would fill the set.
+  // A cold line keeps its way until the drain has read it, so lines of the
+  // open PU and of closed PUs not yet read can hold four ways of one set,
+  // and a hot line on top of them would fill the set.
   function automatic bit clashes_with_hot(logic [45:0] line);
     foreach (hot_heat[i])
       if (hot_heat[i] == heat_hash(line) || hot_set[i] == set_hash(line))
@@ -1689,6 +1736,7 @@ module wb_tb;
     startup(16, 4);
     cold_group = 64'h0030_0000 + ($urandom % 256) * 4096;
     set_full_count();
+    slot_release_count();
     flush_behind_full_set(3);
     flush_behind_full_set($urandom % 3);
 
@@ -1736,11 +1784,38 @@ module wb_tb;
     end_test(1);
   endtask
 
-  // Every slice takes four lines of one set and then a fifth, which waits
-  // until the full-set close has drained the four. SET_FULL, 0 since the
-  // reset, must count nearly every cycle of that wait. The first cycles
-  // after the acceptance and the record path are left as margin.
-  localparam int SET_FULL_MARGIN = 24;
+  // With the flash stopped, PUs p and p+1 fill both staging banks. Every
+  // slice then takes four lines of one set, at lines 0 to 3 of its quarter
+  // of PU p+2, and a fifth line of that set, which waits. Close rule 3
+  // closes PU p+2 at once, but its read can only refill the bank of PU p,
+  // and the flash is held SET_FULL_HOLD cycles more. SET_FULL, 0 since the
+  // reset, must count nearly every cycle of the wait, with the first cycles
+  // after the acceptance and the record path left as margin.
+  //
+  // The bank of PU p is refilled once its read-out reaches line 251, and
+  // the port's two registers and two prefetch entries hold at most four of
+  // those lines, so no line of PU p+2 is read from a slice before line 247
+  // of PU p has left the port. Offset x (line 0 of slice x) is read x
+  // cycles after offset 0, and the record of the fifth line follows its
+  // append, so the record must come more than x cycles after line 240 of
+  // PU p. The read of offset x comes within x cycles of line 251, and the
+  // fifth line must then retry within two issue slots, be decided and
+  // cross the record path, which SET_FULL_APPEND covers.
+  localparam int SET_FULL_MARGIN   = 24;
+  localparam int SET_FULL_HOLD     = 200;
+  localparam int SET_FULL_EARLIEST = 240;
+  localparam int SET_FULL_REFILL   = 251;
+  localparam int SET_FULL_APPEND   = 24;
+
+  // Cycle in which the line at an offset of a PU left the drain port
+  function automatic longint left_at(bit hot, int pu, int offset);
+    foreach (model.st[id])
+      if (model.st[id].delivered && model.st[id].hot == hot && model.st[id].pu == pu
+          && 4 * model.st[id].q + int'(model.st[id].addr[1:0]) == offset)
+        return model.st[id].dr_time;
+    fail($sformatf("no line at offset %0d of PU %0d of stream %0d has left the drain port", offset, pu, hot));
+    return 0;
+  endfunction
 
   task automatic set_full_count();
     logic [5:0]  set;
@@ -1749,43 +1824,127 @@ module wb_tb;
     int          id;
     int          tags[4];
     int          group;
+    int          first;
     longint      wait_len;
+    longint      t_out;
+    longint      t_early;
+    longint      t_refill;
+    longint      earliest;
+    longint      latest;
     bit          lost;
     longint      t_sent;
     longint      t_done;
+
+    first = model.pu_count[0];
+    dr_pct = 0;
+    push_cold_groups(2 * 64);
+    wait_source_empty(2000);
+    core_wait(400);
+
     set = $urandom;
     for (int i = 0; i < 5; i++)
       groups[i] = group_of(line_in_set(0, set));
     for (int i = 0; i < 5; i++)
       push_group(groups[i]);
     wait_source_empty(1000);
+    core_wait(SET_FULL_HOLD);
+    dr_pct = 100;
     wait_records(2000);
+
     group = new_group();
     for (int x = 0; x < 4; x++)
       tags[x] = reg_queue(group, 0, x + 1, 4, 0, 1);
     for (int x = 0; x < 4; x++)
       reg_await(tags[x], setfull[x], lost, t_sent, t_done);
+    t_out = model.pu_first[model.pu_key(0, first)];
+    t_early = left_at(0, first, SET_FULL_EARLIEST);
+    t_refill = left_at(0, first, SET_FULL_REFILL);
     for (int x = 0; x < 4; x++) begin
       id = model.last_of_line[{groups[4][43:0], 2'(x)}];
       wait_len = model.st[id].rec_time - model.st[id].acc;
-      $display("INFO slice %0d: fifth line of set %0d waited %0d cycles, SET_FULL reads %0d",
-               x, set, wait_len, setfull[x]);
-      if (wait_len < 200)
-        fail($sformatf("fifth line of a full set in slice %0d was appended after %0d cycles, before the drain could free a way",
-                       x, wait_len));
+      earliest = t_early + x;
+      latest = t_refill + x + SET_FULL_APPEND;
+      $display("INFO slice %0d: fifth line of set %0d waited %0d cycles, record %0d cycles after line 0 of PU %0d left, SET_FULL reads %0d",
+               x, set, wait_len, model.st[id].rec_time - t_out, first, setfull[x]);
+      if (model.st[id].rec_time <= earliest)
+        fail($sformatf("fifth line of a full set in slice %0d has its record at cycle %0d, before the drain could read a line of its set (cycle %0d)",
+                       x, model.st[id].rec_time, earliest));
+      if (model.st[id].rec_time > latest)
+        fail($sformatf("fifth line of a full set in slice %0d has its record at cycle %0d, but the drain read the first line of its set by cycle %0d",
+                       x, model.st[id].rec_time, latest - SET_FULL_APPEND));
       if (setfull[x] < wait_len - SET_FULL_MARGIN || setfull[x] > wait_len)
         fail($sformatf("SET_FULL of slice %0d reads %0d after a store waited %0d cycles on a full set",
                        x, setfull[x], wait_len));
     end
   endtask
 
+  // With the flash stopped, PUs p and p+1 fill both staging banks, p+2
+  // waits in the closed queue and p+3 can neither close nor be drained.
+  // Every slice then runs ahead into p+4, in the half whose earlier contents
+  // (p+2) the drain has not read, so each store waits for its slot. Once
+  // the flash runs, p+2 refills the bank of p, and the store that takes
+  // line c of slice x in p+4 must follow the read of line c of p+2, offset
+  // 4c + x, with the bounds of set_full_count.
+  task automatic slot_release_count();
+    int     first;
+    int     id0;
+    int     c;
+    int     x;
+    longint t_done;
+    longint t_early;
+    longint t_refill;
+    longint lag;
+    longint lag_max;
+
+    flush_all(t_done);
+    first = model.pu_count[0];
+    dr_pct = 0;
+    push_cold_groups(4 * 64);
+    wait_source_empty(3000);
+    id0 = model.next_id;
+    push_cold_groups(64);
+    core_wait(SET_FULL_HOLD);
+    if (model.next_id == id0 || model.outstanding_records() != model.next_id - id0)
+      fail($sformatf("%0d of %0d stores accepted for PU %0d were appended before the drain read a line of PU %0d",
+                     model.next_id - id0 - model.outstanding_records(), model.next_id - id0, first + 4, first + 2));
+    dr_pct = 100;
+    wait_source_empty(3000);
+    wait_records(2000);
+
+    t_early = left_at(0, first, SET_FULL_EARLIEST);
+    t_refill = left_at(0, first, SET_FULL_REFILL);
+    lag_max = 0;
+    for (int id = id0; id < id0 + 256; id++) begin
+      x = int'(model.st[id].addr[1:0]);
+      c = model.st[id].q;
+      if (model.st[id].pu != first + 4)
+        fail($sformatf("store %0d of slice %0d went to PU %0d, expected %0d", id - id0, x, model.st[id].pu, first + 4));
+      if (model.st[id].rec_time <= t_early + 4 * c + x)
+        fail($sformatf("line %0d of slice %0d in PU %0d has its record at cycle %0d, before the drain could read line %0d of PU %0d (cycle %0d)",
+                       c, x, first + 4, model.st[id].rec_time, c, first + 2, t_early + 4 * c + x));
+      lag = model.st[id].rec_time - (t_refill + 4 * c + x);
+      if (lag > lag_max)
+        lag_max = lag;
+      if (lag > SET_FULL_APPEND)
+        fail($sformatf("line %0d of slice %0d in PU %0d has its record at cycle %0d, but the drain read line %0d of PU %0d by cycle %0d",
+                       c, x, first + 4, model.st[id].rec_time, c, first + 2, t_refill + 4 * c + x));
+    end
+    note($sformatf("stores into released slots recorded at most %0d cycles after line 251 + 4c + x", lag_max));
+  endtask
+
   // One slice holds four stores behind a fifth line of a full set while the
   // other slices are idle. A flush started then must wait for all four to
-  // be appended, and drain them, before it reports done.
+  // be appended, and drain them, before it reports done. The four lines of
+  // the set take lines 60 to 63 of a new quarter, so that the drain reads
+  // the first of them some 240 cycles after the close and the stores still
+  // wait when the flush starts.
   task automatic flush_behind_full_set(int x);
     logic [5:0] set;
     longint t_done;
+    flush_all(t_done);
     set = $urandom;
+    for (int i = 0; i < 60; i++)
+      st_q.push_back(line_in_set(x, set + 6'(1 + i)));
     for (int i = 0; i < 5; i++)
       st_q.push_back(line_in_set(x, set));
     for (int i = 1; i < 4; i++)
@@ -2302,6 +2461,7 @@ module wb_tb;
       sent.push_back(cmd_frame(1, node, $urandom % 6, $urandom));
     end
     sent.push_back({16'h1234, 8'h02, 8'b1_0_001_000});
+    sent.push_back({16'h4321, 8'h03, 8'b1_0_000_000});
     sent.push_back({16'h0000, 8'h07, 8'b1_1_011_001});
     foreach (sent[i])
       frames.push_back(ring_issue(sent[i]));
@@ -2406,7 +2566,115 @@ module wb_tb;
     probe_rounds(0, 4);
     third_way_rounds();
     set_ways_rounds();
+    last_way_rounds(0);
+    last_way_rounds(1);
     end_test(1);
+  endtask
+
+  // Sets are visited in steps of one PU each, and a step ends when the
+  // first line of its PU leaves the port, by which time the drain has read
+  // the whole PU. A set started in step k gets four new lines in steps k+4,
+  // k+8, k+10 and k+14, which fill all of its ways. Steps k+4 and k+8 fill
+  // the same half with the same generation, as do k+10 and k+14, and the
+  // set is left alone in between, so each of those visits finds the ways
+  // of the one before it free only if the drain freed every one of them.
+  // In the cold pass the set starts with a single line stored last in its
+  // step, before an idle close, so that the slice decides nothing else
+  // until the drain has read line 63 of its quarter. The hot pass has no
+  // such line and visits its sets four steps earlier. The cold pass starts
+  // one set a step, the hot pass four, and the slices run the same sets,
+  // so every set of every slice is covered. No set holds more than four
+  // lines, so SET_FULL must not move.
+  task automatic last_way_rounds(bit hot);
+    logic [5:0] sets[64];
+    logic [5:0] t;
+    int         visits[$];
+    int         quad_id[$];
+    int         quad_step[$];
+    int         starts;
+    int         steps;
+    int         queued;
+    int         first;
+    int         j;
+    int         n;
+    int         id;
+    int         setfull_start[4];
+    int         setfull_end[4];
+    int         tags[4];
+    int         group;
+    bit         lost;
+    longint     t_sent;
+    longint     t_done;
+
+    if (hot)
+      visits = '{0, 4, 6, 10};
+    else
+      visits = '{4, 8, 10, 14};
+    starts = hot ? 4 : 1;
+    steps = 64 / starts + visits[3];
+    slice_config(0, hot ? 0 : 15, hot ? 0 : 15, hot ? 0 : 15, hot ? 0 : 15);
+    foreach (sets[i])
+      sets[i] = 6'(i);
+    for (int i = 63; i > 0; i--) begin
+      j = $urandom % (i + 1);
+      t = sets[i];
+      sets[i] = sets[j];
+      sets[j] = t;
+    end
+    flush_all(t_done);
+    for (int x = 0; x < 4; x++)
+      model.setfull_seen[x] = 0;
+    group = new_group();
+    for (int x = 0; x < 4; x++)
+      tags[x] = reg_queue(group, 0, x + 1, 4, 0, 0);
+    for (int x = 0; x < 4; x++)
+      reg_await(tags[x], setfull_start[x], lost, t_sent, t_done);
+
+    reg_write(0, 3, 16);
+    first = model.pu_count[hot];
+    for (int k = 0; k < steps; k++) begin
+      queued = 0;
+      foreach (visits[v])
+        for (int r = 0; r < starts; r++) begin
+          n = (k - visits[v]) * starts + r;
+          if (k >= visits[v] && n < 64)
+            for (int i = 0; i < 4; i++) begin
+              quad_id.push_back(model.next_id + 4 * queued);
+              quad_step.push_back(k);
+              push_group(group_of(line_in_set(0, sets[n])));
+              queued++;
+            end
+        end
+      if (!hot && k < 64)
+        push_group(group_of(line_in_set(0, sets[k])));
+      wait_source_empty(1000);
+      wait_read_out(hot, first + k, 2000);
+    end
+    wait_records(1000);
+    reg_write(0, 3, 16'h1000);
+
+    // lines of a step share its PU
+    foreach (quad_id[i])
+      for (int x = 0; x < 4; x++) begin
+        id = quad_id[i] + x;
+        if (model.st[id].pu != first + quad_step[i] || model.st[id].hot != hot)
+          fail($sformatf("line %h of set %0d in slice %0d, stored when the set's earlier lines had all been read, went to PU %0d of stream %0d, expected PU %0d of stream %0d",
+                         model.st[id].addr, set_hash(model.st[id].addr), x, model.st[id].pu, model.st[id].hot,
+                         first + quad_step[i], hot));
+      end
+
+    group = new_group();
+    for (int x = 0; x < 4; x++)
+      tags[x] = reg_queue(group, 0, x + 1, 4, 0, 0);
+    for (int x = 0; x < 4; x++)
+      reg_await(tags[x], setfull_end[x], lost, t_sent, t_done);
+    for (int x = 0; x < 4; x++) begin
+      if (model.setfull_seen[x])
+        fail($sformatf("a set of slice %0d may have been full in the last-way rounds of stream %0d, SET_FULL cannot be checked", x, hot));
+      if (setfull_end[x] != setfull_start[x])
+        fail($sformatf("SET_FULL of slice %0d rose from %0d to %0d in the last-way rounds of stream %0d, while no set held more than four lines",
+                       x, setfull_start[x], setfull_end[x], hot));
+    end
   endtask
 
   // Every slice takes four new lines in each of eight sets, which fill the
@@ -2671,7 +2939,40 @@ module wb_tb;
     idle_close();
     idle_close_ahead();
     setfull_tie_trials();
+    idle_spaced_stores();
     end_test(0);
+  endtask
+
+  // Stores accepted exactly IDLE_TIMEOUT cycles apart never leave
+  // IDLE_TIMEOUT cycles without a store, so rule 4 must not close their PU
+  // and all of them share it. A store queued after the tick of cycle c is
+  // offered in cycle c + 1 and accepted at the edge that ends it, so it is
+  // queued two cycles ahead.
+  localparam int IDLE_SPACING = 40;
+
+  task automatic idle_spaced_stores();
+    int     ids[$];
+    longint t_next;
+    longint t_done;
+    flush_all(t_done);
+    slice_config(0, 15, 15, 15, 15);
+    reg_write(0, 3, IDLE_SPACING);
+    t_next = cyc + 4;
+    for (int k = 0; k < 12; k++) begin
+      while (cyc < t_next - 2)
+        @(core_tick);
+      st_q.push_back(line_in_set(k % 4, 6'($urandom)));
+      wait_source_empty(100);
+      if (last_acc_t != t_next)
+        fail($sformatf("spaced store accepted at cycle %0d, expected %0d", last_acc_t, t_next));
+      ids.push_back(last_store_id);
+      t_next = last_acc_t + IDLE_SPACING;
+    end
+    wait_records(1000);
+    foreach (ids[i])
+      if (model.st[ids[i]].pu != model.st[ids[0]].pu)
+        fail($sformatf("IDLE_TIMEOUT %0d closed a PU between stores accepted %0d cycles apart: store %0d went to PU %0d, store 0 to PU %0d",
+                       IDLE_SPACING, IDLE_SPACING, i, model.st[ids[i]].pu, model.st[ids[0]].pu));
   endtask
 
   // Slice 0 fills its quarter of the stream's open PU and runs ahead, and
@@ -2833,29 +3134,397 @@ module wb_tb;
   endtask
 
   // ==========================================================================
+  // Test: two balanced streams of consecutive lines
+  // ==========================================================================
+
+  // Lines H to H+4n-1 are stored once and flushed, which leaves each of
+  // their heat counters at 1. With HEAT_THRESHOLD 1 and the sweep off they
+  // are stored again, with a cold stream k groups further on at
+  // C = H + 0x2000 + 4k, in this order for g = 0 to n-1:
+  //
+  //   C+4g, H+4g+1, C+4g+2, H+4g+3, H+4g, C+4g+1, H+4g+2, C+4g+3
+  //
+  // Every H line goes hot and every C line cold, and bits 13:2 of an H line
+  // are below 2048 and those of a C line are not, so the streams share no
+  // heat counter. The addresses are balanced, so the 8n stores must take 8n
+  // cycles, no line may leave with dr_live 0 and SET_FULL must not move.
+  //
+  // The long trial takes 1,344 groups of a block of 2^14 lines. The set of
+  // a line is bits 5:0 of its group XORed with bits 11:6, so the set order
+  // of a hot PU changes with its PU number, and a set can first fill after
+  // the PU in which bit 1, 2, 3 or 4 of that number rises, the higher bit
+  // for the larger offset. The short trials take groups 896 to 1087, which
+  // reach PU 16 after two PUs of their own. They share a reset and one
+  // flushed single stream, eight at most, each in a block whose heat
+  // counters no store has touched.
+  //
+  // Whether an offset stalls can also depend on the phase of the slices'
+  // issue slots at which step 3 starts, so the long trial starts it on an
+  // even cycle from the reset and the short trials on an odd one. The
+  // trials go on after one fails, and the run fails at the end with the
+  // counts of every failed trial.
+  int    streams_offset;
+  int    streams_groups;
+  int    streams_first;
+  int    streams_last;
+  int    streams_short;
+  int    streams_start;
+  int    streams_long_phase;
+  int    streams_short_phase;
+  bit    streams_heat_used[4096];
+  int    streams_setfull[4];
+  int    streams_bad;
+  int    streams_trials;
+  string streams_failed;
+  string streams_summary;
+  int    streams_short_failed[$];
+
+  function automatic void two_streams_options();
+    streams_offset = 32;
+    streams_groups = 1344;
+    streams_first = 0;
+    streams_last = 63;
+    streams_short = 192;
+    streams_start = 896;
+    streams_long_phase = 0;
+    streams_short_phase = 1;
+    void'($value$plusargs("offset=%d", streams_offset));
+    void'($value$plusargs("groups=%d", streams_groups));
+    void'($value$plusargs("first_offset=%d", streams_first));
+    void'($value$plusargs("last_offset=%d", streams_last));
+    void'($value$plusargs("short_groups=%d", streams_short));
+    void'($value$plusargs("start_group=%d", streams_start));
+    void'($value$plusargs("long_phase=%d", streams_long_phase));
+    void'($value$plusargs("short_phase=%d", streams_short_phase));
+  endfunction
+
+  // Watchdog, some 1.7 times the cycles of a run
+  function automatic longint two_streams_limit();
+    longint n;
+    two_streams_options();
+    n = 4000;
+    if (streams_offset >= 0)
+      n += 8000 + 24 * longint'(streams_groups);
+    if (streams_short > 0 && streams_last >= streams_first)
+      n += longint'(streams_last - streams_first + 1) * (1000 + 24 * longint'(streams_short));
+    return n;
+  endfunction
+
+  // Waits until the n stores queued last are accepted. The source offers a
+  // store in every cycle, so a cycle with st_ready 0 between the first
+  // acceptance and the last is a stall. first counts the stores taken before
+  // the first stall, -1 for none.
+  task automatic count_stalls(input int n, input int limit, output int stalls,
+                              output int first, output longint cycles);
+    longint n0;
+    longint t_first;
+    longint stop;
+    n0 = st_total;
+    stop = cyc + limit;
+    stalls = 0;
+    first = -1;
+    t_first = -1;
+    while (st_total < n0 + n) begin
+      @(core_tick);
+      if (t_first < 0 && st_total > n0)
+        t_first = last_acc_t;
+      if (st_total > n0 && st_total < n0 + n && !st_ready) begin
+        if (first < 0)
+          first = int'(st_total - n0);
+        stalls++;
+      end
+      if (cyc > stop)
+        fail($sformatf("%0d of %0d stores accepted after %0d cycles, st_ready 0 in %0d of them",
+                       st_total - n0, n, limit, stalls));
+    end
+    cycles = last_acc_t - t_first + 1;
+  endtask
+
+  // Once every store is appended none waits on a full set, so SET_FULL is
+  // read in the flush's group while the flush drains.
+  task automatic flush_read_setfull();
+    int     group;
+    int     tag;
+    int     tags[4];
+    int     data;
+    bit     lost;
+    longint t_sent;
+    longint t_done;
+    wait_records(4000);
+    group = new_group();
+    tag = reg_queue(group, 1, 0, 1, 1, 0);
+    for (int x = 0; x < 4; x++)
+      tags[x] = reg_queue(group, 0, x + 1, 4, 0, 0);
+    reg_await(tag, data, lost, t_sent, t_done);
+    if (lost)
+      fail("flush write lost without a ring reset");
+    flush_wait(t_done, 20000);
+    wait_records(4000);
+    model.check_all_left(t_done);
+    for (int x = 0; x < 4; x++)
+      reg_await(tags[x], streams_setfull[x], lost, t_sent, t_done);
+  endtask
+
+  // Core reset unless the block is fresh, then STATUS, the sweep off and
+  // HEAT_THRESHOLD 1
+  task automatic two_streams_setup(bit reset_first);
+    int group;
+    int first;
+    int last;
+    if (reset_first) begin
+      core_reset(16);
+      wait_st_ready(400);
+    end
+    foreach (streams_heat_used[i])
+      streams_heat_used[i] = 0;
+    group = new_group();
+    first = reg_queue(group, 0, 0, 2, 0, 1);
+    for (int x = 1; x <= 4; x++)
+      last = reg_queue(group, 1, x, 1, 0, 0);
+    for (int x = 1; x <= 4; x++)
+      last = reg_queue(group, 1, x, 0, 1, 0);
+    reg_await_all(first, last);
+  endtask
+
+  // Marks the heat counters of both streams when none is in use yet
+  function automatic bit two_streams_heat_free(logic [45:0] h, logic [45:0] c, int n);
+    for (int g = 0; g < n; g++)
+      if (streams_heat_used[heat_hash(h + 46'(4 * g))] || streams_heat_used[heat_hash(c + 46'(4 * g))])
+        return 0;
+    for (int g = 0; g < n; g++) begin
+      streams_heat_used[heat_hash(h + 46'(4 * g))] = 1;
+      streams_heat_used[heat_hash(c + 46'(4 * g))] = 1;
+    end
+    return 1;
+  endfunction
+
+  // The hot stream of every trial once, then a flush
+  task automatic two_streams_single(logic [45:0] hs[$], int n);
+    int     stalls;
+    int     first;
+    longint cycles;
+    wait_source_empty(100);
+    foreach (hs[i])
+      for (int g = 0; g < n; g++)
+        push_group(group_of(hs[i]) + g);
+    count_stalls(4 * n * hs.size(), 16 * n * hs.size() + 4000, stalls, first, cycles);
+    flush_read_setfull();
+    if (stalls != 0) begin
+      $display("INFO single stream of %0d groups: st_ready 0 in %0d cycles  FAILED", n * hs.size(), stalls);
+      streams_bad++;
+      streams_failed = {streams_failed, $sformatf("; single stream of %0d groups: st_ready 0 in %0d cycles",
+                                                  n * hs.size(), stalls)};
+    end
+  endtask
+
+  // Both streams. With every PU full, rule 1 closes them all and no flush
+  // is needed, but a PU that a full set closed early leaves one open.
+  task automatic two_streams_trial(int k, logic [45:0] h, int n, bit long_trial, int phase);
+    logic [45:0] c;
+    longint      hg;
+    longint      cg;
+    longint      cycles;
+    longint      stop;
+    longint      t_done;
+    longint      dead;
+    bit          lost;
+    longint      t_sent;
+    int          pad;
+    int          stalls;
+    int          first;
+    int          setfull[4];
+    int          grow[4];
+    int          tags[4];
+    int          group;
+    int          id0;
+    int          id;
+    bit          flushed;
+    bit          bad;
+    string       counts;
+
+    c = h + 46'h2000 + 46'(4 * k);
+    hg = group_of(h);
+    cg = group_of(c);
+    wait_source_empty(100);
+    if ((cyc - core_release_t) % 2 != phase)
+      core_wait(1);
+    id0 = model.next_id;
+    pad = model.padding_lines;
+    dead = dr_dead;
+    for (int g = 0; g < n; g++) begin
+      st_q.push_back({cg[43:0] + 44'(g), 2'd0});
+      st_q.push_back({hg[43:0] + 44'(g), 2'd1});
+      st_q.push_back({cg[43:0] + 44'(g), 2'd2});
+      st_q.push_back({hg[43:0] + 44'(g), 2'd3});
+      st_q.push_back({hg[43:0] + 44'(g), 2'd0});
+      st_q.push_back({cg[43:0] + 44'(g), 2'd1});
+      st_q.push_back({hg[43:0] + 44'(g), 2'd2});
+      st_q.push_back({cg[43:0] + 44'(g), 2'd3});
+    end
+    count_stalls(8 * n, 32 * n + 4000, stalls, first, cycles);
+
+    // SET_FULL once every store is appended, the drain meanwhile
+    wait_records(4000);
+    group = new_group();
+    for (int x = 0; x < 4; x++)
+      tags[x] = reg_queue(group, 0, x + 1, 4, 0, 0);
+    stop = cyc + 2000;
+    id = id0;
+    flushed = 0;
+    while (id < model.next_id || model.in_pu) begin
+      @(core_tick);
+      while (id < model.next_id && model.st[id].delivered)
+        id++;
+      if (cyc > stop && !flushed) begin
+        flush_all(t_done);
+        flushed = 1;
+      end
+    end
+    model.check_all_left(cyc + 1);
+    for (int x = 0; x < 4; x++)
+      reg_await(tags[x], setfull[x], lost, t_sent, t_done);
+    model.final_check();
+    pad = model.padding_lines - pad;
+    dead = dr_dead - dead;
+
+    // H lines hot, C lines cold
+    for (int i = id0; i < id0 + 8 * n; i++)
+      if (model.st[i].hot == model.st[i].addr[13])
+        fail($sformatf("two streams: line %h of the %s stream went to stream %0d", model.st[i].addr,
+                       model.st[i].addr[13] ? "cold" : "hot", model.st[i].hot));
+
+    bad = stalls != 0 || dead != 0 || pad != 0;
+    for (int x = 0; x < 4; x++) begin
+      grow[x] = (setfull[x] - streams_setfull[x]) & 16'hffff;
+      if (grow[x] != 0)
+        bad = 1;
+      streams_setfull[x] = setfull[x];
+    end
+    counts = $sformatf("%0d stores in %0d cycles, st_ready 0 in %0d", 8 * n, cycles, stalls);
+    if (first >= 0)
+      counts = {counts, $sformatf(" (first after store %0d, group %0d)", first, first / 8)};
+    counts = {counts, $sformatf(", %0d lines with dr_live 0 (%0d padding), SET_FULL +%0d +%0d +%0d +%0d",
+                                dead, pad, grow[0], grow[1], grow[2], grow[3])};
+    if (flushed)
+      counts = {counts, ", flushed"};
+    $display("INFO two streams, %0d groups off, groups %0d to %0d of block %h: %s", k,
+             h[12:2], h[12:2] + n - 1, h[45:14], bad ? {counts, "  FAILED"} : counts);
+    streams_trials++;
+    if (bad) begin
+      streams_bad++;
+      streams_failed = {streams_failed, $sformatf("; %0d groups off, %0d groups from %0d: %s", k, n, h[12:2], counts)};
+      if (long_trial)
+        streams_summary = $sformatf("long trial at %0d groups off", k);
+      else
+        streams_short_failed.push_back(k);
+    end
+  endtask
+
+  function automatic string offset_ranges(int offsets[$]);
+    string text;
+    int    last;
+    text = "";
+    for (int i = 0; i < offsets.size(); i = last + 1) begin
+      last = i;
+      while (last + 1 < offsets.size() && offsets[last + 1] == offsets[last] + 1)
+        last++;
+      if (text != "")
+        text = {text, ", "};
+      if (last == i)
+        text = {text, $sformatf("%0d", offsets[i])};
+      else
+        text = {text, $sformatf("%0d to %0d", offsets[i], offsets[last])};
+    end
+    return text;
+  endfunction
+
+  task automatic test_two_streams();
+    logic [45:0] block;
+    logic [45:0] h;
+    logic [45:0] hs[$];
+    int          ks[$];
+    int          k;
+    two_streams_options();
+    if (streams_groups % 64 != 0 || streams_offset + streams_groups > 2048 || streams_short % 64 != 0
+        || streams_start < 0 || streams_start + streams_last + streams_short > 2048)
+      fail($sformatf("two streams: groups %0d and %0d must be multiples of 64, and start, offset and groups add up to 2048 at most",
+                     streams_groups, streams_short));
+    startup(16, 4);
+    streams_bad = 0;
+    streams_trials = 0;
+    streams_failed = "";
+    streams_summary = "";
+
+    // long trial
+    if (streams_offset >= 0 && streams_groups > 0) begin
+      two_streams_setup(0);
+      h = {14'($urandom), 18'($urandom), 14'b0};
+      hs.push_back(h);
+      two_streams_single(hs, streams_groups);
+      two_streams_trial(streams_offset, h, streams_groups, 1, streams_long_phase);
+    end
+
+    // short trials, block bits 24:21 moving the heat hashes by 128
+    k = streams_first;
+    while (streams_short > 0 && k <= streams_last) begin
+      two_streams_setup(streams_trials != 0);
+      block = {14'($urandom), 18'($urandom), 14'b0};
+      hs.delete();
+      ks.delete();
+      for (int j = 0; j < 16 && hs.size() < 8 && k <= streams_last; j++) begin
+        h = (block ^ (46'(j) << 21)) + 46'(4 * streams_start);
+        if (two_streams_heat_free(h, h + 46'h2000 + 46'(4 * k), streams_short)) begin
+          hs.push_back(h);
+          ks.push_back(k);
+          k++;
+        end
+      end
+      two_streams_single(hs, streams_short);
+      foreach (hs[i])
+        two_streams_trial(ks[i], hs[i], streams_short, 0, streams_short_phase);
+    end
+
+    if (streams_short_failed.size() != 0) begin
+      if (streams_summary != "")
+        streams_summary = {streams_summary, ", "};
+      streams_summary = {streams_summary, "short trials at ", offset_ranges(streams_short_failed), " groups off"};
+    end
+    if (streams_bad != 0)
+      fail($sformatf("two balanced streams stalled the store port, drained padding or grew SET_FULL in %0d of %0d trials (%s)%s",
+                     streams_bad, streams_trials, streams_summary, streams_failed));
+    end_test(1);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
   initial begin
     wait (options_ready);
-    case (test_name)
-      "workload":     test_workload();
-      "random":       test_random();
-      "one_slice":    test_one_slice();
-      "full_set":     test_full_set();
-      "flush":        test_flush();
-      "backpressure": test_backpressure();
-      "core_reset":   test_core_reset();
-      "ring_reset":   test_ring_reset();
-      "both_resets":  test_both_resets();
-      "ring":         test_ring();
-      "rewrite":      test_rewrite();
-      "close":        test_close();
-      default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
-      end
-    endcase
+    forever begin
+      case (test_name)
+        "workload":     test_workload();
+        "random":       test_random();
+        "one_slice":    test_one_slice();
+        "full_set":     test_full_set();
+        "flush":        test_flush();
+        "backpressure": test_backpressure();
+        "core_reset":   test_core_reset();
+        "ring_reset":   test_ring_reset();
+        "both_resets":  test_both_resets();
+        "ring":         test_ring();
+        "rewrite":      test_rewrite();
+        "close":        test_close();
+        "two_streams":  test_two_streams();
+        default: begin
+          $display("BENCH FAIL unknown test %s", test_name);
+          $finish;
+        end
+      endcase
+      if (then_name == "")
+        break;
+      next_test();
+    end
   end
 
 endmodule

@@ -31,7 +31,9 @@ row is the reworked round's first try on run R20's swap stage, with the
 markers it left; its slice rows are the slice built again from an empty
 build folder, its swap stage and its full ``signoff run``; its global
 route row is the top's global route stage on the slice views that carry
-the grade's derates.
+the grade's derates. R22's rows up to commit 4dcc60c are the first layout
+on the mended RTL, which carried a select that Yosys misread; they are not
+taken.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -106,6 +108,10 @@ R21   34db3c1  wb_top   eco try 1  n/a       n/a       n/a      n/a      11     
 R21   4295eab  wb_slice swap       +3.0      0         +0.2     n/a      0      12,895    34,398   r21_in_place_upsizing
 R21   4295eab  wb_slice sign-off   +5.1      n/a       +0.2     n/a      0      12,895    34,398   r21_in_place_upsizing
 R21   5f2f02c  wb_top   global rt  -1.1      -1.1      +10.0    0        n/a    122,458   n/a      r21_in_place_upsizing
+R22   e801725  wb_slice route      -8.2      -123      n/a      0        0      13,062    36,213   r22_way_free_at_drain
+R22   e801725  wb_slice swap       +3.6      0         +4.7     n/a      0      13,062    36,213   r22_way_free_at_drain
+R22   e801725  wb_slice eco        +3.6      0         +5.3     n/a      0      13,062    36,216   r22_way_free_at_drain
+R22   4dcc60c  wb_top   global rt  +1.1      0         +10.0    0        n/a    122,338   n/a      r22_way_free_at_drain
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

@@ -1,0 +1,300 @@
+.. ==========================================================================
+.. r22_way_free_at_drain.rst
+.. Ways freed line by line; both levels laid out again
+.. ==========================================================================
+
+==============================================================
+R22 Ways Freed at the Drain Read and Both Levels Laid Again
+==============================================================
+
+1 Run
+=====
+
+A filed bench input showed that two balanced streams stall the store
+port. The RTL was mended (section 2), the bench and the protocol models
+follow the mended rule (section 4), and the slice was laid out from
+synthesis with ``make final-slice`` on an empty build folder, since the
+machine had been replaced and no earlier database was left (section 5).
+The top followed on that slice's views up to its detailed route (section
+6), when the mutant check showed that Yosys had misread one select of the
+mend (section 3). Both levels' runs on that layout were stopped, and the
+slice was laid out again on the rewritten RTL (section 7). Stages ran at 8
+threads, the slice's from its tree on at the pinned 6.
+
+Commits:
+
+=========  ===============================================================
+a70ae7c    interface datasheet and integration notes (filed document
+           issue, no RTL)
+5168365    the top's record and IR figures of run R20 explained (section 9)
+5a774e1    check-floorplan holds the top's ports to their edges
+8f11d67    a way counts as free once the drain has read its line
+e801725    the repair round upsizes in place on both levels; the slice's
+           final takes its round (section 5)
+4dcc60c    the top's global route reserves 10% on M6 and M7 (section 6)
+931b92e    the forwarded way written with constant selects (section 3)
+e37e233    the bench run two_streams, full_set on the new rule, checks for
+           survivors (section 4)
+=========  ===============================================================
+
+2 Cause and fix
+===============
+
+A slice released the slots of a half line by line, as the drain read the
+half's earlier contents, but freed the index ways of those contents only
+when the drain read their line 63. With two balanced streams a slice could
+then begin a stream's next quarter in a half whose earlier contents were
+read up to their last few lines, while those lines still held a way in
+every set. One set held ways of cold PUs 21, 22 and 23 and of hot PU 1, the
+first line of hot PU 2 found no way, and close rule 3 closed the hot PU
+almost empty. From there the quarters no longer began on the 64-line
+blocks of the set hash, and the stall went on. The filed input (cold
+stream 32 groups off) took 13,062 cycles for 10,752 stores, with
+``st_ready`` low in 2,310 of them and 2,560 padding lines drained.
+
+The read stage of ``wb_index`` now compares each way's slot line, from the
+row it reads or from the forwarded update row, with the drained counter of
+the way's quarter, which ``wb_fill`` exports, and registers for each way
+whether it is free: invalid, or of a half's previous contents with its
+line already read. The decision takes the lowest free way, and finds a
+way whenever one is free, so its path is as long as before. A hit still
+takes its own way. The waiting store keeps the slot lines of its set, so
+the full-set flag behind ``SET_FULL`` and close rule 3 leaves out the ways
+whose lines have been read. The line-63 free is unchanged. The mend adds
+28 flops and the compare logic, and the slice's synthesized netlist holds
+26,373 cells (11,261.8 um2).
+
+3 A select that Yosys misread
+=============================
+
+The read stage forwards the quarter of the way that the update register
+writes on the same edge. The mend wrote it in an always_comb as
+``sample_quarter[2*update_way +: 2] = update_quarter``. Yosys, through
+read_slang, turned that into a read of ``update_quarter`` from a negative
+index, so the netlist that synthesis and the mutant check build forwarded
+a wrong quarter (way 1's read 0 instead of 2 in the ``close`` run) and
+judged the ways' lines against the wrong drained counter. The mutant
+check's run with no mutant on failed ``full_set``, where
+``flush_behind_full_set`` found no store waiting behind a full set, and
+the ``rewrite`` and ``close`` runs failed the same way. A scratch comparison of ``wb_index`` with its Yosys reading
+(random inputs, 200,000 cycles, Verilator) disagreed in 140,300 cycles,
+against one cycle at reset for the RTL before the mend. Written as a loop
+over the four ways with constant selects (commit 931b92e), the two agree
+in every cycle. The slice of section 5, and the top on its views, carry
+the misread logic.
+
+4 Bench and models
+==================
+
+The bench gained the run ``two_streams`` (commit e37e233). It stores a
+stream once, flushes it, and stores it again as a hot stream beside a cold
+one ``k`` groups off: the filed input (1,344 groups at 32 groups off) and
+short trials of 192 groups at all 64 offsets. Each trial requires
+``st_ready`` to stay 1 from the first store to the last, no line to leave
+with ``dr_live`` 0 and ``SET_FULL`` not to move. The results on the RTL
+before and after the mend are given in the table below.
+
+================================ ======================== =====================
+Trial                            RTL before the mend      mended RTL
+================================ ======================== =====================
+filed input, 32 groups off       13,062 cycles, 2,310     10,752 cycles, no
+                                 stalled, 2,560 padding   stall, no padding
+                                 lines, SET_FULL +2,238
+                                 to +2,270
+long trial, offsets 33 to 62     5 to 41 stall cycles     not run
+short trials, offsets 0 to 31    pass                     pass
+short trials, offsets 32 to 63   1 to 5 stall cycles      pass
+whole run (65 trials)            33 trials fail           pass
+================================ ======================== =====================
+
+The long trial at the other offsets was run once on the earlier RTL to
+choose the short trials' window (groups 896 to 1,087, where every offset
+that stalls at full length also stalls). The ``ring`` run now runs
+``ring_reset`` after it, so that the bench keeps its twelve runs.
+
+``full_set`` encoded the old rule: the fifth line of a full set had to
+wait at least 200 cycles, and the mended RTL appended it after 28, when
+the drain read the first of the four lines. It now stops the flash so that
+the set's PU cannot be read for some 450 cycles, and requires the fifth
+line's record after the drain can have read line 0 of its slice and
+within 24 cycles of that read, with ``SET_FULL`` counting the wait (467
+cycles, 449 and 450 counted). ``flush_behind_full_set`` puts the four set
+lines at lines 60 to 63 so that they still wait when the flush starts.
+New checks answer the mutants that survived the first draws on the mended
+RTL: ``last_way_rounds`` (every set refilled once its lines are read, in
+both generations of a half), ``idle_spaced_stores``, ``slot_release_count``
+and a response frame addressed to node 0 on the ring.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on commit
+e37e233 passes at both levels, as given in the table below.
+
+========== ============================== ============================
+Check      wb_slice                       wb_top
+========== ============================== ============================
+bench      15 of 15                       16 of 16
+coverage   100% of lines and branches     100% of lines, 99.6% of
+                                          branches
+mutants    29 of 30, control 19 of 20     29 of 30, control 20 of 20
+survivors  op_heat_column[3] inverted,    the reset of ring node 1's
+           op_deciding's reset            request synchroniser
+========== ============================== ============================
+
+The three survivors change no output that a test can reach: the inverted
+heat column swaps two counters alike for reads, writes and the sweep, and
+the two lost resets hold inputs that stay steady through a reset of 16
+cycles or more. The runs take about 26 s of CPU together, 14 s of it in
+``two_streams``.
+
+``make model`` on the mended models (the way choice, the full-set
+condition and the ways that close rule 3 counts follow the new rule in the
+protocol model; the pipeline model lets the environment choose which valid
+way the drain has read) passed its five runs in 8 min 41 s, with 6,133,280
+states for the pipeline and 5,289,896 for ``protocol_set``. Only
+``protocol_set`` can show the change: the other protocol runs have
+quarters of one line or one way. A scratch invariant that the old and new
+rules agree failed there after 12,606 states, as it must. No configured
+run shows the filed stall itself.
+
+5 Slice, first layout
+=====================
+
+The slice's stages on commits 8f11d67 and e801725 are given in the table
+below (SS with the grade, the flow's own timing). The misread select of
+section 3 is in this layout.
+
+=================== ======== ========== ========== =====================================
+Stage               Time     Setup (ps) Hold (ps)  Note
+=================== ======== ========== ========== =====================================
+synthesis           63 s     n/a        n/a        26,373 cells
+global placement    179 s    n/a        n/a
+tree                378 s    -7.6       -49.6      the stage's own report
+global route        614 s    -8.1       -23.5      no overflow
+detailed route      2,608 s  -8.2       n/a        markers 12,857 2,196 1,708 69 2 2 0
+swap                n/a      +3.6       +4.7       from -6.3 ps, 70 cells to SLVT, 1 pin at 115.5 ps
+repair round        815 s    +3.6       +5.3       2 drivers upsized in place, 33 nets rerouted
+final               55 s     +1.7       n/a        36,216 cells, 13,062 um2, SLVT 17.0%
+=================== ======== ========== ========== =====================================
+
+The worst setup paths after the route are store data inputs through two
+HB4 hold buffers into the skid entries (``st_data[214]`` to
+``u_skid.g_entry[1].data[214]``, -8.2 ps), where the port budget and the
+hold repair at FF leave a narrow window. The swap stage took those buffers
+and the input buffers to SLVT. It left one data pin over the limit:
+``wire16137/A`` at 115.5 ps, behind a BUFx3 at the end of about 100 um of
+wire.
+
+The round in its earlier mode for the slice (repair_design, hold to 10 ps)
+inserted 2 buffers for slew and 157 hold buffers, and its route stopped
+twice on a pin without an access point (DRT-1231 at
+``u_skid.g_entry[1].data[491]/SE``), so it was not taken::
+
+    eco: 160 cells new or resized, 0 upsized in place, 0 flavour swaps
+    eco: route: router stopped (DRT-1231) on 1 nets: net15607
+    eco: repair round not taken: detailed routing failed, the routed database stands (641 s)
+
+Both levels now upsize their transition misses in place and repair hold
+to 5 ps at most in the round (commit e801725)::
+
+    eco: 2 drivers upsized where they stand, 0 held to a smaller size by their neighbours, 0 kept by the keep-out, 0 nets stay over 105 ps on their extracted wires
+    eco: route: markers by pass 177 0, 0 left (552 s)
+    eco: after: setup 3.6 ps, hold 5.3 ps, 0 transition misses (worst 102.3 ps against 110 ps), 0 capacitance misses, 0 clock gates over 63 ps
+    eco: repair round taken: 3 cells changed, 2 upsized in place, 0 flavour swaps, 33 nets rerouted, no router markers (654 s)
+
+The first session of the round stopped on the same pin; the second
+session released that cell's nets and routed clean.
+
+check-handoff-model on this layout's views: PASS at SS and FF, 2,372
+setup and hold arcs within the flat bracket, least headroom +2.31 ps at
+``st_data[322]`` hold fall.
+
+6 Top on the first layout
+=========================
+
+The top's tree stage took 518 s (clock arrival at its registers 519.4 to
+716.6 ps, mean 589.6 ps; the four slice clock pins at 288.7 to 288.9 ps).
+Its global route then left 653 overflows after 30 extra passes, 341 on M6
+and 309 on M7, at most 4 on an edge, at the mouth of the north channel by
+``u_slice0``'s spine corner (x 190 to 211 um, y 316 to 323 um), among the
+slices' response nets::
+
+    M6             1390666        283695           20.40%             4 /  1 / 341
+    M7             1470737        110191            7.49%             1 /  2 / 309
+    global_route: 653 overflows left after 30 extra passes
+
+M6 was 20% and M7 7% used over the die, so the 20% reserve that the top
+had taken on every layer for the detailed route of M2 to M4 was cut to
+10% on M6 and M7 alone (commit 4dcc60c). The tree stage repeated (500
+s) and the global route ended with no overflow after its 30 passes.
+
+The global route stage took 3,130 s: before repair setup -81.8 ps and hold
+-16.2 ps, after it setup +1.1 ps, hold +10.0 ps, no overflow and 46
+transition lines, the worst at the clock gate
+``u_drain.g_held[0].u_gate_held_data`` (297.4 ps at its output) and
+``_32069_/B`` (188.9 ps); 122,338 um2. The detailed route started and was
+stopped in its first pass when section 3's misread was found.
+
+7 Slice, second layout
+======================
+
+The slice runs again from synthesis on commit 931b92e (``make final-slice
+abstract-slice THREADS=8``, started at 23:44 UTC): synthesis, floorplan,
+global placement, placement (50 s) and the tree (389 s) are done, and the
+global route was running when this record was written. Its figures, its
+full sign-off and the top on its views follow in this record once they
+exist.
+
+8 Checks
+========
+
+Run on the present databases:
+
+- check-floorplan on the top's placement of the first layout (scratch, the
+  slice's early views): every port group on its edge (store port 562 of
+  562 west, drain port 517 east, record port 66 north, ring port 22 and
+  top scan 17 south, slice scan 32 west and 32 east), no port outside a
+  group, 0 failures. The planted case fails with the five FAIL lines that
+  check-cases requires.
+- check-handoff-model on the first layout's views: PASS (section 5).
+- ``make model``: five runs passed (section 4).
+
+Not run on run R22's layouts: the slice's and the top's full sign-off,
+check-timing, check-layout, check-ir, check-idle-power, check-scan,
+check-scan-paths and check-xstate, since neither level has a final
+database of the present RTL yet.
+
+9 Run R20's record and IR figures
+=================================
+
+Run R20's record check read 73.6 mW against 250.0 mW, and its IR drop
+0.79% on VDD and 0.73% on VSS. The top counts each slice copy with the
+power of the slice's own sign-off run, and that run's scratch checkout
+held none (the cause of its levels failure too): 249.956 mW less four
+times the slice's 44.0935 mW is 73.6 mW. The IR figure therefore left out
+about 70% of the load. Runs R16 and R19 read 1.19% with the slices
+loaded, and the README gives that figure until the top's full sign-off
+runs again beside the slice's.
+
+10 Not run and weaknesses
+=========================
+
+- Neither level has a final database of the present RTL, so no sign-off
+  figure of this run stands yet; the README's table keeps runs R15 to R21,
+  made on the RTL before the mend.
+- The mend adds no path to the decision stage, but its read-stage compare
+  and the waiting store's watch were timed only by the first layout's flow
+  (setup +1.7 ps at the slice's final stage), whose logic Yosys had
+  misread.
+- The misread was found by the mutant check, not by synthesis or the
+  flow; only a run of the bench on the synthesized netlist (sign-off's
+  gatesim) would have shown it at layout time, and the first layout was
+  routed before that ran. The scratch comparison of section 3 is not a
+  check of the project.
+- The bench's bounds in ``set_full_count`` and ``slot_release_count``
+  rest on the drain timing of the specification, section 6 (refill at
+  line 251, four places in the port). A change there needs them read
+  again.
+- The protocol models cannot show the filed stall (their two-stream run
+  has quarters of one line).
+- Run R20's IR figure is replaced in the README by run R19's 1.19%, which
+  is from an older layout; the top's drop with the slices loaded on the
+  present layout is not measured.

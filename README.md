@@ -11,50 +11,25 @@ ring. The design has 49 SRAM macros.
 
 ![wb_slice routed and filled (run R15)](runs/images/wb_slice_final_r15.png) ![wb_top routed and filled (run R20)](runs/images/wb_top_final_r20.png)
 
-**Status: the slice is signed off, the top is not.** The slice (run R15,
-commit f1a7163) says SIGNOFF PASS in its full `signoff run`: setup +5.1 ps
-at SS, hold +0.2 ps at FF, clock skew 64.4 ps, clock-pin transition 46.3 ps
-at TT, DRC, LVS and the rest, on an outline sized at 52% of its final cell
-area (189.22 x 135.54 um), and its release run (`signoff run --release`)
-passes as well (run R16). The top is not signed off. Its best full run,
-run R19 (commit 230df66), failed one item: 158 data pins over the 110 ps
-transition limit at SS (worst 187.4 ps), on nets that crossed the drain's
-row of eight staging macros on M3 through the narrow channels between
-them. Run R20 routed the top again from its global route with M3's
-capacity over the macro row cut by 90% (commit 3aee967), so that the
-crossings run on M5 and M7 over the macros. Its full sign-off run on the
-final database of commit 4290801 reads 78 pins over at SS (worst 319.5 ps
-on one net that took a 227 um detour; most of the others are about 90 um
-of M5 behind small drivers at 117 to 136 ps) with setup, hold, IR, LVS and
-the rest passing. The run says SIGNOFF FAIL: besides the open transition
-row, clocks fails on an early port register that run R19's round had
-buffered on the earlier route and on two ring clock pins (63.2 ps at TT
-against 60), levels fails because the run was made in a scratch checkout
-that held no run of the slice's own, and record fails on a power figure
-of 73.6 mW against run R19's 250.0 mW, whose cause was not read. A repair
-round that upsized those nets' drivers was worse once its router markers
-were cleared (setup -31.5 ps, 231 misses) and was not taken, so this
-final has none of run R19's clock-pin and hold repairs. Flat timing across both levels misses:
-core_clk's insertion delay is 723.9 ps and its skew 167.4 ps against 595
-and 100 ps, set by the top's own register tree, and store data into the
-slices misses setup by 18.8 ps, which the slice's timing model, carrying
-no derates, hides from the top's sign-off.
-
-Run R21 reworked the top's repair round (upsized drivers placed on free
-sites beside them and locked, one repeater on each net still over 110 ps,
-a leaf buffer for each register clock pin over 60 ps at SS, and a keep-out
-box at the corner where every round left its last router markers). Its
-first try on run R20's swap stage left 11 markers at that corner; its
-second try, with the box, had no result when the machine was replaced.
-The build was then made again from an empty folder. The slice, with its
-stages from the tree on pinned to the 6 threads that made it, repeated run
-R15's route and swap figures and its layout picture byte for byte, and its
-full sign-off says SIGNOFF PASS again with the same figures (run R21). The
-slice's timing views now carry the grade's derates on their setup and hold
-constraints (19 to 51 ps of setup at SS at the inputs' worst endpoints,
-run R21, commit 42e146e), so that the top is timed into the slices as flat
-timing times it; the top was started again from its tree stage on those
-views and has no routed result yet, so its figures below remain run R20's.
+**Status: neither level is signed off on the present RTL.** Commit 8f11d67
+changed the slice's RTL for a failing bench input (run R22): two balanced
+streams stalled the store port, because the index freed a quarter's ways
+only when the drain read its line 63. A way now counts as free once the
+drain has read its line. The slice was signed off on the earlier RTL (run
+R15, commit f1a7163: SIGNOFF PASS, setup +5.1 ps at SS, hold +0.2 ps at
+FF), and its first layout on the mended RTL carried a select that Yosys
+misread (commit 931b92e rewrites it), so the slice is being laid out again
+from synthesis. The top's best run, on the earlier RTL, is run R20 (commit
+4290801): SIGNOFF FAIL on 78 data pins over the 110 ps transition limit at
+SS, one early port register and two ring clock pins at 63.2 ps at TT,
+with setup, hold, LVS and the rest passing. Flat timing across both levels
+missed there too: core_clk's insertion delay was 723.9 ps and its skew
+167.4 ps against 595 and 100 ps, and store data into the slices missed
+setup by 18.8 ps, which the slice's timing views now show to the top (the
+views carry the grade's derates on their constraints, commit 42e146e). The
+top's flow on the relaid slice has not run. Unless a row names run R22,
+the figures in the table below come from runs R15 to R21 on the earlier
+RTL. runs/r22_way_free_at_drain.rst gives what run R22 measured.
 
 **Release 1.0** (doc/release.rst) is made on commit d94b922: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout (run R18, 4,778 s) repeats
@@ -72,6 +47,8 @@ and no data register (commits 24192b0 and 5e4677c). Commit 4e44937 changed
 `dr_hot`'s gate has the pin as its only load (run R13 placed it 216 um from
 the pin, -47.2 ps). The RTL bench passed on it. A later RTL change needs a
 reason from a report, a review or a failing test, named in its run record.
+Commits 8f11d67 and 931b92e changed `wb_index`, `wb_alloc` and `wb_fill`
+for the bench run two_streams, which failed on the earlier RTL (run R22).
 Coverage (90% of lines and branches) runs in CI.
 
 ## Targets and results
@@ -134,7 +111,7 @@ CI).
 | `check-idle-power` | scripts/check_idle_power.tcl | idle against full-load cell power from windows of the workload |
 | `check-handoff-model` | scripts/handoff/check_model.py | the slice's SS and FF timing models against the flat timing of its final netlist and SPEF, the setup and hold constraints against timing with the grade's derates, which the view stage adds to them; `cases-handoff` judges altered models against the figures of the last run and is not in CI |
 | `check-corners` | scripts/check_corners.py | every session of a stage that repairs hold (tree, global route, swaps, repair round, clean-up) of both levels is given SS and FF, read from the commands that make would run |
-| `check-gating`, `check-floorplan` | scripts/check_gated_flops.tcl, scripts/check_floorplan.tcl | flops behind clock gates, floorplan and scan settings |
+| `check-gating`, `check-floorplan` | scripts/check_gated_flops.tcl, scripts/check_floorplan.tcl | flops behind clock gates; floorplan, the ports' edges at both levels and scan settings |
 
 Results go to `build/`, which is not committed.
 

@@ -237,11 +237,27 @@ stopped in its first pass when section 3's misread was found.
 ======================
 
 The slice runs again from synthesis on commit 931b92e (``make final-slice
-abstract-slice THREADS=8``, started at 23:44 UTC): synthesis, floorplan,
-global placement, placement (50 s) and the tree (389 s) are done, and the
-global route was running when this record was written. Its figures, its
-full sign-off and the top on its views follow in this record once they
-exist.
+abstract-slice THREADS=8``, started at 23:44 UTC). Its stages so far are
+given in the table below, beside the first layout's.
+
+=================== ================== ================== =======================
+Stage               first layout       second layout      Note
+=================== ================== ================== =======================
+synthesis           26,373 cells,      26,371 cells,      61 s
+                    11,261.8 um2       11,271.6 um2
+global placement    179 s              239 s              CI ran beside it
+tree                -7.6 / -49.6 ps    n/a                389 s
+global route        -8.1 / -23.5 ps    -5.2 / -55.0 ps    1,044 s, CI beside it
+=================== ================== ================== =======================
+
+Setup and hold are the stage reports' worst at SS and FF. The second
+layout's global route repair left 515 hold endpoints (RSZ-0064), the worst
+the store inputs into the skid entries at FF (``st_addr[38]`` to
+``u_skid.g_entry[1].addr[38]``, -55.0 ps), whose hold budget of -40 ps
+counts from a register clocked 56 ps before that skid entry. The
+first layout's route and swap stages had brought the same kind of miss to
++4.7 ps. Its detailed route started at 00:24 UTC and was running when this
+record was written.
 
 8 Checks
 ========

@@ -39,8 +39,13 @@ set hold_delay_cells {*/HB2xp67_ASAP7* */HB3xp67_ASAP7* */HB4xp67_ASAP7*}
 # router resolves them or the round is not taken.
 set grt_allow [expr {[info exists grt_residual_overflow] && $grt_residual_overflow > 0 ? "-allow_congestion" : ""}]
 
-# The routed database stands as the stage's result until a round is taken.
-write_db $stage_dir/5_5_eco.odb
+# The routed database stands as the stage's result unless a round is taken.
+# It is written under a name of its own and becomes the stage's result only
+# when the stage ends (finish): a round stopped midway by a kill left
+# 5_5_eco.odb newer than its checksum, and make took the unrepaired
+# database as the round's result (run R22).
+file delete -force $stage_dir/5_5_eco.odb
+write_db $stage_dir/5_5_eco_standing.odb
 
 # A round runs in up to two sessions (flow/scripts/eco_sessions.sh). A
 # router stopped by a pin without an access point leaves no wires to start
@@ -80,6 +85,15 @@ proc elapsed {} {
 # Every outcome of the stage ends here with one line, and the routed
 # database stands unless a round was taken.
 proc finish {message} {
+    if {[string match "*next session" $message]} {
+        file delete -force $::stage_dir/5_5_eco_standing.odb
+    } elseif {[string match "repair round taken*" $message]} {
+        file copy -force $::stage_dir/5_5_eco_routed.odb $::stage_dir/5_5_eco.odb
+        file copy -force $::stage_dir/5_5_eco_routed.spef $::stage_dir/5_5_eco.spef
+        file delete -force $::stage_dir/5_5_eco_standing.odb
+    } else {
+        file rename -force $::stage_dir/5_5_eco_standing.odb $::stage_dir/5_5_eco.odb
+    }
     puts "eco: $message ([elapsed])"
     set handle [open $::report_dir/5_5_eco.rpt a]
     puts $handle "eco: $message"
@@ -1436,6 +1450,4 @@ set reasons [worse $after $before]
 if {[llength $reasons]} {
     finish "repair round not taken: worse on [join $reasons {, }] than the routed database, which stands"
 }
-file copy -force $stage_dir/5_5_eco_routed.odb $stage_dir/5_5_eco.odb
-file copy -force $stage_dir/5_5_eco_routed.spef $stage_dir/5_5_eco.spef
 finish "repair round taken: [llength $changed] cells changed, [llength $upsized_in_place] upsized in place, $swapped flavour swaps, [dict size $nets] nets rerouted, no router markers"

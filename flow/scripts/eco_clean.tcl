@@ -27,19 +27,25 @@ set report_dir $stage_dir/reports
 set stage_start [clock seconds]
 
 # The round's procedures, without its top-level code, and the clock gates'
-# limit that its violation count reads.
+# limit that its violation count reads. Their router writes its markers
+# under this stage's name (5_6_clean_drc.rpt), so that the round's marker
+# report stays as the round wrote it: a clean-up killed in its route had
+# left the round without one, and the next clean-up could not start
+# (run R22's slice).
 set handle [open [file join [file dirname [info script]] eco.tcl]]
 set command ""
 foreach line [split [read $handle] \n] {
     append command $line \n
     if {![info complete $command]} continue
-    if {[regexp {^\s*proc\s} $command] || [regexp {^set clock_gate_(slew|sizes) } $command]} { eval $command }
+    if {[regexp {^\s*proc\s} $command] || [regexp {^set clock_gate_(slew|sizes) } $command]} {
+        eval [string map {5_5_eco_drc.rpt 5_6_clean_drc.rpt} $command]
+    }
     set command ""
 }
 close $handle
 
 set round_report [file join $report_dir 5_5_eco.rpt]
-set marker_report [file join $report_dir 5_6_clean_markers.rpt]
+set marker_report [file join $report_dir 5_5_eco_drc.rpt]
 
 # The stage runs in cycles, each a session of its own, since a second
 # detailed route in one session drops the wires of the first one's nets.
@@ -97,7 +103,7 @@ set before [dict create setup $setup hold $hold slew $slew worst_slew $worst_sle
 # router writes its own. A later cycle starts from the layout and markers
 # that the cycle before it kept.
 if {$cycle == 1} {
-    file copy -force $report_dir/5_5_eco_drc.rpt $marker_report
+    if {![file exists $marker_report]} { error "eco_clean: the round left no marker report $marker_report" }
     read_db $stage_dir/5_5_eco_markers.odb
 } else {
     foreach file [list $stage_dir/5_6_clean_left.odb $report_dir/5_6_clean_left.rpt] {
@@ -252,13 +258,14 @@ if {[llength $unguided]} {
 }
 puts "eco_clean: [dict size $nets] released nets guided by a global route around the kept wires ([elapsed])"
 keep_wires $block $nets
+# The kept wires' non-default rules are held off for the route and given
+# back after it, as in the round: with them on, the router counted the
+# double spacing of 266 kept tree nets against their neighbours' kept
+# wires, which it may not move, and stayed at 421 markers on M1 to M4
+# after four passes (run R22's slice, where the round had left one).
+hold_rules $block
 set markers [route_round clean]
-# The router writes its report under the round's name: it is kept under
-# this stage's, and the round's is put back.
-if {[file exists $report_dir/5_5_eco_drc.rpt]} {
-    file copy -force $report_dir/5_5_eco_drc.rpt $report_dir/5_6_clean_drc.rpt
-}
-file copy -force $report_dir/5_6_clean_markers.rpt $report_dir/5_5_eco_drc.rpt
+give_back_rules $block
 restore_clock_nets $below_gate_nets
 if {$markers < 0} {
     pass_through "markers not cleared: detailed routing failed, the round's database stands"

@@ -33,7 +33,10 @@ build folder, its swap stage and its full ``signoff run``; its global
 route row is the top's global route stage on the slice views that carry
 the grade's derates. R22's rows up to commit 4dcc60c are the first layout
 on the mended RTL, which carried a select that Yosys misread; they are not
-taken.
+taken. Its later slice rows are the second layout (commit 931b92e, its
+repair round and clean-up on commit 55fc486); the clean-up row is the
+round's layout once its one marker was cleared, which the final stage
+takes, and the sign-off row is the slice's full ``signoff run``.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -112,6 +115,10 @@ R22   e801725  wb_slice route      -8.2      -123      n/a      0        0      
 R22   e801725  wb_slice swap       +3.6      0         +4.7     n/a      0      13,062    36,213   r22_way_free_at_drain
 R22   e801725  wb_slice eco        +3.6      0         +5.3     n/a      0      13,062    36,216   r22_way_free_at_drain
 R22   4dcc60c  wb_top   global rt  +1.1      0         +10.0    0        n/a    122,338   n/a      r22_way_free_at_drain
+R22   931b92e  wb_slice route      -2.8      n/a       -37.0    0        0      n/a       n/a      r22_way_free_at_drain
+R22   931b92e  wb_slice swap       +4.2      n/a       -14.3    n/a      0      n/a       n/a      r22_way_free_at_drain
+R22   55fc486  wb_slice clean-up   +2.5      n/a       +5.3     n/a      0      n/a       n/a      r22_way_free_at_drain
+R22   55fc486  wb_slice sign-off   +0.8      n/a       +5.3     n/a      0      13,176    37,380   r22_way_free_at_drain
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the
@@ -121,5 +128,5 @@ synthesized count of the whole design.
 
 runs/signoff.csv holds the main figures of the last recorded full run of
 each level. It is written by ``signoff run CONFIG --record`` and is not
-edited by hand; the slice's rows come from run R15's final database, the
+edited by hand; the slice's rows come from run R22's final database, the
 top's from run R16.

@@ -236,9 +236,11 @@ stopped in its first pass when section 3's misread was found.
 7 Slice, second layout
 ======================
 
-The slice runs again from synthesis on commit 931b92e (``make final-slice
-abstract-slice THREADS=8``, started at 23:44 UTC). Its stages so far are
-given in the table below, beside the first layout's.
+The slice ran again from synthesis on commit 931b92e (``make final-slice
+abstract-slice THREADS=8``, started at 23:44 UTC on the 26th; its repair
+round, clean-up, final stage and views ran on commit 55fc486, whose
+changes touch only those two stages). Its stages are given in the table
+below, beside the first layout's.
 
 =================== ================== ================== =======================
 Stage               first layout       second layout      Note
@@ -248,16 +250,88 @@ synthesis           26,373 cells,      26,371 cells,      61 s
 global placement    179 s              239 s              CI ran beside it
 tree                -7.6 / -49.6 ps    n/a                389 s
 global route        -8.1 / -23.5 ps    -5.2 / -55.0 ps    1,044 s, CI beside it
+detailed route      -8.2 ps            -2.8 / -37.0 ps    3,513 s; markers 12,376
+                                                          2,128 1,446 55 11 11 0
+swap                +3.6 / +4.7 ps     +4.2 / -14.3 ps    82 s; 24 cells to SLVT,
+                                                          4 swaps undone for hold
+repair round        +3.6 / +5.3 ps     not taken          1,019 s; 1 marker left
+clean-up            passed through     +2.5 / +5.3 ps     962 s; round taken
+final               +1.7 ps            +0.8 / -5.2 ps     37,380 cells, SLVT 13.0%,
+                                                          13,176 um2, 53%
 =================== ================== ================== =======================
 
 Setup and hold are the stage reports' worst at SS and FF. The second
 layout's global route repair left 515 hold endpoints (RSZ-0064), the worst
 the store inputs into the skid entries at FF (``st_addr[38]`` to
 ``u_skid.g_entry[1].addr[38]``, -55.0 ps), whose hold budget of -40 ps
-counts from a register clocked 56 ps before that skid entry. The
-first layout's route and swap stages had brought the same kind of miss to
-+4.7 ps. Its detailed route started at 00:24 UTC and was running when this
-record was written.
+counts from a register clocked 56 ps before that skid entry. The detailed
+route and the swap stage brought that to -14.3 ps.
+
+The repair round changed 43 cells (new or resized, one driver upsized in
+place) and routed 272 nets. One marker stayed from the fifth
+pass to the 24th, a 3 nm short on M3 between ``net18328`` (a hold
+buffer's output into three skid entries' ``addr[2]`` pins at the slice's
+spine edge) and VSS::
+
+    eco: route: markers by pass 797 52 23 4 4 1 1 1 1 1 1 1 1 1 1 1 1 1 1, 1 left (930 s)
+    eco: repair round not taken: 1 router markers left after 24 passes, the routed database stands
+
+The stop of the session before had killed this round in its route. Its
+stage had written ``5_5_eco.odb`` at its start, as the standing result,
+so make took the unrepaired database as the round's result when it
+resumed; the final stage was stopped and the round run again. Since
+commit 55fc486 the standing database has a name of its own and becomes
+the stage's result only when the stage ends.
+
+The clean-up then released the marker's net and the 234 nets within 2 um
+of it. Its first run routed them with the kept wires' non-default rules
+on, and stayed at 421 spacing markers on M1 to M4 (865 433 426 421 by
+pass; stopped). The round holds those rules off while it routes; the
+clean-up now does the same (commit 55fc486)::
+
+    eco: clean: markers by pass 376 9 2 0, 0 left (855 s)
+    eco_clean: round's start: setup 4.2 ps, hold -14.3 ps, 0 transition misses
+    eco_clean: after: setup 2.5 ps, hold 5.3 ps, 0 transition misses (worst 104.4 ps), 0 capacitance misses, 0 clock gates over the limit
+    eco_clean: cycle 1: markers cleared: 1 markers, 235 nets rerouted, no router marker left; the round's layout is taken (962 s)
+
+The stopped clean-up had also taken the round's marker report with it:
+its router wrote under the round's report name and put the round's report
+back only after the route. The report was copied back by hand from the
+clean-up's copy for this run; since commit 55fc486 the clean-up's router
+writes ``5_6_clean_drc.rpt``.
+
+The final stage's own report reads hold -5.17 ps (``st_addr[14]`` to
+``u_skid.g_entry[0].addr[14]``, through three hold buffers); sign-off
+reads +5.3 ps at FF on the same database (below). The two were not
+reconciled.
+
+.. image:: images/wb_slice_final_r22.png
+
+Sign-off
+--------
+
+``make signoff-wb_slice SIGNOFF_FLAGS=--record`` (4 threads, 2,070 s)::
+
+    SIGNOFF PASS wb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================== =========================================================
+Figure                              Value
+=================================== =========================================================
+setup, func, SS / TT / FF           +0.8 / +148.1 / +220.4 ps (``st_addr[1]`` to
+                                    ``u_skid.g_entry[2].addr[1]`` at SS)
+hold, func, SS / TT / FF            +24.1 / +12.0 / +5.3 ps (a scan shift path in
+                                    ``u_skid.g_entry[1].data`` at FF)
+clock latency / skew / port skew    357.3 / 84.5 / 42.8 ps; clock transition 37.3 ps
+static IR drop, VDD / VSS           0.314% / 0.209% (at most 0.5%)
+power, TT, workload                 44.38 mW (macros 38.07 mW)
+wire length                         368,561 um
+bench / gatesim / coverage          15 / 24 items passed; lines 100%, branches 100%
+mutants                             29 of 30 and 19 of 20 caught
+=================================== =========================================================
+
+The run wrote its figures to the record (runs/signoff.csv).
+check-handoff-model on this layout's views: PASS at SS and FF, least
+headroom +2.80 ps at SS and +1.48 ps at FF (``st_data[357]`` hold fall).
 
 8 Checks
 ========

@@ -2,18 +2,18 @@ name,figure,value
 wb_slice,bench_cycles,11264
 wb_slice,bench_drain_per_kcycle,1000
 wb_slice,bench_store_per_kcycle,1000
-wb_slice,cell_area_um2,4952.75
+wb_slice,cell_area_um2,5233.9
 wb_slice,core_area_um2,24949.5
 wb_slice,die_area_um2,25646.3
 wb_slice,excepted_endpoints,0
 wb_slice,exceptions,3
-wb_slice,hold_slack_ns,0.000204
+wb_slice,hold_slack_ns,0.005312
 wb_slice,period_ns,1.25
-wb_slice,power_mw,44.0935
-wb_slice,setup_slack_ns,0.005103
-wb_slice,synth_cells,24788
-wb_slice,timed_endpoints,25113
-wb_slice,wire_length_um,345428
+wb_slice,power_mw,44.3756
+wb_slice,setup_slack_ns,0.000818
+wb_slice,synth_cells,26361
+wb_slice,timed_endpoints,25225
+wb_slice,wire_length_um,368561
 wb_top,bench_cycles,11264
 wb_top,bench_drain_per_kcycle,1000
 wb_top,bench_store_per_kcycle,1000

@@ -9,27 +9,29 @@ levels: `wb_slice`, hardened once and placed four times, and `wb_top`, which
 holds the spine, the staging buffer, the record FIFO and the configuration
 ring. The design has 49 SRAM macros.
 
-![wb_slice routed and filled (run R15)](runs/images/wb_slice_final_r15.png) ![wb_top routed and filled (run R20)](runs/images/wb_top_final_r20.png)
+![wb_slice routed and filled (run R22)](runs/images/wb_slice_final_r22.png) ![wb_top routed and filled (run R20)](runs/images/wb_top_final_r20.png)
 
-**Status: neither level is signed off on the present RTL.** Commit 8f11d67
-changed the slice's RTL for a failing bench input (run R22): two balanced
-streams stalled the store port, because the index freed a quarter's ways
-only when the drain read its line 63. A way now counts as free once the
-drain has read its line. The slice was signed off on the earlier RTL (run
-R15, commit f1a7163: SIGNOFF PASS, setup +5.1 ps at SS, hold +0.2 ps at
-FF), and its first layout on the mended RTL carried a select that Yosys
-misread (commit 931b92e rewrites it), so the slice is being laid out again
-from synthesis. The top's best run, on the earlier RTL, is run R20 (commit
-4290801): SIGNOFF FAIL on 78 data pins over the 110 ps transition limit at
-SS, one early port register and two ring clock pins at 63.2 ps at TT,
-with setup, hold, LVS and the rest passing. Flat timing across both levels
-missed there too: core_clk's insertion delay was 723.9 ps and its skew
-167.4 ps against 595 and 100 ps, and store data into the slices missed
-setup by 18.8 ps, which the slice's timing views now show to the top (the
-views carry the grade's derates on their constraints, commit 42e146e). The
-top's flow on the relaid slice has not run. Unless a row names run R22,
-the figures in the table below come from runs R15 to R21 on the earlier
-RTL. runs/r22_way_free_at_drain.rst gives what run R22 measured.
+**Status: the slice is signed off on the present RTL; the top is not.**
+Commit 8f11d67 changed the slice's RTL for a failing bench input (run
+R22): two balanced streams stalled the store port, because the index freed
+a quarter's ways only when the drain read its line 63. A way now counts as
+free once the drain has read its line. The slice, laid out again on that
+RTL (commit 931b92e, its repair round and clean-up on commit 55fc486),
+passes its full sign-off: SIGNOFF PASS, setup +0.8 ps at SS, hold +5.3 ps
+at FF, IR drop 0.314% (run R22). The top's best run, on the earlier RTL,
+is run R20 (commit 4290801): SIGNOFF FAIL on 78 data pins over the 110 ps
+transition limit at SS, one early port register and two ring clock pins at
+63.2 ps at TT, with setup, hold, LVS and the rest passing. Flat timing
+across both levels missed there too: core_clk's insertion delay was 723.9
+ps and its skew 167.4 ps against 595 and 100 ps, and store data into the
+slices missed setup by 18.8 ps, which the slice's timing views now show to
+the top (the views carry the grade's derates on their constraints, commit
+42e146e). The top is being laid out on the relaid slice's views (run R22);
+it has no final database or sign-off run on the present RTL yet. The
+slice's column of the table below gives run R22 where the row names it;
+the top's column and the own checks' figures come from runs R15 to R21 on
+the earlier RTL. runs/r22_way_free_at_drain.rst gives what run R22
+measured.
 
 **Release 1.0** (doc/release.rst) is made on commit d94b922: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout (run R18, 4,778 s) repeats
@@ -56,29 +58,29 @@ Coverage (90% of lines and branches) runs in CI.
 The table gives each target of the specification against the latest
 measured figure, with the run that made it. runs/index.rst gives each run's
 commit and record. Figures marked "signoff" come from the full `signoff run`
-of each level on its final database (the slice of run R15 on commit
-f1a7163; the top of run R20 on commit 4290801; extracted, propagated
+of each level on its final database (the slice of run R22 on commit
+55fc486; the top of run R20 on commit 4290801; extracted, propagated
 clocks, SS, TT and FF); "flow" figures come from the flow's own timing;
 "own" figures from the project's checks below, on the same databases.
 Scratch figures come from a stage run on a copy of a named database.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | +5.1 ps (signoff) | +4.7 ps (signoff; +10.9 ps on R19) | R15, R20 |
-| hold, SS / FF | >= 0 | +25.6 ps / +0.2 ps (signoff) | +24.4 ps / +1.5 ps (signoff) | R15, R20 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | +0.8 ps (signoff) | +4.7 ps (signoff; +10.9 ps on R19) | R22, R20 |
+| hold, SS / FF | >= 0 | +24.1 ps / +5.3 ps (signoff) | +24.4 ps / +1.5 ps (signoff) | R22, R20 |
 | flat setup / hold, both netlists, func, SS / FF | >= 0 | -18.8 ps top to slice (u_ingress.spine_data to u_skid, 17 endpoints) / +0.20 ps at FF (own) | +3.6 ps / +1.55 ps at FF (own) | R20 |
-| max transition, data / clock | 110 / 70 ps | no data pin over; clock pins 46.3 ps at TT against 60 (signoff) | 78 data pins over at SS, worst 319.5 ps (signoff; 158, worst 187.4 ps on R19); 2 clock pins over 60 ps at TT, 63.2 ps (signoff; 53.0 ps on R19); 77.9 ps at SS at a leaf buffer's input on a branch net (own) | R15, R20 |
+| max transition, data / clock | 110 / 70 ps | no data pin over, clock transition 37.3 ps (signoff, R22) | 78 data pins over at SS, worst 319.5 ps (signoff; 158, worst 187.4 ps on R19); 2 clock pins over 60 ps at TT, 63.2 ps (signoff; 53.0 ps on R19); 77.9 ps at SS at a leaf buffer's input on a branch net (own) | R22, R20 |
 | clock nets above the last gate on M5-M6 / M6-M7 | yes | 22 trunk nets, 298.0 of 1,904.1 um off M5-M6 (own, fails) | 31 trunk nets, 457.9 of 4,367.4 um off M6-M7 (own, fails) | R15, R20 |
-| insertion delay / skew (flat) | 595 / 100 ps | 308.7 ps latency, 64.4 ps skew in the slice alone (signoff); 685.4 ps and 106.6 ps over the four slices in place (own) | 723.9 ps / 167.4 ps over the flat design (own); port skew fails, 73.3 ps against 62.5 ps (signoff; passes on R19) | R15, R20 |
+| insertion delay / skew (flat) | 595 / 100 ps | 357.3 ps latency, 84.5 ps skew in the slice alone (signoff, R22); 685.4 ps and 106.6 ps over the four slices in place (own, R16) | 723.9 ps / 167.4 ps over the flat design (own); port skew fails, 73.3 ps against 62.5 ps (signoff; passes on R19) | R22, R16, R20 |
 | idle power / full load | <= 15% | 14.2% for the whole design at TT (own, passes; 64.4 mW full, 9.1 mW idle); slices alone 24.3% | 7.6% own logic | R16 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
-| SLVT share | <= 35% | 11.9% (own) | 8.5% (own) | R15, R16 |
-| slice utilization | 52% | 51.4% on the final database (own) | n/a | R15 |
-| slice outline (goal) | 24,500 to 26,800 um2 | 25,646 um2 (signoff) | n/a | R15 |
-| static IR drop | 0.5% slice, 2.0% top | 0.224% (signoff); 0.57% on both rails at the top grid's 558 crossings (own, fails) | 1.19% (signoff, with the four slices' power; R20's 0.79% left that power out); 1.62% on both rails at the 63 planned bumps (own) | R15, R19, R20 |
+| SLVT share | <= 35% | 13.0% (flow's final stage, R22); 11.9% (own, R15) | 8.5% (own) | R22, R15, R16 |
+| slice utilization | 52% | 53% on the final database (flow's final stage, R22); 51.4% (own, R15) | n/a | R22, R15 |
+| slice outline (goal) | 24,500 to 26,800 um2 | 25,646 um2 (signoff) | n/a | R22 |
+| static IR drop | 0.5% slice, 2.0% top | 0.314% on VDD, 0.209% on VSS (signoff, R22); 0.57% on both rails at the top grid's 558 crossings (own, fails, R16) | 1.19% (signoff, with the four slices' power; R20's 0.79% left that power out); 1.62% on both rails at the 63 planned bumps (own) | R22, R16, R19, R20 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles (an odd SWEEP_INTERVAL can add one pause of up to two cycles between two PUs) | 1000 | 1000 | 1000 | bench, workload |
-| placed cells | about 111,000 | 30,095 placed, 34,398 final | 51,658 placed, 61,847 final; 112,813 over both levels as sign-off counts them (R16) | R15, R20 |
+| placed cells | about 111,000 | 37,380 final (R22; 30,095 placed and 34,398 final on R15) | 51,658 placed, 61,847 final; 112,813 over both levels as sign-off counts them (R16) | R22, R20 |
 
 ## Building
 
@@ -91,7 +93,7 @@ for `make model`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels; slice synthesis to global placement with the floorplan and grade checks; the early sign-off of both levels; the flops behind clock gates; every own check on its planted bad input; the four-state simulation |
 | `make` | both levels to GDS with the slice's views (`make final`); each level's final stage takes its routed database |
-| `make eco-slice`, `make eco-top` | the repair round on a level's routed database after the swap stage and the clean-up of the router markers it leaves (in up to `FLOW_CLEAN_CYCLES` sessions); the final stage takes its result where `FLOW_ECO_<level>` is 1 (the top by default; the slice's final takes its swap stage) |
+| `make eco-slice`, `make eco-top` | the repair round on a level's routed database after the swap stage and the clean-up of the router markers it leaves (in up to `FLOW_CLEAN_CYCLES` sessions); the final stage takes its result where `FLOW_ECO_<level>` is 1 (both levels by default) |
 | `make signoff` | `make`, then `signoff run` on signoff/wb_slice.toml and signoff/wb_top.toml (with `SIGNOFF_FLAGS`: `--release` for a release, or `--record` in a run of its own) and the own checks below, `SIGNOFF_JOBS` (3) at a time; each step's verdict is printed at the end and kept in build/signoff/steps |
 | `make model` | the two Murphi models (about 9 minutes) |
 | `make handoff` | the hand-off set of the built levels in build/handoff/set, with its manifest (doc/integration.rst, section 8); `make handoff-slice` writes the slice's part alone |
@@ -181,8 +183,8 @@ scratch); that RTL change is not yet in the repository. The slice's drop at
 the top's crossings (0.57%) is set by its own M5 and M6 straps. 22 of the
 slice's trunk nets and 30 of the top's leave their layer pair.
 
-The placed cell count is above the plan's 111,000: each slice has 30,095
-cells placed and 34,398 in its final database, so the four slices alone
-hold 137,592, and with the top's 51,658 placed cells the design holds about
-189,000 (run R15, `SKID_DEPTH` = 4). Sign-off's figure of cells over both
+The placed cell count is above the plan's 111,000: each slice has 37,380
+cells in its final database (run R22; 30,095 placed and 34,398 final on run
+R15), so the four slices alone hold 149,520, and with the top's 51,658
+placed cells (run R20) the design holds about 201,000 (`SKID_DEPTH` = 4). Sign-off's figure of cells over both
 levels (`all_levels_cells`) reads 112,813 (run R16).

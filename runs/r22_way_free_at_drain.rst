@@ -344,13 +344,18 @@ Run on the present databases:
   top scan 17 south, slice scan 32 west and 32 east), no port outside a
   group, 0 failures. The planted case fails with the five FAIL lines that
   check-cases requires.
-- check-handoff-model on the first layout's views: PASS (section 5).
+- check-handoff-model on the first layout's views: PASS (section 5), and
+  on the second layout's views: PASS (section 7).
+- check-layout on the slice's final database of the second layout (``make
+  check-layout LAYOUT_LEVELS=wb_slice``): SLVT 13.0% of cells (4,858 of
+  37,380), utilization 52.5%, and it fails as before on 19 trunk nets
+  with 338.2 of 2,028.0 um off M5 and M6 (22 nets on run R15).
 - ``make model``: five runs passed (section 4).
 
-Not run on run R22's layouts: the slice's and the top's full sign-off,
-check-timing, check-layout, check-ir, check-idle-power, check-scan,
-check-scan-paths and check-xstate, since neither level has a final
-database of the present RTL yet.
+Not run on run R22's layouts: the top's full sign-off, check-timing,
+check-layout of the top, check-ir, check-idle-power, check-scan,
+check-scan-paths and check-xstate, since the top has no final database
+of the present RTL yet.
 
 9 Run R20's record and IR figures
 =================================
@@ -367,9 +372,9 @@ runs again beside the slice's.
 10 Not run and weaknesses
 =========================
 
-- Neither level has a final database of the present RTL, so no sign-off
-  figure of this run stands yet; the README's table keeps runs R15 to R21,
-  made on the RTL before the mend.
+- The top has no final database of the present RTL, so no top sign-off
+  figure of this run stands yet; the README's top column keeps runs R15 to
+  R21, made on the RTL before the mend.
 - The mend adds no path to the decision stage, but its read-stage compare
   and the waiting store's watch were timed only by the first layout's flow
   (setup +1.7 ps at the slice's final stage), whose logic Yosys had

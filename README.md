@@ -70,12 +70,12 @@ Scratch figures come from a stage run on a copy of a named database.
 | hold, SS / FF | >= 0 | +24.1 ps / +5.3 ps (signoff) | +24.4 ps / +1.5 ps (signoff) | R22, R20 |
 | flat setup / hold, both netlists, func, SS / FF | >= 0 | -18.8 ps top to slice (u_ingress.spine_data to u_skid, 17 endpoints) / +0.20 ps at FF (own) | +3.6 ps / +1.55 ps at FF (own) | R20 |
 | max transition, data / clock | 110 / 70 ps | no data pin over, clock transition 37.3 ps (signoff, R22) | 78 data pins over at SS, worst 319.5 ps (signoff; 158, worst 187.4 ps on R19); 2 clock pins over 60 ps at TT, 63.2 ps (signoff; 53.0 ps on R19); 77.9 ps at SS at a leaf buffer's input on a branch net (own) | R22, R20 |
-| clock nets above the last gate on M5-M6 / M6-M7 | yes | 22 trunk nets, 298.0 of 1,904.1 um off M5-M6 (own, fails) | 31 trunk nets, 457.9 of 4,367.4 um off M6-M7 (own, fails) | R15, R20 |
+| clock nets above the last gate on M5-M6 / M6-M7 | yes | 19 trunk nets, 338.2 of 2,028.0 um off M5-M6 (own, fails) | 31 trunk nets, 457.9 of 4,367.4 um off M6-M7 (own, fails) | R22, R20 |
 | insertion delay / skew (flat) | 595 / 100 ps | 357.3 ps latency, 84.5 ps skew in the slice alone (signoff, R22); 685.4 ps and 106.6 ps over the four slices in place (own, R16) | 723.9 ps / 167.4 ps over the flat design (own); port skew fails, 73.3 ps against 62.5 ps (signoff; passes on R19) | R22, R16, R20 |
 | idle power / full load | <= 15% | 14.2% for the whole design at TT (own, passes; 64.4 mW full, 9.1 mW idle); slices alone 24.3% | 7.6% own logic | R16 |
 | flops behind clock gates | >= 95% | 99.6% (5,410 of 5,434) | 99.1% (7,403 of 7,472) | R05, scripts/check_gated_flops.tcl |
-| SLVT share | <= 35% | 13.0% (flow's final stage, R22); 11.9% (own, R15) | 8.5% (own) | R22, R15, R16 |
-| slice utilization | 52% | 53% on the final database (flow's final stage, R22); 51.4% (own, R15) | n/a | R22, R15 |
+| SLVT share | <= 35% | 13.0% (own) | 8.5% (own) | R22, R16 |
+| slice utilization | 52% | 52.5% on the final database (own) | n/a | R22 |
 | slice outline (goal) | 24,500 to 26,800 um2 | 25,646 um2 (signoff) | n/a | R22 |
 | static IR drop | 0.5% slice, 2.0% top | 0.314% on VDD, 0.209% on VSS (signoff, R22); 0.57% on both rails at the top grid's 558 crossings (own, fails, R16) | 1.19% (signoff, with the four slices' power; R20's 0.79% left that power out); 1.62% on both rails at the 63 planned bumps (own) | R22, R16, R19, R20 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
@@ -180,8 +180,8 @@ estimates (run R16), not yet routed. In the slice, clock gates for the
 registers that run every cycle cut the idle cell power at the tree stage
 from 1,318 to 565 uW and the register clock arrival by about 52 ps (run R16,
 scratch); that RTL change is not yet in the repository. The slice's drop at
-the top's crossings (0.57%) is set by its own M5 and M6 straps. 22 of the
-slice's trunk nets and 30 of the top's leave their layer pair.
+the top's crossings (0.57%) is set by its own M5 and M6 straps. 19 of the
+slice's trunk nets (run R22) and 30 of the top's leave their layer pair.
 
 The placed cell count is above the plan's 111,000: each slice has 37,380
 cells in its final database (run R22; 30,095 placed and 34,398 final on run

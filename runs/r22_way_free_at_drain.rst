@@ -350,11 +350,13 @@ Run on the present databases:
   check-layout LAYOUT_LEVELS=wb_slice``): SLVT 13.0% of cells (4,858 of
   37,380), utilization 52.5%, and it fails as before on 19 trunk nets
   with 338.2 of 2,028.0 um off M5 and M6 (22 nets on run R15).
+- check-scan-slice on the slice's final netlist of the second layout:
+  PASS, 8 chains of 683 flops (5,462), each as listed and inverted.
 - ``make model``: five runs passed (section 4).
 
 Not run on run R22's layouts: the top's full sign-off, check-timing,
-check-layout of the top, check-ir, check-idle-power, check-scan,
-check-scan-paths and check-xstate, since the top has no final database
+check-layout of the top, check-ir, check-idle-power, the top's part of
+check-scan, check-scan-paths and check-xstate, since the top has no final database
 of the present RTL yet.
 
 9 Run R20's record and IR figures

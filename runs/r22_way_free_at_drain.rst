@@ -333,6 +333,39 @@ The run wrote its figures to the record (runs/signoff.csv).
 check-handoff-model on this layout's views: PASS at SS and FF, least
 headroom +2.80 ps at SS and +1.48 ps at FF (``st_data[357]`` hold fall).
 
+7a Top on the second layout
+===========================
+
+The top runs on the relaid slice's views (``make final-top THREADS=8``,
+commit 55fc486). Its synthesis, floorplan, grid and placement ran on the
+early views of the slice's placement beside the slice's repair round
+(23,711 cells synthesized; 51,609 placed, SLVT 5.3%, 121,265 um2).
+check-floorplan on that placement: every port group on its edge, 0
+failures.
+
+=================== ======== ========== ========== =====================================
+Stage               Time     Setup (ps) Hold (ps)  Note
+=================== ======== ========== ========== =====================================
+tree                737 s    -1.2       +8.4       registers 538.1 to 668.2 ps, mean
+                                                   594.9 ps; slice clock pins 292.4 to
+                                                   292.6 ps
+global route        4,376 s  -4.0       +10.0      no overflow after 30 extra passes;
+                                                   -155.6 / -20.2 ps before repair;
+                                                   TNS -6.4 ps; 122,355 um2
+=================== ======== ========== ========== =====================================
+
+The global route stage's design repair resized 309 cells and inserted
+2,802 buffers on 1,541 nets; its timing repair took setup from -155.6 to
+-4.0 ps and inserted 389 hold buffers at 473 endpoints. It left 14
+data pins over 110 ps on placement-style estimates of the global route,
+the worst ``wire78714/A`` at 478.7 ps: a BUFx6f that drives about 121 um
+north to south at x 310 um, between the two eastern slices. Four more
+(``_34819_/A2``, ``_32387_/A``, ``_33208_/A2``, ``hold93446/A``, 194 to
+201 ps) are loads of one net, ``net76547``, that a BUFx4 at (381.7,
+234.4) um drives 90 um west. These are the same kind of net as the top's
+transition misses of run R20 (signoff/pending). The detailed route started
+at 04:35 UTC.
+
 8 Checks
 ========
 

@@ -302,8 +302,12 @@ writes ``5_6_clean_drc.rpt``.
 
 The final stage's own report reads hold -5.17 ps (``st_addr[14]`` to
 ``u_skid.g_entry[0].addr[14]``, through three hold buffers); sign-off
-reads +5.3 ps at FF on the same database (below). The two were not
-reconciled.
+reads +5.3 ps at FF on the same database (below). The final stage times
+the placement's view of the constraints (``flow_scan_free``), in which
+every port's hold budget is 40 ps tighter than the specification's
+(flow/sdc/wb_slice.tcl); the repair round and the clean-up time the
+specification's budgets, as sign-off does. The two figures were not
+compared path by path.
 
 .. image:: images/wb_slice_final_r22.png
 

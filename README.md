@@ -18,7 +18,9 @@ a quarter's ways only when the drain read its line 63. A way now counts as
 free once the drain has read its line. The slice, laid out again on that
 RTL (commit 931b92e, its repair round and clean-up on commit 55fc486),
 passes its full sign-off: SIGNOFF PASS, setup +0.8 ps at SS, hold +5.3 ps
-at FF, IR drop 0.314% (run R22). The top's best run, on the earlier RTL,
+at FF, IR drop 0.314% (run R22). The mend is laid out anew from synthesis
+at both levels; no functional patch or metal change of the earlier layout
+was made for it. The top's best run, on the earlier RTL,
 is run R20 (commit 4290801): SIGNOFF FAIL on 78 data pins over the 110 ps
 transition limit at SS, one early port register and two ring clock pins at
 63.2 ps at TT, with setup, hold, LVS and the rest passing. Flat timing

@@ -367,8 +367,13 @@ north to south at x 310 um, between the two eastern slices. Four more
 (``_34819_/A2``, ``_32387_/A``, ``_33208_/A2``, ``hold93446/A``, 194 to
 201 ps) are loads of one net, ``net76547``, that a BUFx4 at (381.7,
 234.4) um drives 90 um west. These are the same kind of net as the top's
-transition misses of run R20 (signoff/pending). The detailed route started
-at 04:35 UTC.
+transition misses of run R20 (signoff/pending). The global route guides
+(read from the stage's database) put the first net, ``net78706``, on the
+lower layers only: 155.6 um of guide on M3, 66.7 on M2, 51.9 on M4 and 4.0
+on M5, none on M6 or M7, for a run of 121 um in the band between the
+slices (y 136.6 to 325.1 um). ``net76547`` has 47.9 um on M3, 58.7 on M2
+and 36.5 on M6. A per-net layer floor for such crossings was not tried.
+The detailed route started at 04:35 UTC.
 
 8 Checks
 ========

@@ -373,7 +373,20 @@ lower layers only: 155.6 um of guide on M3, 66.7 on M2, 51.9 on M4 and 4.0
 on M5, none on M6 or M7, for a run of 121 um in the band between the
 slices (y 136.6 to 325.1 um). ``net76547`` has 47.9 um on M3, 58.7 on M2
 and 36.5 on M6. A per-net layer floor for such crossings was not tried.
-The detailed route started at 04:35 UTC.
+
+The detailed route started at 04:35 UTC. At 06:32 UTC it had run 11
+passes and was converging more slowly than run R20's (28,779 7,545 5,670
+388 56 24 17 16 16 0)::
+
+    27520 8201 5978 802 425 295 157 149 105 88 74
+
+The 74 markers of the last pass were shorts (26), end-of-line keep-outs
+(30) and end-of-line, spacing and cut-spacing markers on M2 to M5; their
+places were not read, since the router writes its marker report at its
+end. The route was running when this record was written; the swap stage,
+repair round, clean-up, final stage and the top's full sign-off have not
+run on this layout. A stop ends the route, and ``make final-top`` then
+starts it again from the global route's database.
 
 8 Checks
 ========

@@ -28,8 +28,11 @@ across both levels missed there too: core_clk's insertion delay was 723.9
 ps and its skew 167.4 ps against 595 and 100 ps, and store data into the
 slices missed setup by 18.8 ps, which the slice's timing views now show to
 the top (the views carry the grade's derates on their constraints, commit
-42e146e). The top is being laid out on the relaid slice's views (run R22);
-it has no final database or sign-off run on the present RTL yet. The
+42e146e). The top is being laid out on the relaid slice's views (run R22:
+global route with no overflow, setup -4.0 ps, hold +10.0 ps; its detailed
+route had 74 markers left after 11 passes when this was written); it has
+no final database or sign-off run on the present RTL yet, so the top's IR
+drop with the slices loaded on the present layout is not measured. The
 slice's column of the table below gives run R22 where the row names it;
 the top's column and the own checks' figures come from runs R15 to R21 on
 the earlier RTL. runs/r22_way_free_at_drain.rst gives what run R22

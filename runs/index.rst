@@ -36,8 +36,13 @@ on the mended RTL, which carried a select that Yosys misread; they are not
 taken. Its later slice rows are the second layout (commit 931b92e, its
 repair round and clean-up on commit 55fc486); the clean-up row is the
 round's layout once its one marker was cleared, which the final stage
-takes, and the sign-off row is the slice's full ``signoff run``. Its last top
-row is the top's global route on the relaid slice's views.
+takes, and the sign-off row is the slice's full ``signoff run``. Its top
+global route row on commit 55fc486 and the top rows after it are the top
+on the relaid slice's views; the top's route row is timed at SS alone, its swap row at SS and FF;
+its top eco row is the repair round, which the router could not finish
+and which was not taken, so the top's final database is the swap stage's;
+its top sign-off row is the top's full ``signoff run`` beside the slice's
+(hold at FF).
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -121,6 +126,10 @@ R22   931b92e  wb_slice swap       +4.2      n/a       -14.3    n/a      0      
 R22   55fc486  wb_slice clean-up   +2.5      n/a       +5.3     n/a      0      n/a       n/a      r22_way_free_at_drain
 R22   55fc486  wb_slice sign-off   +0.8      n/a       +5.3     n/a      0      13,176    37,380   r22_way_free_at_drain
 R22   55fc486  wb_top   global rt  -4.0      -6.4      +10.0    0        n/a    122,355   n/a      r22_way_free_at_drain
+R22   78b08f2  wb_top   route      -36.5     -192.7    +24.4    n/a      0      122,355   n/a      r22_way_free_at_drain
+R22   78b08f2  wb_top   swap       +8.9      0         -5.6     n/a      0      122,355   60,778   r22_way_free_at_drain
+R22   78b08f2  wb_top   eco        n/a       n/a       n/a      n/a      n/a    n/a       n/a      r22_way_free_at_drain
+R22   78b08f2  wb_top   sign-off   +8.9      n/a       -5.6     n/a      0      122,355   60,778   r22_way_free_at_drain
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

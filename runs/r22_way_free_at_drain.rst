@@ -18,8 +18,10 @@ machine had been replaced and no earlier database was left (section 5).
 The top followed on that slice's views up to its detailed route (section
 6), when the mutant check showed that Yosys had misread one select of the
 mend (section 3). Both levels' runs on that layout were stopped, and the
-slice was laid out again on the rewritten RTL (section 7). Stages ran at 8
-threads, the slice's from its tree on at the pinned 6.
+slice was laid out again on the rewritten RTL (section 7), and the top
+on its views (section 7a): the slice signs off, the top fails on hold at
+FF with its repair round not taken. Stages ran at 8 threads, the slice's
+from its tree on at the pinned 6.
 
 Commits:
 
@@ -35,6 +37,11 @@ e801725    the repair round upsizes in place on both levels; the slice's
 931b92e    the forwarded way written with constant selects (section 3)
 e37e233    the bench run two_streams, full_set on the new rule, checks for
            survivors (section 4)
+55fc486    the repair round and clean-up write their results only at the
+           stage's end; the clean-up holds the kept wires' rules off
+           (section 7)
+78b08f2    the top's route, swap stage, round, final and sign-off
+           (section 7a) ran on this commit
 =========  ===============================================================
 
 2 Cause and fix
@@ -374,19 +381,93 @@ on M5, none on M6 or M7, for a run of 121 um in the band between the
 slices (y 136.6 to 325.1 um). ``net76547`` has 47.9 um on M3, 58.7 on M2
 and 36.5 on M6. A per-net layer floor for such crossings was not tried.
 
-The detailed route started at 04:35 UTC. At 06:32 UTC it had run 11
-passes and was converging more slowly than run R20's (28,779 7,545 5,670
-388 56 24 17 16 16 0)::
+The detailed route ran in full twice: once from 04:35 UTC, which a stop
+ended at its 13th pass, and again from the saved global route (commit
+78b08f2, 9,648 s at 8 threads). The second run repeated the first pass
+for pass (the same counts up to the 12th), and reached no marker at its
+31st pass::
 
-    27520 8201 5978 802 425 295 157 149 105 88 74
+    27520 8201 5978 802 425 295 157 149 105 88 74 56 36 19 19 15 15 15
+    10 10 10 1 1 1 1 1 1 1 1 1 0
 
-The 74 markers of the last pass were shorts (26), end-of-line keep-outs
-(30) and end-of-line, spacing and cut-spacing markers on M2 to M5; their
-places were not read, since the router writes its marker report at its
-end. The route was running when this record was written; the swap stage,
-repair round, clean-up, final stage and the top's full sign-off have not
-run on this layout. A stop ends the route, and ``make final-top`` then
-starts it again from the global route's database.
+No antenna violation (nets or pins), 1,395,242 um of wire and 734,845
+vias. The swap stage (155 s), which times the route's extraction at SS
+and FF with the specification's port budgets, read before its swaps
+setup -36.5 ps, hold -5.6 ps and 238 transition misses; it put 336 cells
+on SLVT (192 of them for transition), undid none for hold, and read
+setup +8.9 ps, hold -5.6 ps and 71 transition misses, the worst
+``wire78714/A`` at 487.2 ps, the crossing that the global route guided
+on M2 to M4. The final stage on the swap stage's database (``make
+final-top FLOW_ECO_wb_top=0``, 192 s, GDS 58 s) reads setup +8.9 ps and
+hold +24.4 ps at SS alone, 60,778 cells (SLVT 8.5%) and 122,355 um2.
+
+The repair round (``make build/wb_top/5_6_clean.odb THREADS=8``, 1,982 s
+in two sessions) read setup +8.9 ps, hold -5.6 ps and 71 transition
+misses on the swap stage's database. It upsized 182 drivers in place,
+split 12 nets at free places (``net78706`` found none within 15 um of its
+middle at (311.9, 244.2) um, and its driver as BUFx24 stays at 458.2 ps
+on the round's estimate), buffered one clock pin on a branch net of the
+held-data clock gate and the early port registers of ``u_ingress``
+(``input_addr``, 63 to 68 ps before the port registers' mean), and
+repaired hold. Legalization within 5 um failed on the clock gate
+``u_drain.g_held[1].u_gate_held_data.u_icg`` and four of the new leaf
+buffers (DPL-0036); the wider legalization placed all 156 changed cells,
+at most 6.7 um from where they were asked. The round then rerouted 2,296
+nets, and in both sessions the router stopped on a scan-enable pin with no
+access point::
+
+    eco: route: router stopped (DRT-1231) on 1 nets: net76790
+    eco: repair round stopped on 1 cells whose pins have no access point ({u_drain.u_port.port_data\[318\]$_DFF_P_}); next session (818 s)
+    eco: route: router stopped (DRT-1231) on 1 nets: net77053
+    eco: repair round not taken: detailed routing failed, the routed database stands (1111 s)
+
+The clean-up (21 s) found no marker and passed the database through: the
+round's and the clean-up's databases are byte for byte the swap stage's
+(``cmp``), so ``make final-top`` with the round gives the layout of the
+final stage above. Which moved cell took the scan-enable pins' access was
+not read. The top's final database of this run therefore has none of the
+round's hold repair, leaf buffers or splits.
+
+.. image:: images/wb_top_final_r22.png
+
+Top sign-off
+------------
+
+The top's full sign-off ran on that final database beside the slice's
+sign-off run of this layout (``make signoff-wb_top
+SIGNOFF_THREADS_wb_top=7 SIGNOFF_FLAGS=--record``, 6,512 s, while the
+repair round and the own checks ran)::
+
+    OPEN  electrical   7 of 13 items passed, 3061 s
+    FAIL  slack        37 of 39 items passed, 3063 s
+            fail hold/func/FF: -0.005614 ns (at least 0), u_drain.held_live$_DFF_P_/QN to u_drain.u_port.held_data[1027]$_DFF_P_/D; 5 of 18557 endpoints miss, by 0.01357 ns in all
+            fail hold/shift/FF: -0.005614 ns (at least 0), ...
+    OPEN  clocks       13 of 16 items passed, 4501 s
+            fail port_skew/func/SS/core_clk: 0.068726 ns (at most 0.0625), u_ingress.input_addr[34]$_DFF_P_/CLK at 0.5028, mean 0.5715; 397 of 1764 port registers over
+            fail slew/func/TT: 67.213 ps (at most 60), u_drain.g_held[0].held_bits[503]$_DFF_P_/CLK; 1 of 7472 pins over
+    PASS  drc          3 of 3 items passed, 5326 s
+    PASS  ir           2 of 2 items passed, 5753 s
+    PASS  routing      6 of 6 items passed, 6512 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL wb_top (not signed off): 26 passed; failed: slack; open: clocks, electrical; ...
+
+The electrical group's misses are the 71 transition pins at SS (26 at TT,
+23 at FF) of the swap stage above. Bench, coverage, mutants, gatesim,
+equivalence, placement, grid, power, parasitics, corners, LVS (traced),
+crossings and macros pass. Figures: setup +8.9 ps at SS; hold +24.4 ps
+at SS, +12.0 ps at TT and -5.6 ps at FF (5 endpoints in the drain's port,
+which the round would have repaired); the top's own clock latency 571.5
+ps and skew 127.7 ps; power 250.7 mW at TT, of which each of the four
+slices counts with the 44.38 mW of its own run (177.5 mW) and the macros
+with 214.2 mW in all; 1,395,242 um of wire.
+
+The ``levels`` check passes, since the slice's own sign-off run of this
+layout (section 7) is present, and the IR analysis carries the four
+slices' power: static drop 1.19% on VDD (8.31 mV at u_slice3) and 1.20%
+on VSS (8.37 mV at u_slice0), against 2.0%. Run R19's 1.19% on the same
+grid agrees. The ``record`` check wrote this run's figures to
+runs/signoff.csv and compared none, as ``--record`` does.
 
 8 Checks
 ========
@@ -409,10 +490,46 @@ Run on the present databases:
   PASS, 8 chains of 683 flops (5,462), each as listed and inverted.
 - ``make model``: five runs passed (section 4).
 
-Not run on run R22's layouts: the top's full sign-off, check-timing,
-check-layout of the top, check-ir, check-idle-power, the top's part of
-check-scan, check-scan-paths and check-xstate, since the top has no final database
-of the present RTL yet.
+On both levels' final databases of run R22 (``make -k -j3
+FLOW_ECO_wb_top=0 check-timing check-layout check-ir check-scan
+check-scan-paths check-xstate check-idle-power check-floorplan
+check-corners check-gating``, beside the top's sign-off):
+
+- check-timing (flat, both netlists with their extractions): FAIL, 17
+  items. Setup passes at SS: +27.05 ps at the slices' endpoints
+  (``u_ingress.spine_data[332]`` to ``u_slice1/u_skid``) and +7.41 ps at
+  the top's; the miss of 18.8 ps into the slices of runs R15 and R20 is
+  gone on the derated views. Hold fails at FF at the top, -5.61 ps at 5
+  endpoints (TNS -13.57 ps), as in sign-off; +5.31 ps at the slices'.
+  core_clk insertion 697.32 ps (mean 633.13 ps) and skew 144.89 ps over
+  the flat design; 683.27 ps and 111.96 ps over the four slices' pins.
+  Clock transition 100.71 ps at SS at
+  ``u_drain.g_held[0].u_gate_held_data.u_icg/CLK`` and 83.12 ps inside a
+  slice at ``u_slice0/clkbuf_leaf_10_u_index.clk_read/A``; data
+  transition 487.21 ps at ``wire78714/A`` and 114.85 ps at
+  ``u_slice1/hold14456/A``. The derate sample finds no early net arc in the
+  top's global placement, placement and the shift sessions, and no early
+  cell arc in the slice's global placement, as on earlier runs.
+- check-layout: the slice fails on 19 trunk nets with 338.2 of 2,028.0 um
+  off M5 and M6 (as above), the top on 40 trunk nets with 842.0 of 4,301.6
+  um off M6 and M7 (30 nets and 433.8 um on run R16).
+- check-ir: the top at its 63 planned bumps passes at 1.70% on both rails
+  (worst at the slice pins u_slice1/VDD and u_slice2/VSS, 10.7 mV); the
+  slice fed at the top grid's crossings fails at 0.80% on VDD and 0.57% on
+  VSS against 0.5% (0.57% on both on run R16), worst at its clock delay
+  buffers.
+- check-idle-power: PASS, 9.699 mW idle against 65.642 mW full load at TT
+  (14.8%); each slice alone 25.2%, the top's own logic 7.5%.
+- check-scan (both levels): PASS, the slice's 8 chains of 683 flops and
+  the top's 40 chains, 29,296 flops over both netlists, each as listed.
+- check-scan-paths: PASS (the top's 40 ports and the slice's 8).
+- check-xstate: PASS, no control output unknown after the resets.
+- check-floorplan: PASS on the top's placement (every port group on its
+  edge, the slices and macros where planned, both channels 11.09 um).
+- check-corners: PASS (10 sessions read). check-gating: PASS (99.6% and
+  99.1% of the flops behind clock gates).
+- check-handoff-model: PASS on the slice's views (section 7); not run
+  again, since the views did not change.
 
 9 Run R20's record and IR figures
 =================================
@@ -423,15 +540,22 @@ power of the slice's own sign-off run, and that run's scratch checkout
 held none (the cause of its levels failure too): 249.956 mW less four
 times the slice's 44.0935 mW is 73.6 mW. The IR figure therefore left out
 about 70% of the load. Runs R16 and R19 read 1.19% with the slices
-loaded, and the README gives that figure until the top's full sign-off
-runs again beside the slice's.
+loaded. Run R22's top sign-off, made beside the slice's sign-off run of
+the same layout, passes ``levels`` and carries the four slices' power
+(250.7 mW in all, 4 x 44.38 mW of it the slices'): 1.19% on VDD and 1.20%
+on VSS (section 7a). The README gives that figure.
 
 10 Not run and weaknesses
 =========================
 
-- The top has no final database of the present RTL, so no top sign-off
-  figure of this run stands yet; the README's top column keeps runs R15 to
-  R21, made on the RTL before the mend.
+- The top's sign-off fails on hold at FF (-5.6 ps at 5 endpoints) and
+  stays open on 71 data pins over 110 ps, one clock pin at 67.2 ps at TT
+  and the port registers' skew (68.7 ps), all on a final database
+  without its repair round, which the router could not finish (section
+  7a). Why the round's moved cells left two scan-enable pins without an
+  access point was not read.
+- ``net78706`` crosses 121 um on M2 to M4 at 487.2 ps; a per-net layer
+  floor for such crossings at global route was not tried.
 - The mend adds no path to the decision stage, but its read-stage compare
   and the waiting store's watch were timed only by the first layout's flow
   (setup +1.7 ps at the slice's final stage), whose logic Yosys had
@@ -447,6 +571,5 @@ runs again beside the slice's.
   again.
 - The protocol models cannot show the filed stall (their two-stream run
   has quarters of one line).
-- Run R20's IR figure is replaced in the README by run R19's 1.19%, which
-  is from an older layout; the top's drop with the slices loaded on the
-  present layout is not measured.
+- The IR figures of both runs are static with ideal supplies, and the
+  staging and record macros' power is what their Liberty states.

@@ -17,17 +17,17 @@ wb_slice,wire_length_um,368561
 wb_top,bench_cycles,11264
 wb_top,bench_drain_per_kcycle,1000
 wb_top,bench_store_per_kcycle,1000
-wb_top,cell_area_um2,8134.69
+wb_top,cell_area_um2,8017.98
 wb_top,core_area_um2,179116
 wb_top,die_area_um2,180955
 wb_top,excepted_endpoints,1120
 wb_top,exceptions,13
-wb_top,hold_slack_ns,0.004385
+wb_top,hold_slack_ns,-0.005614
 wb_top,max_delays_ns,1.25
 wb_top,multicycles,15
 wb_top,period_ns,1.25
-wb_top,power_mw,249.956
-wb_top,setup_slack_ns,0.010193
+wb_top,power_mw,250.695
+wb_top,setup_slack_ns,0.008859
 wb_top,synth_cells,23698
 wb_top,timed_endpoints,38352
-wb_top,wire_length_um,1.41874e+06
+wb_top,wire_length_um,1.39524e+06

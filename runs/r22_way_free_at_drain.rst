@@ -423,10 +423,15 @@ access point::
 
 The clean-up (21 s) found no marker and passed the database through: the
 round's and the clean-up's databases are byte for byte the swap stage's
-(``cmp``), so ``make final-top`` with the round gives the layout of the
-final stage above. Which moved cell took the scan-enable pins' access was
-not read. The top's final database of this run therefore has none of the
-round's hold repair, leaf buffers or splits.
+(``cmp``), so ``make final-top`` with the round finds the final stage's
+input unchanged in content and keeps the final database above. The
+instances in the rows of the two scan flops whose pins had no access
+point and the rows next to them, within 1 um of the flops, sit where the
+swap stage put them (compared on the swap stage's database
+and the round's legalized one, 5_5_eco_placed.odb, in scratch), so no
+moved neighbour blocks them; the wires that the round keeps around them
+were not read. The top's final database of this run therefore has none
+of the round's hold repair, leaf buffers or splits.
 
 .. image:: images/wb_top_final_r22.png
 
@@ -552,8 +557,8 @@ on VSS (section 7a). The README gives that figure.
   stays open on 71 data pins over 110 ps, one clock pin at 67.2 ps at TT
   and the port registers' skew (68.7 ps), all on a final database
   without its repair round, which the router could not finish (section
-  7a). Why the round's moved cells left two scan-enable pins without an
-  access point was not read.
+  7a). No neighbour of the two scan flops moved in the round; why their
+  scan-enable pins had no access point was not found.
 - ``net78706`` crosses 121 um on M2 to M4 at 487.2 ps; a per-net layer
   floor for such crossings at global route was not tried.
 - The mend adds no path to the decision stage, but its read-stage compare

@@ -140,11 +140,10 @@ the own checks with its figure; the run records give the causes. On run
 R22 the top's sign-off fails on hold at FF (-5.6 ps at 5 endpoints in the
 drain's port) and stays open on data transition, one clock pin's
 transition and the port registers' skew. All four are what the top's
-repair round repairs, and that round was not taken: after it moved a
-clock gate and four new leaf buffers up to 6.7 um to legalize them, the
-router stopped on a scan-enable pin with no access point in each of its
-two sessions (record R22, section 7a); why those pins lost their access
-was not read. The worst transition net, ``net78706``, crosses 121 um
+repair round repairs, and that round was not taken: the router stopped
+on a scan-enable pin with no access point in each of its two sessions
+(record R22, section 7a). No cell next to those two flops moved in the
+round, and why their pins had no access point was not found. The worst transition net, ``net78706``, crosses 121 um
 between the eastern slices on M2 to M4 as the global route guided it; the
 round found no free place near its middle to split it. Earlier attempts on
 the top's transition misses (flavour swaps, repair_design rounds, splits

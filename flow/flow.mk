@@ -122,18 +122,16 @@ FLOW_REPAIR_CORNERS := FLOW_CORNERS="SS FF"
 # the swaps left, legalizes and reroutes only what it changed. Each level's
 # final stage takes the round's database where FLOW_ECO_<level> is 1; a
 # round that does not converge leaves the swap stage's database there
-# unchanged. The final stage takes the round once it converges to a layout
-# that is no worse; until then both levels' finals stay on the swap stage,
-# and each round runs on its own with 'make eco-slice' or 'make eco-top'.
-# The slice's swap stage left one data pin at 115.5 ps (run R22); its
-# round upsized two drivers in place and rerouted 33 nets with no router
-# marker, setup +3.6 ps and hold +5.3 ps on its extraction, so the slice's
-# final stage takes it. On the top, the round buffers the clock pin on a
-# branch net and the early port registers and repairs hold: 12 cells, 76
-# nets rerouted, no router marker, setup +10.9 ps and hold +3.5 ps on its
-# extraction (run R19), so the top's final stage takes it.
+# unchanged. Where FLOW_ECO_<level> is 0, the final stage takes the swap
+# stage's database, and the swap stage repairs hold by slower flavours
+# (vt_swap.tcl). The slice's round upsized two drivers in place and
+# rerouted 33 nets with no router marker, setup +3.6 ps and hold +5.3 ps
+# on its extraction (run R22). The top's round on run R22's route stopped
+# on a scan-enable pin without an access point in each of its two
+# sessions; a trial with four sessions left one router marker, and the
+# clean-up 25 (run R23), so the top's final takes the swap stage.
 FLOW_ECO_wb_slice ?= 1
-FLOW_ECO_wb_top   ?= 1
+FLOW_ECO_wb_top   ?= 0
 export FLOW_ECO_wb_slice FLOW_ECO_wb_top
 # A round that ends with router markers keeps its layout, and the clean-up
 # stage (5_6_clean) routes the nets at the markers again in a session of
@@ -145,6 +143,13 @@ FLOW_CLEAN_CYCLES ?= 3
 # access point hands that pin's cell to a second session (eco_sessions.sh).
 FLOW_ECO_SESSIONS_wb_slice = $(FLOW_REPAIR_CORNERS) flow/scripts/eco_sessions.sh 2 $(FLOW_BUILD)/wb_slice/reports/5_5_eco.rpt
 FLOW_ECO_SESSIONS_wb_top   = $(FLOW_REPAIR_CORNERS) flow/scripts/eco_sessions.sh 2 $(FLOW_BUILD)/wb_top/reports/5_5_eco.rpt
+
+# Each level's round setting as a file that changes only with it, since the
+# swap stage repairs hold only where no round follows it.
+$(FLOW_BUILD)/wb_slice/flow_eco.txt $(FLOW_BUILD)/wb_top/flow_eco.txt: FORCE
+	@mkdir -p $(dir $@)
+	@new=$@.new.$$$$; echo "FLOW_ECO=$(FLOW_ECO_$(notdir $(patsubst %/,%,$(dir $@))))" > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # flow_clean level, inputs
 define flow_clean
@@ -166,7 +171,7 @@ $(eval $(call flow_stage,wb_slice,5_place,flow/scripts/detail_place.tcl,$(FLOW_B
 $(eval $(call flow_stage,wb_slice,5_1_cts,flow/scripts/clock_tree.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_place.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_1_cts.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,5_3_route,flow/scripts/detail_route.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_2_grt.odb $(FLOW_GRADE)))
-$(eval $(call flow_stage,wb_slice,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_slice,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/flow_eco.txt $(FLOW_BUILD)/wb_slice/5_3_route.odb $(FLOW_GRADE),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_slice,5_5_eco,flow/scripts/eco.tcl,flow/scripts/eco_sessions.sh flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_4_swap.odb $(FLOW_GRADE),$(FLOW_ECO_SESSIONS_wb_slice)))
 $(eval $(call flow_clean,wb_slice,flow/scripts/eco.tcl flow/scripts/clock_nets.tcl flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/5_5_eco.odb $(FLOW_BUILD)/wb_slice/reports/5_5_eco.rpt $(wildcard $(FLOW_BUILD)/wb_slice/5_5_eco_markers.odb) $(FLOW_GRADE)))
 $(eval $(call flow_stage,wb_slice,6_final,flow/scripts/final.tcl,flow/wb_slice/closure.tcl $(FLOW_BUILD)/wb_slice/$(FLOW_FINAL_wb_slice).odb $(FLOW_GRADE),FLOW_SOURCE=$(FLOW_FINAL_wb_slice)))
@@ -197,7 +202,7 @@ $(eval $(call flow_stage,wb_top,5_place,flow/scripts/detail_place.tcl,$(FLOW_BUI
 $(eval $(call flow_stage,wb_top,5_1_cts,flow/scripts/clock_tree.tcl,flow/scripts/slice_trunk.tcl flow/scripts/ring_leaves.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_place.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_2_grt,flow/scripts/global_route.tcl,flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_1_cts.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_3_route,flow/scripts/detail_route.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_2_grt.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
-$(eval $(call flow_stage,wb_top,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
+$(eval $(call flow_stage,wb_top,5_4_swap,flow/scripts/vt_swap.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/flow_eco.txt $(FLOW_BUILD)/wb_top/5_3_route.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_REPAIR_CORNERS)))
 $(eval $(call flow_stage,wb_top,5_5_eco,flow/scripts/eco.tcl,flow/scripts/eco_sessions.sh flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_4_swap.odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),$(FLOW_ECO_SESSIONS_wb_top)))
 $(eval $(call flow_clean,wb_top,flow/scripts/eco.tcl flow/scripts/clock_nets.tcl flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/5_5_eco.odb $(FLOW_BUILD)/wb_top/reports/5_5_eco.rpt $(wildcard $(FLOW_BUILD)/wb_top/5_5_eco_markers.odb) $(FLOW_GRADE) $(FLOW_SLICE_VIEWS)))
 $(eval $(call flow_stage,wb_top,6_final,flow/scripts/final.tcl,flow/wb_top/closure.tcl $(FLOW_BUILD)/wb_top/$(FLOW_FINAL_wb_top).odb $(FLOW_GRADE) $(FLOW_SLICE_VIEWS),FLOW_SOURCE=$(FLOW_FINAL_wb_top)))

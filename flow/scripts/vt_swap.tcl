@@ -159,6 +159,77 @@ foreach pin [transition_misses] {
 }
 
 # ============================================================================
+# Hold
+# ============================================================================
+
+# A level whose final stage takes this database, with no repair round after
+# it (FLOW_ECO_<level> 0), has its hold misses repaired here. The cells of
+# each failing path take the next slower flavour, flops included, and a
+# swap that costs the design its setup margin is undone. On run R22's top
+# the misses were launched by early flops through R and L buffers with
+# 689 ps of setup slack.
+set vt_hold_target 2.0
+set hold_swaps {}
+
+proc slower_flavour {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base flavour]} { return "" }
+    if {[regexp {^(ICG|TAPCELL|DECAP|FILLER)} $master]} { return "" }
+    set twin ${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+    return $twin
+}
+
+proc try_slower {name} {
+    set master [get_property [get_cells $name] ref_name]
+    set twin [slower_flavour $master]
+    if {$twin eq ""} { return 0 }
+    set setup [setup_ps]
+    replace_cell $name $twin
+    if {[setup_ps] < min($setup, $::vt_setup_margin)} {
+        replace_cell $name $master
+        return 0
+    }
+    lappend ::hold_swaps [list $name $master $twin]
+    return 1
+}
+
+proc endpoint_hold {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports $name] }
+    return [get_property $pin slack_min]
+}
+
+# Each round names the cells of every failing path before any swap, since
+# a swap's timing update frees the paths' points.
+set repair_hold [expr {[info exists ::env(FLOW_ECO_$level)] && $::env(FLOW_ECO_$level) eq "0"}]
+for {set round 0} {$repair_hold && $round < 20 && [hold_ps] < $vt_hold_target} {incr round} {
+    set failing {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -slack_max $vt_hold_target] {
+        set names {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {$cell ne ""} { lappend names [get_full_name $cell] }
+        }
+        lappend failing [get_full_name [get_property $path endpoint]] $names
+    }
+    set kept 0
+    foreach {endpoint names} $failing {
+        foreach name $names {
+            if {[endpoint_hold $endpoint] >= $vt_hold_target} break
+            if {[dict exists $vt_tried hold_$name]} continue
+            dict set vt_tried hold_$name 1
+            incr kept [try_slower $name]
+        }
+    }
+    if {!$kept} break
+}
+if {$repair_hold && [hold_ps] < $vt_hold_target} {
+    puts [format "vt_swap: no slower flavour left on the hold paths, hold %.1f ps" [hold_ps]]
+}
+
+# ============================================================================
 # Result
 # ============================================================================
 
@@ -174,8 +245,11 @@ set misses [sta::max_slew_violation_count]
 utl::teeFileBegin $report_dir/5_4_swap.rpt
 puts [format "vt_swap: %d cells to SLVT (%d for transition), %d swaps undone for hold" \
     [llength $vt_swapped] $transition_swaps $vt_undone]
+if {$repair_hold} {
+    puts [format "vt_swap: %d cells to a slower flavour for hold" [llength $hold_swaps]]
+}
 puts [format "vt_swap: after: setup %.1f ps, hold %.1f ps, %d transition misses" $setup $hold $misses]
-foreach swap $vt_swapped {
+foreach swap [concat $vt_swapped $hold_swaps] {
     puts "vt_swap: [join $swap { }]"
 }
 report_tns

@@ -1020,6 +1020,83 @@ proc broken_nets {block text} {
     return [lsort -unique $names]
 }
 
+# Nets whose wire meets a standard cell's pin at a vertex on an edge of the
+# router's first-pass workers, which are 7 gcells wide from the gcell grid's
+# origin. The router stopped on three such scan-enable pins on run R22's
+# top (DRT-1231): the worker beyond the edge holds a sliver of the pin and
+# none of its access points. Their wires are rerouted with the round.
+proc worker_edge_nets {block} {
+    set grid [$block getGCellGrid]
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set x_origin [lindex $xs 0]
+    set y_origin [lindex $ys 0]
+    set x_step [expr {7 * ([lindex $xs 1] - $x_origin)}]
+    set y_step [expr {7 * ([lindex $ys 1] - $y_origin)}]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+        set vertices {}
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            set point [$path cget -point]
+            set points [list [list [$point getX] [$point getY] [$path cget -layer]]]
+            while {[$paths getNextShape $item]} {
+                set point [$item cget -point]
+                set shape [$item cget -shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} continue
+                    lappend points [list [$point getX] [$point getY] [$via getBottomLayer]]
+                    lappend points [list [$point getX] [$point getY] [$via getTopLayer]]
+                } else {
+                    lappend points [list [$point getX] [$point getY] [$item cget -layer]]
+                }
+            }
+            foreach vertex $points {
+                lassign $vertex x y
+                if {($x - $x_origin) % $x_step == 0 || ($y - $y_origin) % $y_step == 0} { lappend vertices $vertex }
+            }
+        }
+        if {![llength $vertices]} continue
+        set vertices [lsort -unique $vertices]
+        set hit 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isCore]} continue
+            set outline [$inst getBBox]
+            set left [$outline xMin]
+            set bottom [$outline yMin]
+            set width [expr {[$outline xMax] - $left}]
+            set height [expr {[$outline yMax] - $bottom}]
+            set orient [$inst getOrient]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set x0 [$geometry xMin]
+                    set x1 [$geometry xMax]
+                    set y0 [$geometry yMin]
+                    set y1 [$geometry yMax]
+                    if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+                    if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+                    foreach vertex $vertices {
+                        lassign $vertex x y layer
+                        if {[$geometry getTechLayer] eq $layer
+                            && $x >= $left + $x0 && $x <= $left + $x1 && $y >= $bottom + $y0 && $y <= $bottom + $y1} {
+                            puts "eco: [$inst getName]/[[$iterm getMTerm] getName] meets the wire of [$net getName] at ($x, $y) on a worker edge"
+                            set hit 1
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} { lappend found $net }
+    }
+    return $found
+}
+
 # ============================================================================
 # Incremental routing
 # ============================================================================
@@ -1351,7 +1428,11 @@ if {[llength $pin_cells]} {
 set own [dict size $nets]
 set covering [nets_over $block [lmap inst [concat $changed $upsized_in_place $pin_cells] { instance_box $inst }]]
 foreach net $covering { dict set nets [$net getName] $net }
-puts "eco: [dict size $nets] nets rerouted: $own of the changed cells, [expr {[dict size $nets] - $own}] more with M1 or M2 over them ([elapsed])"
+set covered [dict size $nets]
+foreach net [worker_edge_nets $block] {
+    if {![dict exists $keep_out_nets [$net getName]]} { dict set nets [$net getName] $net }
+}
+puts "eco: [dict size $nets] nets rerouted: $own of the changed cells, [expr {$covered - $own}] more with M1 or M2 over them, [expr {[dict size $nets] - $covered}] more on worker edges ([elapsed])"
 
 release_nets $block [dict values $nets]
 keep_wires $block $nets

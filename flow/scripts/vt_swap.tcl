@@ -88,6 +88,18 @@ set vt_swapped {}
 set vt_undone 0
 set vt_tried [dict create]
 
+# The cells that drive a path's points, from its start.
+proc path_cells {path} {
+    set names {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {$cell ne ""} { lappend names [get_full_name $cell] }
+    }
+    return $names
+}
+
 proc setup_ps {} { return [expr {[sta::worst_slack_cmd max] * 1e12}] }
 proc hold_ps {} { return [expr {[sta::worst_slack_cmd min] * 1e12}] }
 
@@ -103,13 +115,7 @@ for {set round 0} {$round < $vt_rounds && [setup_ps] < $vt_setup_margin} {incr r
     # aborted the timer on run R15's top.
     set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
     set endpoint [get_full_name [get_property $path endpoint]]
-    set names {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} continue
-        set cell [get_cells -of_objects $pin]
-        if {$cell ne ""} { lappend names [get_full_name $cell] }
-    }
+    set names [path_cells $path]
     set kept 0
     foreach name $names {
         if {[dict exists $vt_tried $name]} continue
@@ -205,14 +211,7 @@ set repair_hold [expr {[info exists ::env(FLOW_ECO_$level)] && $::env(FLOW_ECO_$
 for {set round 0} {$repair_hold && $round < 20 && [hold_ps] < $vt_hold_target} {incr round} {
     set failing {}
     foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -sort_by_slack -slack_max $vt_hold_target] {
-        set names {}
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} continue
-            set cell [get_cells -of_objects $pin]
-            if {$cell ne ""} { lappend names [get_full_name $cell] }
-        }
-        lappend failing [get_full_name [get_property $path endpoint]] $names
+        lappend failing [get_full_name [get_property $path endpoint]] [path_cells $path]
     }
     set kept 0
     foreach {endpoint names} $failing {

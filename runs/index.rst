@@ -42,7 +42,13 @@ on the relaid slice's views; the top's route row is timed at SS alone, its swap 
 its top eco row is the repair round, which the router could not finish
 and which was not taken, so the top's final database is the swap stage's;
 its top sign-off row is the top's full ``signoff run`` beside the slice's
-(hold at FF).
+(hold at FF). R23's rows are the top on run R22's route: its eco row is
+the round with four sessions (scratch, the session count raised for the
+trial), which left one marker, and its clean-up row the clean-up on that
+layout in the build folder, neither taken; its swap row is the swap
+stage with its hold repair, which the top's final stage takes, and its
+sign-off row the top's full ``signoff run`` beside the slice's run of
+run R22.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -130,6 +136,10 @@ R22   78b08f2  wb_top   route      -36.5     -192.7    +24.4    n/a      0      
 R22   78b08f2  wb_top   swap       +8.9      0         -5.6     n/a      0      122,355   60,778   r22_way_free_at_drain
 R22   78b08f2  wb_top   eco        n/a       n/a       n/a      n/a      n/a    n/a       n/a      r22_way_free_at_drain
 R22   78b08f2  wb_top   sign-off   +8.9      n/a       -5.6     n/a      0      122,355   60,778   r22_way_free_at_drain
+R23   6f09a38  wb_top   eco        n/a       n/a       n/a      n/a      1      n/a       n/a      r23_top_hold_by_flavour
+R23   6f09a38  wb_top   clean-up   n/a       n/a       n/a      n/a      25     n/a       n/a      r23_top_hold_by_flavour
+R23   ac45b7e  wb_top   swap       +8.9      0         +2.2     n/a      0      122,355   60,778   r23_top_hold_by_flavour
+R23   ac45b7e  wb_top   sign-off   +8.9      n/a       +2.2     n/a      0      122,355   60,778   r23_top_hold_by_flavour
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the
@@ -140,4 +150,4 @@ synthesized count of the whole design.
 runs/signoff.csv holds the main figures of the last recorded full run of
 each level. It is written by ``signoff run CONFIG --record`` and is not
 edited by hand; the slice's rows come from run R22's final database, the
-top's from run R16.
+top's from run R23's.

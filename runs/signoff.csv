@@ -22,11 +22,11 @@ wb_top,core_area_um2,179116
 wb_top,die_area_um2,180955
 wb_top,excepted_endpoints,1120
 wb_top,exceptions,13
-wb_top,hold_slack_ns,-0.005614
+wb_top,hold_slack_ns,0.0022
 wb_top,max_delays_ns,1.25
 wb_top,multicycles,15
 wb_top,period_ns,1.25
-wb_top,power_mw,250.695
+wb_top,power_mw,250.694
 wb_top,setup_slack_ns,0.008859
 wb_top,synth_cells,23698
 wb_top,timed_endpoints,38352

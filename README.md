@@ -11,33 +11,25 @@ ring. The design has 49 SRAM macros.
 
 ![wb_slice routed and filled (run R22)](runs/images/wb_slice_final_r22.png) ![wb_top routed and filled (run R22)](runs/images/wb_top_final_r22.png)
 
-**Status: the slice is signed off on the present RTL; the top is not.**
-Commit 8f11d67 changed the slice's RTL for a failing bench input (run
-R22): two balanced streams stalled the store port, because the index freed
-a quarter's ways only when the drain read its line 63. A way now counts as
-free once the drain has read its line. The slice, laid out again on that
-RTL (commit 931b92e, its repair round and clean-up on commit 55fc486),
-passes its full sign-off: SIGNOFF PASS, setup +0.8 ps at SS, hold +5.3 ps
-at FF, IR drop 0.314% (run R22). The mend is laid out anew from synthesis
-at both levels; no functional patch or metal change of the earlier layout
-was made for it. The top, laid out on the relaid slice's views (run R22,
-commit 78b08f2), was signed off beside the slice's run: SIGNOFF FAIL on
-hold at FF (-5.6 ps at 5 endpoints in the drain's port), with 71 data
-pins over the 110 ps transition limit at SS (worst 487.2 ps on a 121 um
-crossing routed on M2 to M4), one clock pin at 67.2 ps at TT and the port
-registers' skew at 68.7 ps against 62.5 ps left open; setup +8.9 ps,
-LVS, DRC, levels and the rest pass, and its static IR drop with the four
-slices loaded is 1.19% on VDD and 1.20% on VSS. The top's repair round,
-which repairs hold, buffers the early port registers and the clock pin
-and upsizes or splits the transition nets, was not taken: the router
-stopped in it on a scan-enable pin with no access point, so the top's
-final database is its swap stage's. Flat timing across both levels now
-passes setup (+7.41 ps at the top, +27.05 ps into the slices, on views
-that carry the grade's derates, commit 42e146e) and fails hold at FF as
-sign-off does; core_clk's flat insertion delay is 697.3 ps and its skew
-144.9 ps against 595 and 100 ps. The table below gives run R22 at both
-levels where the row names it. runs/r22_way_free_at_drain.rst gives what
-run R22 measured.
+**Status: the slice is signed off on the present RTL; the top is open.**
+Both levels are laid out on the RTL of commit 931b92e (run R22). The
+slice passes its full sign-off: SIGNOFF PASS, setup +0.8 ps at SS, hold
++5.3 ps at FF, IR drop 0.314% (run R22). The top's final database is its
+swap stage's, which repairs hold by slower flavours where no repair
+round follows (run R23, commit ac45b7e). Its full sign-off, beside the
+slice's run, says SIGNOFF OPEN: setup +8.9 ps at SS and hold +2.2 ps at FF
+pass, as do LVS, DRC, levels and the rest, and its static IR drop with
+the four slices loaded is 1.19% on VDD and 1.20% on VSS. Three items stay open in signoff/pending:
+71 data pins over the 110 ps transition limit at SS (worst 487.2 ps on a
+121 um crossing routed on M2 to M4), one clock pin at 67.2 ps at TT and
+the port registers' skew at 68.7 ps against 62.5 ps. The top's repair
+round, which buffers the clock branch and the early port registers and
+upsizes or splits the transition nets, is not taken (see Open items).
+Flat timing across both levels passes setup (+7.41 ps) and hold (+2.20
+ps at FF) and fails on core_clk's insertion delay and skew (697.3 ps and
+144.9 ps against 595 and 100 ps) and on transition. The table below gives
+the latest run at both levels; runs/r22_way_free_at_drain.rst and
+runs/r23_top_hold_by_flavour.rst give what those runs measured.
 
 **Release 1.0** (doc/release.rst) is made on commit d94b922: `make signoff
 SIGNOFF_FLAGS=--release` on a clean checkout (run R18, 4,778 s) repeats
@@ -65,25 +57,25 @@ The table gives each target of the specification against the latest
 measured figure, with the run that made it. runs/index.rst gives each run's
 commit and record. Figures marked "signoff" come from the full `signoff run`
 of each level on its final database (the slice of run R22 on commit
-55fc486; the top of run R22 on commit 78b08f2; extracted, propagated
+55fc486; the top of run R23 on commit ac45b7e; extracted, propagated
 clocks, SS, TT and FF); "flow" figures come from the flow's own timing;
 "own" figures from the project's checks below, on the same databases.
 Scratch figures come from a stage run on a copy of a named database.
 
 | Target | Limit | wb_slice | wb_top | Run |
 |---|---|---|---|---|
-| core_clk setup, func, SS with the grade | WNS >= 0 | +0.8 ps (signoff) | +8.9 ps (signoff) | R22 |
-| hold, SS / FF | >= 0 | +24.1 ps / +5.3 ps (signoff) | +24.4 ps / -5.6 ps at 5 endpoints (signoff, fails) | R22 |
-| flat setup / hold, both netlists, func, SS / FF | >= 0 | +27.05 ps top to slice / +5.31 ps at FF (own) | +7.41 ps / -5.61 ps at FF, 5 endpoints (own, fails) | R22 |
-| max transition, data / clock | 110 / 70 ps | no data pin over, clock transition 37.3 ps (signoff); flat, 114.85 ps at a hold buffer's input and 83.12 ps at a leaf buffer's input (own, fails) | 71 data pins over at SS, worst 487.2 ps (signoff; 78, worst 319.5 ps on R20); 1 clock pin over 60 ps at TT, 67.2 ps (signoff); 100.71 ps at SS at a clock gate's clock pin (own) | R22 |
-| clock nets above the last gate on M5-M6 / M6-M7 | yes | 19 trunk nets, 338.2 of 2,028.0 um off M5-M6 (own, fails) | 40 trunk nets, 842.0 of 4,301.6 um off M6-M7 (own, fails) | R22 |
-| insertion delay / skew (flat) | 595 / 100 ps | 357.3 ps latency, 84.5 ps skew in the slice alone (signoff); 683.3 ps and 112.0 ps over the four slices in place (own) | 697.3 ps / 144.9 ps over the flat design (own); port registers' mean latency 571.5 ps and skew 127.7 ps over the top's own registers (signoff); port skew fails, 68.7 ps against 62.5 ps (signoff) | R22 |
-| idle power / full load | <= 15% | 14.8% for the whole design at TT (own, passes; 65.6 mW full, 9.7 mW idle); slices alone 25.2% | 7.5% own logic | R22 |
+| core_clk setup, func, SS with the grade | WNS >= 0 | +0.8 ps (signoff) | +8.9 ps (signoff) | R22, R23 |
+| hold, SS / FF | >= 0 | +24.1 ps / +5.3 ps (signoff) | +24.4 ps / +2.2 ps (signoff) | R22, R23 |
+| flat setup / hold, both netlists, func, SS / FF | >= 0 | +27.05 ps top to slice / +5.31 ps at FF (own) | +7.41 ps slice to top / +2.20 ps at FF (own) | R23 |
+| max transition, data / clock | 110 / 70 ps | no data pin over, clock transition 37.3 ps (signoff); flat, 114.85 ps at a hold buffer's input and 83.12 ps at a leaf buffer's input (own, fails) | 71 data pins over at SS, worst 487.2 ps (signoff; 78, worst 319.5 ps on R20); 1 clock pin over 60 ps at TT, 67.2 ps (signoff); 100.71 ps at SS at a clock gate's clock pin (own) | R22, R23 |
+| clock nets above the last gate on M5-M6 / M6-M7 | yes | 19 trunk nets, 338.2 of 2,028.0 um off M5-M6 (own, fails) | 40 trunk nets, 842.0 of 4,301.6 um off M6-M7 (own, fails) | R22, R23 |
+| insertion delay / skew (flat) | 595 / 100 ps | 357.3 ps latency, 84.5 ps skew in the slice alone (signoff); 683.3 ps and 112.0 ps over the four slices in place (own) | 697.3 ps / 144.9 ps over the flat design (own); port registers' mean latency 571.5 ps and skew 127.7 ps over the top's own registers (signoff); port skew fails, 68.7 ps against 62.5 ps (signoff) | R22, R23 |
+| idle power / full load | <= 15% | 14.8% for the whole design at TT (own, passes; 65.6 mW full, 9.7 mW idle); slices alone 25.2% | 7.5% own logic | R23 |
 | flops behind clock gates | >= 95% | 99.6% (5,438 of 5,462) | 99.1% (7,403 of 7,472) | R22, scripts/check_gated_flops.tcl |
 | SLVT share | <= 35% | 13.0% (own) | 8.5% (flow) | R22 |
 | slice utilization | 52% | 52.5% on the final database (own) | n/a | R22 |
 | slice outline (goal) | 24,500 to 26,800 um2 | 25,646 um2 (signoff) | n/a | R22 |
-| static IR drop | 0.5% slice, 2.0% top | 0.314% on VDD, 0.209% on VSS (signoff); 0.80% on VDD, 0.57% on VSS at the top grid's crossings (own, fails) | 1.19% on VDD, 1.20% on VSS (signoff, with the four slices' power, 250.7 mW); 1.70% on both rails at the 63 planned bumps (own) | R22 |
+| static IR drop | 0.5% slice, 2.0% top | 0.314% on VDD, 0.209% on VSS (signoff); 0.80% on VDD, 0.57% on VSS at the top grid's crossings (own, fails) | 1.19% on VDD, 1.20% on VSS (signoff, with the four slices' power, 250.7 mW); 1.70% on both rails at the 63 planned bumps (own) | R22, R23 |
 | stores per 1,000 cycles (balanced) | 1000 | 1000 | 1000 | bench, workload |
 | drained lines per 1,000 cycles (an odd SWEEP_INTERVAL can add one pause of up to two cycles between two PUs) | 1000 | 1000 | 1000 | bench, workload |
 | placed cells | about 111,000 | 37,380 final (R22; 30,095 placed and 34,398 final on R15) | 51,609 placed, 60,778 final; 119,045 over both levels as sign-off counts them | R22 |
@@ -136,33 +128,38 @@ Results go to `build/`, which is not committed.
 ## Open items
 
 signoff/pending lists every miss of both levels' full sign-off runs and of
-the own checks with its figure; the run records give the causes. On run
-R22 the top's sign-off fails on hold at FF (-5.6 ps at 5 endpoints in the
-drain's port) and stays open on data transition, one clock pin's
-transition and the port registers' skew. All four are what the top's
-repair round repairs, and that round was not taken: the router stopped
-on a scan-enable pin with no access point in each of its two sessions
-(record R22, section 7a). No cell next to those two flops moved in the
-round, and why their pins had no access point was not found. The worst transition net, ``net78706``, crosses 121 um
-between the eastern slices on M2 to M4 as the global route guided it; the
-round found no free place near its middle to split it. Earlier attempts on
-the top's transition misses (flavour swaps, repair_design rounds, splits
-inside the macros, driver upsizing; runs R16 to R21) are in signoff/pending
-and the records. A per-net layer floor for such crossings at global route
-has not been tried.
+the own checks with its figure and cause. The top's sign-off stays open on
+data transition, one clock pin's transition and the port registers' skew
+(run R23). The top's repair round, which buffers the clock branch and the
+early port registers, upsizes drivers and splits long nets, is not taken,
+and the top's final takes the swap stage (`FLOW_ECO_wb_top` = 0). On run
+R22's route the round's router stopped on three scan-enable pins whose
+kept wires meet them on an edge of the router's first-pass workers; the
+round reroutes such nets since commit 695e170 (record R23, section 2). A
+trial of the round with four sessions left one router marker, which the
+clean-up did not clear. The worst transition net, `net78706`, crosses 121
+um between the eastern slices on M2 to M4 as the global route guided it,
+and the round found no free place near its middle to split it. Earlier
+attempts on the top's transition misses (flavour swaps, repair_design
+rounds, splits inside the macros, driver upsizing; runs R16 to R21) are in
+signoff/pending and the records. A per-net layer floor for such crossings
+at global route has not been tried.
 
 Flat insertion and skew are set by the top's register tree, which the tree
 builder pads with delay chains against its macro tree (697.3 ps and 144.9
-ps flat, run R22). A scratch tree with the SRAM clock pins hung after the
+ps flat, runs R22 and R23). A scratch tree with the SRAM clock pins hung after the
 tree, gated groups levelled after repair, the slice trunk laid last and the
 macro clusters held to 50 um reached 607.8 ps and 114.5 ps flat on
 placement estimates (run R16), not yet routed. In the slice, clock gates
 for the registers that run every cycle cut the idle cell power at the tree
 stage from 1,318 to 565 uW and the register clock arrival by about 52 ps
 (run R16, scratch); that RTL change is not in the repository. The slice's
-drop at the top's crossings (0.80% on VDD, run R22) is set mostly by its
-own M5 and M6 straps. 19 of the slice's trunk nets and 40 of the top's
-leave their layer pair (run R22).
+drop at the top's crossings (0.80% on VDD, run R22) peaks at two clusters
+of clock delay buffers that the tree stage put at row ends against an
+SRAM, where the slice's M5 straps are cut; away from them it is at most
+0.45%. 19 of the slice's trunk nets and 40 of the top's leave their layer
+pair (run R22); record R23, section 6, gives where the top's strays come
+from.
 
 The placed cell count is above the plan's 111,000: each slice has 37,380
 cells in its final database (run R22), so the four slices alone hold

@@ -91,7 +91,7 @@ for `make model`.
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutant checks at both levels; slice synthesis to global placement with the floorplan and grade checks; the early sign-off of both levels; the flops behind clock gates; every own check on its planted bad input; the four-state simulation |
 | `make` | both levels to GDS with the slice's views (`make final`); each level's final stage takes its routed database |
-| `make eco-slice`, `make eco-top` | the repair round on a level's routed database after the swap stage and the clean-up of the router markers it leaves (in up to `FLOW_CLEAN_CYCLES` sessions); the final stage takes its result where `FLOW_ECO_<level>` is 1 (both levels by default) |
+| `make eco-slice`, `make eco-top` | the repair round on a level's routed database after the swap stage and the clean-up of the router markers it leaves (in up to `FLOW_CLEAN_CYCLES` sessions); the final stage takes its result where `FLOW_ECO_<level>` is 1 (the slice by default), and otherwise the swap stage's, which then repairs hold by slower flavours (the top by default) |
 | `make signoff` | `make`, then `signoff run` on signoff/wb_slice.toml and signoff/wb_top.toml (with `SIGNOFF_FLAGS`: `--release` for a release, or `--record` in a run of its own) and the own checks below, `SIGNOFF_JOBS` (3) at a time; each step's verdict is printed at the end and kept in build/signoff/steps |
 | `make model` | the two Murphi models (about 9 minutes) |
 | `make handoff` | the hand-off set of the built levels in build/handoff/set, with its manifest (doc/integration.rst, section 8); `make handoff-slice` writes the slice's part alone |

@@ -42,13 +42,15 @@ on the relaid slice's views; the top's route row is timed at SS alone, its swap 
 its top eco row is the repair round, which the router could not finish
 and which was not taken, so the top's final database is the swap stage's;
 its top sign-off row is the top's full ``signoff run`` beside the slice's
-(hold at FF). R23's rows are the top on run R22's route: its eco row is
-the round with four sessions (scratch, the session count raised for the
-trial), which left one marker, and its clean-up row the clean-up on that
-layout in the build folder, neither taken; its swap row is the swap
-stage with its hold repair, which the top's final stage takes, and its
-sign-off row the top's full ``signoff run`` beside the slice's run of
-run R22.
+(hold at FF). R23's rows are the top on run R22's route: its first eco
+row is the round with four sessions (scratch, the session count raised
+for the trial), which left one marker, and its clean-up row the clean-up
+on that layout in the build folder, neither taken; its swap row is the
+swap stage with its hold repair, which the top's final stage takes; its
+sign-off row is the top's full ``signoff run`` beside the slice's run of
+run R22; its last eco row, on commit 695e170, is the round with its
+worker-edge nets (scratch, one session), which left one marker and was
+not taken.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -140,6 +142,7 @@ R23   6f09a38  wb_top   eco        n/a       n/a       n/a      n/a      1      
 R23   6f09a38  wb_top   clean-up   n/a       n/a       n/a      n/a      25     n/a       n/a      r23_top_hold_by_flavour
 R23   ac45b7e  wb_top   swap       +8.9      0         +2.2     n/a      0      122,355   60,778   r23_top_hold_by_flavour
 R23   ac45b7e  wb_top   sign-off   +8.9      n/a       +2.2     n/a      0      122,355   60,778   r23_top_hold_by_flavour
+R23   695e170  wb_top   eco        n/a       n/a       n/a      n/a      1      n/a       n/a      r23_top_hold_by_flavour
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the

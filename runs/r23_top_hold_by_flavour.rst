@@ -86,6 +86,21 @@ on the slice's, so the slice's round and clean-up, run again on this
 commit (``make eco-slice``, 734 s and 590 s), wrote the same databases
 byte for byte; the clean-up's SPEF differs only in its date line.
 
+The top's round on this commit ran once in scratch, on run R22's swap
+database as the flow gives it with ``FLOW_ECO_wb_top`` at 1, at 8
+threads. Its first session rerouted the three scan-enable nets with its
+own 2,296 and routed through all 24 passes without DRT-1231, and left the
+same marker as the four-session trial, the M4 short between
+``slice_rsp_data[490]`` and ``net67744`` at (190.4, 324.8) um::
+
+    eco: 2299 nets rerouted: 696 of the changed cells, 1600 more with M1 or M2 over them, 3 more on worker edges (126 s)
+    eco: route: markers by pass 16409 900 422 82 47 45 45 6 6 3 3 2 2 2 2 2 2 2 2 2 1 1 1 1, 1 left (2750 s)
+    eco: repair round not taken: 1 router markers left after 24 passes, the routed database stands
+
+The clean-up was not run on that layout, since on the trial's layout it
+ended at 25 markers. Why the router leaves that short at the slice's pin
+was not read.
+
 3 Hold by slower flavours
 =========================
 
@@ -304,6 +319,8 @@ this run; signoff/pending gives each row with its figure and cause.
 - The four-session trial ran the round's script of commit 6f09a38 in
   scratch, and its databases were copied into the build folder for the
   clean-up; the committed session count stays at two.
-- The clean-up's 25 markers in the channel mouth were not read one by one.
+- The clean-up's 25 markers in the channel mouth were not read one by
+  one, and the short at ``slice_rsp_data[490]`` that both rounds left was
+  not read.
 - The slice is run R22's; its figures are not measured again here, except
   by the flat and own checks above.

@@ -134,10 +134,11 @@ data transition, one clock pin's transition and the port registers' skew
 early port registers, upsizes drivers and splits long nets, is not taken,
 and the top's final takes the swap stage (`FLOW_ECO_wb_top` = 0). On run
 R22's route the round's router stopped on three scan-enable pins whose
-kept wires meet them on an edge of the router's first-pass workers; the
-round reroutes such nets since commit 695e170 (record R23, section 2). A
-trial of the round with four sessions left one router marker, which the
-clean-up did not clear. The worst transition net, `net78706`, crosses 121
+kept wires meet them on an edge of the router's first-pass workers. The
+round reroutes such nets since commit 695e170 and then routes in one
+session, but leaves one router marker, an M4 short at the slice pin of
+`slice_rsp_data[490]`, as a trial with four sessions did; the clean-up
+did not clear it on the trial's layout (record R23, section 2). The worst transition net, `net78706`, crosses 121
 um between the eastern slices on M2 to M4 as the global route guided it,
 and the round found no free place near its middle to split it. Earlier
 attempts on the top's transition misses (flavour swaps, repair_design

@@ -50,7 +50,8 @@ swap stage with its hold repair, which the top's final stage takes; its
 sign-off row is the top's full ``signoff run`` beside the slice's run of
 run R22; its last eco row, on commit 695e170, is the round with its
 worker-edge nets (scratch, one session), which left one marker and was
-not taken.
+not taken; its slice sign-off row is the slice's full ``signoff run`` on
+its unchanged final database.
 
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 Run   Commit   Level    Stage      WNS (ps)  TNS (ps)  Hold     Overflow DRC    Area um2  Cells    Record
@@ -143,6 +144,7 @@ R23   6f09a38  wb_top   clean-up   n/a       n/a       n/a      n/a      25     
 R23   ac45b7e  wb_top   swap       +8.9      0         +2.2     n/a      0      122,355   60,778   r23_top_hold_by_flavour
 R23   ac45b7e  wb_top   sign-off   +8.9      n/a       +2.2     n/a      0      122,355   60,778   r23_top_hold_by_flavour
 R23   695e170  wb_top   eco        n/a       n/a       n/a      n/a      1      n/a       n/a      r23_top_hold_by_flavour
+R23   96634f8  wb_slice sign-off   +0.8      n/a       +5.3     n/a      0      13,176    37,380   r23_top_hold_by_flavour
 ===== ======== ======== ========== ========= ========= ======== ======== ====== ========= ======== ===================
 
 Area is the design area that the placer reports: standard cells for the
@@ -152,5 +154,5 @@ synthesized count of the whole design.
 
 runs/signoff.csv holds the main figures of the last recorded full run of
 each level. It is written by ``signoff run CONFIG --record`` and is not
-edited by hand; the slice's rows come from run R22's final database, the
-top's from run R23's.
+edited by hand; both levels' rows come from run R23's sign-off runs, the
+slice's on the final database of run R22.

@@ -182,7 +182,15 @@ verdict                  FAIL (slack)           OPEN
 
 The worst hold endpoint at FF is now ``u_drain.u_port.held_data[86]``
 from ``u_drain.g_held[1].held_bits[86]``, at +2.2 ps in both modes, as the
-swap stage read it. runs/signoff.csv holds this run's figures.
+swap stage read it.
+
+The slice's full sign-off ran again on its unchanged final database once
+its round and clean-up had been rerun (``make signoff-wb_slice
+SIGNOFF_THREADS_wb_slice=8 SIGNOFF_FLAGS=--record``, 695 s) and repeats
+run R22's figures: SIGNOFF PASS, 28 passed, setup +0.8 ps at SS, hold
++24.1 / +12.0 / +5.3 ps at SS / TT / FF, IR drop 0.314% on VDD and 0.209%
+on VSS. runs/signoff.csv holds both levels' figures of this run; the
+slice's rows did not change.
 
 5 Own checks
 ============
@@ -322,5 +330,5 @@ this run; signoff/pending gives each row with its figure and cause.
 - The clean-up's 25 markers in the channel mouth were not read one by
   one, and the short at ``slice_rsp_data[490]`` that both rounds left was
   not read.
-- The slice is run R22's; its figures are not measured again here, except
-  by the flat and own checks above.
+- The slice is run R22's layout; its sign-off and the own checks above
+  measured it again, and nothing of it was changed.

@@ -14,7 +14,7 @@ ring. The design has 49 SRAM macros.
 **Status: the slice is signed off on the present RTL; the top is open.**
 Both levels are laid out on the RTL of commit 931b92e (run R22). The
 slice passes its full sign-off: SIGNOFF PASS, setup +0.8 ps at SS, hold
-+5.3 ps at FF, IR drop 0.314% (run R22). The top's final database is its
++5.3 ps at FF, IR drop 0.314% (runs R22 and R23). The top's final database is its
 swap stage's, which repairs hold by slower flavours where no repair
 round follows (run R23, commit ac45b7e). Its full sign-off, beside the
 slice's run, says SIGNOFF OPEN: setup +8.9 ps at SS and hold +2.2 ps at FF
@@ -57,7 +57,8 @@ The table gives each target of the specification against the latest
 measured figure, with the run that made it. runs/index.rst gives each run's
 commit and record. Figures marked "signoff" come from the full `signoff run`
 of each level on its final database (the slice of run R22 on commit
-55fc486; the top of run R23 on commit ac45b7e; extracted, propagated
+55fc486, signed off again in run R23; the top of run R23 on commit
+ac45b7e; extracted, propagated
 clocks, SS, TT and FF); "flow" figures come from the flow's own timing;
 "own" figures from the project's checks below, on the same databases.
 Scratch figures come from a stage run on a copy of a named database.

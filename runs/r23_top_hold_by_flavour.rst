@@ -98,8 +98,13 @@ same marker as the four-session trial, the M4 short between
     eco: repair round not taken: 1 router markers left after 24 passes, the routed database stands
 
 The clean-up was not run on that layout, since on the trial's layout it
-ended at 25 markers. Why the router leaves that short at the slice's pin
-was not read.
+ended at 25 markers. On the round's layout (read in scratch),
+``slice_rsp_data[490]`` keeps its wire, which runs on M4 at y 324.83 um
+just south of ``u_slice0``'s edge from its pin at x 184.0 um to x 192.2
+um. The round's route of ``net67744`` comes down from M6 through M5 at x
+190.43 um and lands on that same M4 track for 0.12 um before it turns up
+to M3. Why the router takes that track over a kept wire, and keeps it
+through the last passes, was not found.
 
 3 Hold by slower flavours
 =========================
@@ -328,7 +333,7 @@ this run; signoff/pending gives each row with its figure and cause.
   scratch, and its databases were copied into the build folder for the
   clean-up; the committed session count stays at two.
 - The clean-up's 25 markers in the channel mouth were not read one by
-  one, and the short at ``slice_rsp_data[490]`` that both rounds left was
-  not read.
+  one, and why the router keeps the short at ``slice_rsp_data[490]`` that
+  both rounds left was not found.
 - The slice is run R22's layout; its sign-off and the own checks above
   measured it again, and nothing of it was changed.
